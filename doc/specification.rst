@@ -1,0 +1,466 @@
+numbat-ibe specification
+========================
+
+numbat-ibe removes interference bursts from the four channels of a coded APD
+lidar receiver and reconstructs the echoes that the bursts covered. Each
+channel captures a window of 4,096 samples per shot, flags foreign pulses,
+correlates the window against the shot's 32-chip transmit code and keeps the
+four strongest echoes. Up to two further passes subtract those echoes, erase
+the samples that the residual shows as interference, and correlate again. The
+top merges the four echo lists and sends them out on the link clock.
+
+The design is built for IHP SG13G2 at 125 MHz. The same RTL is synthesized
+for sky130 as the reference, and only the memory, clock-gate and synchronizer
+wrappers differ between the two kits. Ports, registers and the record format
+are given in the interface description. This document gives the function
+exactly enough to build a bit-exact model, and the timing, floorplan, clocking,
+power and test plan.
+
+Levels and clocks
+-----------------
+
+======================  ==========================================================
+Item                    Value
+======================  ==========================================================
+Top level               ``ibe_top``
+Partition               ``ibe_channel``, placed four times as ``u_channel0`` to
+                        ``u_channel3``
+Sample clock            ``sample_clk``, 125 MHz (8.0 ns), the only clock of a
+                        partition
+Link clock              ``link_clk``, 100 MHz (10.0 ns), asynchronous
+Scan shift              both clock ports at 25 MHz (40 ns)
+Modes                   ``func``, ``shift``, ``bist``
+Resets                  ``sample_rst_n`` and ``link_rst_n``, active low
+Lanes                   ``LANES`` (K) in ``ibe_pkg``, 8 as built, 4 also legal
+======================  ==========================================================
+
+The read and mask schedules need K to divide 8 and to be at least 4, so only 4
+and 8 are legal. Elaboration stops on any other value. The shot period follows
+from K: 2,048 cycles at K = 8 and 3,312 cycles at K = 4 (the smallest multiple
+of 16 cycles that holds three passes of 4,096/K + 80 cycles).
+
+Setup uncertainty is 3% of each period (0.24 ns, 0.30 ns and 1.2 ns in shift)
+and hold uncertainty is 50 ps. Setup is signed off at ``slow_1p08V_125C`` and
+hold at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, with 5% on-chip
+variation.
+
+Shots and windows
+-----------------
+
+The shot sequencer in the top starts shot 0 in the cycle after the run bit
+(``CTRL.RUN``) reaches the sample domain, and a new shot every shot period while
+the bit stays set. Clearing the bit lets the current shot finish and starts no
+new one. Setting it again restarts the shot number at 0. The shot number is
+8 bits and wraps.
+
+The window of a shot is the 512 cycles (4,096 samples) that follow its start.
+Each channel announces its window on ``fe_blank``: ``fe_blank[n]`` is low at
+the pin in exactly the 512 cycles in which the window's samples are present at
+``fe_sample<n>``, and high in every other cycle. The sample in byte j
+(bits 8j+7 to 8j) of ``fe_sample<n>`` in window cycle t is window sample
+``x[8t + j]``. Byte 0 is the earliest sample of the cycle.
+
+Samples are signed 8-bit two's complement values. ``|x|`` below is the
+magnitude, so ``|-128|`` is 128.
+
+Every shot uses the code held at entry (shot number) of the code table, read
+when the shot starts. Code bit k is chip k, and chip k has the sign
+``s[k] = +1`` where the bit is 1 and ``-1`` where it is 0.
+
+Detector
+--------
+
+The detector runs over the window of each shot, one cycle of eight samples at
+a time, and starts from the same state at every window. Its registers are
+sampled at the window's first cycle.
+
+Noise floor
+  ``F`` is a 12-bit unsigned value with four fractional bits. It is set to
+  ``FLOOR_INIT * 16`` before cycle 0. The threshold of a cycle is
+  ``T = min(255, (F >> 4) + DET_MARGIN)``. In a cycle with no high sample,
+  ``m = (sum of |x| over the eight samples) >> 3`` and
+  ``F = F + ((16 * m - F) >>> 4)``, where ``>>>`` is an arithmetic shift of the
+  signed difference (rounding towards minus infinity). In a cycle with a high
+  sample ``F`` is unchanged.
+
+High and rising samples
+  Sample j of cycle t is high when ``|x| > T``. It rises when it is high and
+  ``|x[i]| - |x[i-1]| >= RISE_MIN``, where ``x[i-1]`` is the previous sample
+  of the window and is taken as 0 for sample 0 of the window.
+
+Pulses
+  A pulse is a run of consecutive cycles that each hold at least one high
+  sample. It ends at the cycle before the first cycle without a high sample,
+  or at the window's last cycle if it is still open there. A pulse is foreign
+  when its first cycle holds a rising sample and its length in cycles is at
+  most ``WIDTH_MAX``. ``WIDTH_MAX`` is 5 bits, and 0 makes no pulse foreign.
+
+Mask
+  Every sample of every cycle of a foreign pulse is erased: its mask bit is 1.
+  All other mask bits are 0. Because a pulse can only be judged when it has
+  ended, the detector holds each cycle's mask bits for 32 cycles before the
+  window writer stores them. A foreign pulse is at most 31 cycles long, so it
+  has been judged before its first cycle leaves that delay line.
+
+Correlation
+-----------
+
+A pass correlates the window against the code at every lag ``L`` from 0 to
+4,032, the lags at which the whole 64-sample code lies inside the window. Let
+``x`` be the window's samples, as captured, and ``m`` the mask that the pass
+uses (see Passes). For chip k at lag L:
+
+- the chip sum is ``p = x[L+2k] + x[L+2k+1]`` (9 bits, signed);
+- the chip is clean when ``m[L+2k] = 0`` and ``m[L+2k+1] = 0``.
+
+The lag's sum is ``S(L)``, the sum of ``s[k] * p`` over the clean chips, and
+its count ``N(L)`` is the number of clean chips. ``S`` lies between -8,192 and
+8,192 and ``N`` between 0 and 32.
+
+A lag is scored when ``N(L) >= MIN_CHIPS`` and ``S(L) > 0``. A ``MIN_CHIPS``
+of 0 counts as 1, which keeps a lag with no clean chip from scoring. The
+normalized score of a scored lag is
+
+    ``score(L) = (S(L) * R[N(L)]) >> 6``, with ``R[n] = floor(32768 / n)``
+
+and every other lag has a score of 0. The score is 18 bits unsigned. Since
+``S <= 256 * N``, it never exceeds 131,072. A score of 1,024 corresponds to an
+echo amplitude of one least significant bit per sample.
+
+Echo rule
+---------
+
+Lag L holds an echo when ``score(L) >= max(1, SCORE_MIN)`` and its score
+exceeds that of every other lag within 7 lags, with the lower lag winning a
+tie:
+
+- ``score(L) > score(L')`` for every ``L'`` from ``L - 7`` to ``L - 1``, and
+- ``score(L) >= score(L')`` for every ``L'`` from ``L + 1`` to ``L + 7``.
+
+Lags below 0 and above 4,032 count as score 0. Two echoes are therefore at
+least 8 lags (1.2 m) apart, and a group of K consecutive lags holds at most
+one.
+
+Peak list
+---------
+
+The peak list holds up to four echoes, each a score and a lag, ordered by
+score from the highest, and is cleared at the start of every pass. Echoes are
+offered in increasing lag order. A new echo is inserted ahead of the first
+entry whose score is strictly lower, so that an earlier echo stays ahead of a
+later one with the same score. When the list is full, the last entry falls
+out, and an echo whose score is not above the last entry's is dropped.
+
+Passes
+------
+
+Pass 1 uses the detector's mask, ``m1``.
+
+Pass p (2 or 3) first forms the residual of every sample against the echoes
+that pass p - 1 left in its peak list. For an echo with lag ``Le`` and score
+``Se``, the amplitude is ``a = Se >> 10`` (0 to 128), and it contributes
+``s[(i - Le) >> 1] * a`` to sample i where ``Le <= i <= Le + 63``. The
+residual is ``r[i] = x[i] - C[i]``, where ``C[i]`` is the sum of those
+contributions. Sample i is erased in pass p when
+``|r[i]| > ERASE_THRESHOLD``. The pass's mask is
+``mp[i] = m(p-1)[i] OR erased``, it is written back to the mask bank, and
+the pass correlates the original samples ``x`` with ``mp``. The subtracted
+samples serve only the threshold test and are never correlated.
+
+A shot runs pass 1, and then:
+
+- if pass 1 leaves an empty list, the shot ends after pass 1;
+- otherwise pass 2 runs;
+- after pass 2, pass 3 runs only if pass 2 erased at least one sample whose
+  mask bit had been 0.
+
+The shot's result is the peak list of its last pass, together with the number
+of passes run. Pass 3 can erase more samples, but no pass 4 follows.
+
+Records
+-------
+
+Each shot gives 16 records, four per channel in channel order, each channel's
+four in list order. An entry that the list does not hold gives a record with
+its valid bit clear and score and lag 0. The record format is in the
+interface description.
+
+Channel partition
+-----------------
+
+The units of ``ibe_channel``, in data-flow order:
+
+==================  =============================================================
+Unit                Function
+==================  =============================================================
+Input register      Registers the eight samples of each cycle from the top
+Detector            Noise floor, pulse tests and the 32-cycle mask delay line
+Window writer       Writes one 64-bit sample word a cycle and one 16-bit mask
+                    word every second cycle into the write bank
+Sample banks        Two 512x64 SRAMs, ping-pong by shot
+Mask banks          Two 256x16 SRAMs, ping-pong by shot
+Pass control        Read and write-back addresses, pass sequence, early end,
+                    result register, pass timing counters
+Residual stage      Subtracts the previous pass's echoes from a copy of the read
+                    samples and erases samples over the threshold
+Tap line            Shift register of 64 + K - 1 samples with their mask bits,
+                    advanced K samples a cycle
+Correlator          K lanes that share the chip sums of the tap line, sign and
+                    mask them, add them in carry-save trees and normalize by the
+                    reciprocal table
+Peak unit           Echo rule over the 7-lag neighbourhood and insertion into
+                    the four-entry list
+Registers           The channel's configuration registers
+Gain and blanking   ``GAIN`` and the window's blanking output, registered at the
+                    partition pins
+SRAM collar         Drives the SRAMs' BIST pins from the top's BIST bus and
+                    compares read data locally
+==================  =============================================================
+
+Window and banks
+~~~~~~~~~~~~~~~~
+
+Shot s is written into bank ``s mod 2`` of both the sample and the mask
+memories, while the other bank is processed. Word w of a sample bank holds
+window samples ``8w`` to ``8w + 7``, sample j in bits 8j+7 to 8j. Word v of a
+mask bank holds the mask bits of samples ``16v`` to ``16v + 15``, bit j for
+sample ``16v + j``. The shot's code and shot number are held with its bank.
+
+The mask bank is single-port. From pass 2 on, the pass reads a mask word in one
+cycle and writes it back, updated, in another, and these alternate with the
+reads, which exactly matches eight samples a cycle. Pass 1 writes nothing
+back, so its write slots take the detector's last 16 mask words of the same
+shot, which leave the delay line after the window has ended. Pass 1 reads
+those words about 500 cycles after it starts.
+
+Every wrapper returns read data in the cycle after the read, and the logic
+behind it registers that data in a flop placed under the macro's pins before
+any use. The IHP 512x64 gives its data 6.4 to 6.7 ns after the clock at the
+slow corner, so no logic can stand between its pins and that flop.
+
+Pass timing
+~~~~~~~~~~~
+
+At K = 8 a pass reads the 512 words of the window in 512 consecutive cycles.
+At K = 4 it reads one word every second cycle. The read data is registered
+(1 cycle after the read), goes through the residual stage (2 cycles) and
+enters the tap line K samples a cycle. One further shift with masked samples
+completes the last lag group. The correlator, the echo rule and the insertion
+then take the rest of the 14-cycle budget from the last read to the final
+insertion, two of those cycles for the 7-lag neighbourhood.
+
+The next pass needs the final list of the previous one in its residual stage,
+which takes its own copy of the four echoes in the cycle after the final
+insertion. Its first read can therefore issue 13 cycles after the previous
+pass's last read. The limits are:
+
+=====================================================  ==========================
+Figure                                                 Limit
+=====================================================  ==========================
+Pass length, first read to the next pass's first read  at most 4,096/K + 80 (592)
+Gap, last read to the next pass's first read           at most 16 cycles
+Echo latency, last sample to last record on the link   at most 1,900 cycles
+Shot rate per channel at K = 8                         at least 61.0 kHz
+=====================================================  ==========================
+
+Pass 1 starts when the shot's last sample is in its bank. Three passes end
+about 1,600 cycles later, well before the next window is complete, so one bank
+is always free to be written.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The latency of a shot at K = 8, from its last sample at the pins to the last
+record on ``echo_data``, adds up as follows:
+
+================================================  ===============
+Step                                              Sample cycles
+================================================  ===============
+Front-end and partition input registers, writer   3
+Three passes, including the last pass's tail      at most 1,600
+Result register and merger copy                   2
+32 FIFO words, written one a cycle                32
+Gray pointer synchronizers (two link cycles)      about 6
+16 beats on the link, one FIFO word a link cycle  40
+================================================  ===============
+
+That totals about 1,690 cycles against the 1,900-cycle limit. The detector's
+32-cycle hold adds nothing, because pass 1 reads the last mask words about 500
+cycles after it starts.
+
+Top level
+---------
+
+==============================  ==================================================
+Unit                            Function
+==============================  ==================================================
+Front-end port registers        Capture the four sample buses and launch the gain
+                                and blanking outputs, within 300 um of their pins
+Shot sequencer and code table   Times shots, reads the shot's code from the
+                                256x32 code table, and broadcasts it with a shot
+                                strobe and the shot number to the partitions
+Configuration decoder           Parses packets on ``link_clk`` and passes
+                                register and code writes into the sample domain
+                                through a toggle handshake with held data
+Echo merger                     Copies the four result registers of a shot into
+                                its own buffer and writes the shot's 32 words to
+                                the FIFO, or drops the shot when 32 words are not
+                                free
+Echo FIFO                       Two-port 256x32 SRAM, port A written on
+                                ``sample_clk``, port B read on ``link_clk``, Gray
+                                pointers through two-stage synchronizers
+Link output                     Joins two FIFO words into one 64-bit beat
+SRAM BIST controller            March test over all 18 SRAMs in ``bist`` mode
+Reset synchronizers             Each reset into each domain, bypassed in
+                                ``test_mode``
+==============================  ==================================================
+
+Code table access
+~~~~~~~~~~~~~~~~~
+
+The code table is single-port. The sequencer's read at a shot start has
+priority. A configuration write that meets it in the same cycle is held and
+performed in the next cycle, and its handshake completes only then, so no
+write is lost. A read of the entry that a held write will change returns the
+old code.
+
+Echo merger and FIFO
+~~~~~~~~~~~~~~~~~~~~
+
+The merger waits until all four channels have a new result for the same shot,
+copies them into its buffer, and then writes the 32 words in one burst if at
+least 32 words of the FIFO are free. Otherwise it drops the whole shot, counts
+it in a 6-bit saturating counter, and carries the count in every record of the
+next shot that it writes. The count then starts again from 0.
+
+The FIFO holds 256 words, eight shots. An echo record is two words, the upper
+half of the beat first. The link output presents a beat when it holds both
+words of a record, and holds ``echo_data`` steady while ``echo_valid`` is high
+and ``echo_ready`` is low.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers. Each reset is also synchronized into the other domain, so that
+every crossing is cleared on both sides, each side on its own clock.
+
+================================  ==================================================
+Event                             Effect
+================================  ==================================================
+``sample_rst_n`` low              The sample domain, the four partitions and their
+                                  SRAM collars are reset. In the link domain, the
+                                  FIFO read pointer, the link output and the
+                                  handshake's link side are reset two to three link
+                                  cycles later, which empties the FIFO and drops a
+                                  write still waiting to cross. ``cfg_ready`` falls
+                                  on a ``link_clk`` edge
+``link_rst_n`` low                The link domain is reset, ``cfg_ready`` and
+                                  ``echo_valid`` fall at once. In the sample domain
+                                  the FIFO write pointer and the handshake's sample
+                                  side are reset two to three sample cycles later,
+                                  and the merger abandons the shot it is writing
+                                  and counts it as dropped
+Both                              Every register of the design is reset
+================================  ==================================================
+
+After a FIFO reset the merger resumes at the first word of a later shot, and
+the link output's word pairing starts again from an empty state, so the first
+beat after any reset is a whole record.
+
+The minimum length of either reset is 80 ns, eight link cycles or ten sample
+cycles. That covers the two-to-three-cycle synchronizers into the other domain
+and the one cycle in which the partitions' registered reset takes effect. A
+shorter pulse on one reset may leave the crossing of the other domain
+uncleared.
+
+``cfg_ready`` is low while the link domain is in reset, while the sample
+domain's reset is seen in the link domain, and while a register write is
+waiting to cross. A packet word offered in those cycles is not accepted and
+must be held by the sender.
+
+BIST mode
+~~~~~~~~~
+
+While ``bist_mode`` is high, the functional logic of both domains is held in
+reset, and the SRAMs are driven only from their BIST pins. The controller
+raises the macros' ``BIST_EN`` two cycles after the functional reset has
+taken hold and drops it two cycles before it releases that reset, so that no
+functional access meets a change of ``BIST_EN``. In ``bist`` the FIFO's port B
+is clocked from ``sample_clk`` through its BIST clock pin, and its read data is
+compared in a ``sample_clk`` flop.
+
+A rising edge of ``bist_start`` runs a March C- test over every SRAM, first
+the 512-word memories and then the 256-word ones, with the data background
+all zeros and then all ones in each element:
+up(w0), up(r0, w1), down(r1, w0), down(r0). Each partition's collar compares
+its own read data and keeps a sticky fail bit, and ``bist_fail`` is the OR of
+all of them and of the top's. ``bist_done`` rises when the test ends and stays
+high until ``bist_mode`` falls or a new start. After ``bist_mode`` falls, the
+FIFO is empty and the next shot runs as after a reset.
+
+Floorplan
+---------
+
+The sizes below are set from the trial synthesis with scan: a partition's core
+is its cell area plus 20% for the tree and repairs, plus its SRAMs, over 0.62.
+The die is a 1.6:1 rectangle, the partitions form a 2x2 array around a
+horizontal spine, and every partition's pins face the spine. ``u_channel0``
+and ``u_channel1`` sit north of the spine in orientation R0, ``u_channel2``
+and ``u_channel3`` south of it, mirrored (MX).
+
+Inside a partition (R0, spine to the south), the two 512x64 sample SRAMs stand
+side by side along the north edge with their pins facing south. The tap line
+and the read-data flops run in a band just below their pin edge, and the K
+lanes fill the band below that, so the tap line never crosses an SRAM. The two
+256x16 mask SRAMs sit in the south corners, flipped so their pins face north.
+The partition pins are on the south edge, in one group from about x = 260 to
+760 um: sample inputs at its west end, then code, configuration, BIST and scan,
+with the clock in the middle of the group.
+
+In the spine, from west to east: the front-end port registers and the sample
+clock entry, the code table and shot sequencer west of the centre, the BIST
+controller and echo merger at the centre, then the echo FIFO, the
+configuration decoder and the link clock domain at the east end. Each spine
+SRAM stands against a stretch of partition edge that has no pins.
+
+The plain channel between the partition columns is at most 30 um. Partitions
+route Metal1 to Metal5 and TopMetal1, and the top also TopMetal2. Over an SRAM
+only Metal5 and above are free, because the macros block Metal1 to Metal4.
+
+Power
+-----
+
+Each partition has Metal1 rails, Metal5 straps that also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are its supply pins. The top
+has the same in the spine, and TopMetal2 straps over the whole die, joined to
+the partitions' TopMetal1 straps. The top is fed at the ends of its TopMetal2
+straps on the west and east edges. The 3% static drop per rail is split
+evenly, 1.5% inside a partition and 1.5% in the top, because the drops of the
+two levels add.
+
+Clocks
+------
+
+``sample_clk`` enters at the west end of the spine and is carried east by a
+balanced trunk, with taps to each partition's clock pin and to the spine
+logic. Each partition builds its own tree, and the top taps a partition's
+clock pin earlier by that partition's insertion delay. The SRAM clock pins
+are taken early from the tree, and their address and write paths absorb that
+skew. ``link_clk`` has a small tree at the east end. Every net, clock nets
+included, has a fanout of at most 8.
+
+Clock gates are ``ibe_clock_gate`` wrappers, one per enable group, with their
+test enable on ``scan_en``.
+
+Test
+----
+
+Every flop becomes a scan flop after the floorplan, and chains are stitched
+by location after global placement. A chain holds at most 1,250 flops. A
+partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the
+top has four of its own, three on ``sample_clk`` and one on ``link_clk``. The
+top's ``scan_in`` and ``scan_out`` carry all 20 chains, partition n on bits
+4n to 4n+3 and the top's own on bits 16 to 19. No chain crosses a clock
+domain, and none ends on the first stage of a synchronizer. In ``test_mode``
+the reset synchronizers are bypassed.
