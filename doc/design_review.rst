@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements before any
+design work, in three parts: ordinary operation, limits and mode changes, and
+the budgets. A second reading of the plan added four cases (R2-1 to R2-4).
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``). The status column says whether that test or
+run has passed on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - The peak list is cleared at a pass start while the next pass's
+       residual stage still subtracts it, and the merger still needs it when
+       the next shot's pass 1 starts
+     - High
+     - The residual stage keeps its own copy of the previous pass's echoes,
+       and each channel has a result register written after the last pass
+     - ``test=edges`` (pass-1 echoes subtracted through pass 2, pass 3 run),
+       ``test=workload``
+     - open
+   * - DR-02
+     - Echoes at lags 1,000 and 1,005 fall in one lane group, so whether both
+       are kept depends on the group boundaries and on K
+     - High
+     - Echo rule over 7 lags either side, lower lag wins a tie, so echoes are
+       at least 8 lags apart and a group holds at most one
+     - ``test=edges`` (pairs 5, 7, 8 and 9 lags apart at every alignment),
+       unit bench of the correlator and peak unit
+     - open
+   * - DR-03
+     - The detector releases mask bits after the window ends into a bank
+       whose single port the pass is using
+     - Medium
+     - A pulse is closed at the window's last sample, the hold is 32 cycles,
+       and pass 1's free write slots take the last mask words
+     - ``test=edges`` (pulses ending 0, 1 and 32 samples after the window,
+       one across its end)
+     - open
+   * - DR-04
+     - K = 5, 6 or 7 breaks the 8-sample read schedule and the mask word
+       alignment
+     - Medium
+     - K is 4 or 8, checked at elaboration
+     - Elaboration with K = 6 fails; bench at K = 8, trial synthesis at K = 4
+     - open
+   * - DR-05
+     - The latency budget counted 20 sample cycles for 16 beats and left out
+       the front-end registers
+     - Medium
+     - Budget restated at about 1,690 cycles
+     - ``FIGURE echo_latency_cycles`` in ``test=workload``
+     - open
+   * - DR-06
+     - The shot number on the records came from the sequencer, which has
+       moved on to the next shot when the list leaves
+     - Medium
+     - The shot number is held with its bank
+     - Shot numbers of every record checked in ``test=workload``
+     - open
+   * - DR-07
+     - A reset of one domain alone moves one FIFO pointer several Gray bits
+       at once, repeats or corrupts a configuration write, and leaves
+       ``cfg_ready`` high into a reset
+     - High
+     - Each reset is synchronized into both domains and clears both sides of
+       the FIFO and of the handshake; ``cfg_ready`` is a link-domain flop
+     - ``test=resets`` and ``test=reset_sweep``
+     - open
+   * - DR-08
+     - ``echo_ready`` low for eight shots fills the FIFO, and a waiting merger
+       would let a bank with an unprocessed shot be overwritten
+     - Medium
+     - The merger copies the results into its own buffer and writes a shot
+       only when 32 words are free, else drops and counts it
+     - ``test=backpressure``
+     - open
+   * - DR-09
+     - Raising ``bist_mode`` mid-window meets a ``BIST_EN`` change with an
+       access, and after BIST the FIFO holds march patterns
+     - Medium
+     - Functional logic of both domains held in reset while ``bist_mode`` is
+       high, ``BIST_EN`` moved two cycles inside that reset, FIFO port B
+       compared on ``sample_clk``
+     - ``test=bist``; ``bist`` mode timing in sign-off
+     - open
+   * - DR-10
+     - Evaluating all 4,096 lags needs 8 more cycles after the last read, and
+       lags with one or no clean chip outrank real echoes
+     - Medium
+     - Only lags 0 to 4,032 are evaluated, and a lag needs ``MIN_CHIPS``
+       clean chips to score
+     - ``test=edges`` (echo in the last 63 lags, every chip erased);
+       ``FIGURE pass_gap_cycles``
+     - open
+   * - DR-11
+     - With scan flops and the tree, the partition reaches 68 to 70% instead
+       of 62%
+     - High
+     - Outlines set from the trial synthesis with scan: cell area plus 20%,
+       plus SRAMs, over 0.62
+     - Trial synthesis record; placed utilization by the floorplan check
+     - open
+   * - DR-12
+     - The spine at 248 um cannot hold the top's registers at 62%
+     - High
+     - Chain counts follow the register counts, and the spine is sized from
+       the trial synthesis
+     - The same, for the top
+     - open
+   * - DR-13
+     - With no full-adder cell, K = 8 may synthesize far above 28,000 cells
+     - High
+     - Shared chip sums and carry-save trees; K chosen at the first
+       synthesis
+     - Trial synthesis at K = 8 and K = 4, cells per unit
+     - open
+   * - DR-14
+     - 284 port registers and their buffers do not fit within 100 um of the
+       west pins
+     - Medium
+     - Port registers within 300 um of their pins
+     - Placed front-end paths at the slow corner; port skew in sign-off
+     - open
+   * - DR-15
+     - A spine SRAM against a partition's pin edge blocks Metal2 and Metal4
+       to those pins in all four copies
+     - Medium
+     - Partition pins grouped at x = 260 to 760 um, spine SRAMs against
+       stretches without pins
+     - Floorplan check: no partition pin behind a spine macro; global route
+       without overflow at the pin group
+     - open
+   * - R2-1
+     - Read literally, later passes correlate the subtracted samples, so an
+       echo found in pass 1 vanishes from the list that is sent
+     - High
+     - The specification states that the correlator always receives the
+       original samples with the updated mask, and that the residual serves
+       only the threshold test
+     - ``test=edges`` and ``test=workload`` (pass-1 echoes reported after
+       passes 2 and 3)
+     - open
+   * - R2-2
+     - A link reset during a shot's FIFO writes leaves an odd number of words
+       behind, and every later beat joins halves of two records
+     - High
+     - A FIFO reset makes the merger abandon and count its shot and clears
+       the link output's word pairing
+     - ``test=resets`` (link reset mid-burst, sample reset with one word held)
+     - open
+   * - R2-3
+     - A sample reset that clears ``cfg_ready`` asynchronously just before a
+       link edge makes the sender and the decoder disagree on a transfer
+     - High
+     - ``cfg_ready`` is a link-domain flop, lowered synchronously when the
+       sample reset is seen in the link domain; each reset is synchronized
+       into the other domain
+     - ``test=resets`` (sample reset with a word waiting),
+       ``test=reset_sweep``
+     - open
+   * - R2-4
+     - A configuration write to the single-port code table meets the
+       sequencer's read, so either the shot's code or the write is lost
+     - Medium
+     - The shot read has priority, the write is held one cycle with its
+       handshake, and a read of the same entry returns the old code
+     - ``test=config`` (write colliding with the read of the same and of
+       another entry)
+     - open

@@ -1,0 +1,126 @@
+// Channel input registers
+module ibe_channel_input
+  import ibe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          scan_en,
+  output logic                          reset_n,
+
+  input  logic [63:0]                   in_sample,
+  input  logic                          shot_start,
+  input  logic [31:0]                   shot_code,
+  input  logic [SHOT_BITS-1:0]          shot_number,
+
+  output logic [63:0]                   sample,
+  output logic                          sample_valid,
+  output logic                          sample_first,
+  output logic                          sample_last,
+  output logic                          blank_next,
+  output logic                          window_bank,
+  output logic [1:0][31:0]              bank_code,
+  output logic [1:0][SHOT_BITS-1:0]     bank_number
+);
+
+  // Window word t is on in_sample 4 + t cycles after the shot_start cycle.
+  // The timer counts from 0 two cycles after that cycle.
+  localparam int SAMPLE_LEAD = 2;
+  localparam int LAST_SAMPLE = SAMPLE_LEAD + WINDOW_WORDS - 1;
+  localparam int LAST_BLANK = WINDOW_WORDS - 2;
+
+  logic                 reset_retimed;
+  logic                 shot_started;
+  logic [31:0]          started_code;
+  logic [SHOT_BITS-1:0] started_number;
+  logic                 window_timing;
+  logic [9:0]           window_cycle;
+  logic                 capture_window;
+  logic                 sample_clk;
+
+  // Retime the reset release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_retimed <= 1'b0;
+    end else begin
+      reset_retimed <= 1'b1;
+    end
+  end
+
+  // Bypass the retiming flop in test mode
+  assign reset_n = test_mode ? rst_n : reset_retimed;
+
+  // Register the shot broadcast
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      shot_started <= 1'b0;
+      started_code <= '0;
+      started_number <= '0;
+    end else begin
+      shot_started <= shot_start;
+      started_code <= shot_code;
+      started_number <= shot_number;
+    end
+  end
+
+  // Time the window from the shot start
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_timing <= 1'b0;
+      window_cycle <= '0;
+    end else begin
+      if (shot_started) begin
+        window_timing <= 1'b1;
+        window_cycle <= '0;
+      end else if (window_timing) begin
+        window_cycle <= window_cycle + 10'd1;
+        if (window_cycle == 10'(LAST_SAMPLE)) begin
+          window_timing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Decode the window cycles
+  assign capture_window = window_timing && window_cycle >= 10'(SAMPLE_LEAD) && window_cycle <= 10'(LAST_SAMPLE);
+  assign blank_next = !(shot_started || (window_timing && window_cycle <= 10'(LAST_BLANK)));
+
+  // Flag the registered window words
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      sample_valid <= capture_window;
+      sample_first <= capture_window && window_cycle == 10'(SAMPLE_LEAD);
+      sample_last <= capture_window && window_cycle == 10'(LAST_SAMPLE);
+    end
+  end
+
+  // Register the samples during the window only
+  ibe_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (capture_window),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample <= in_sample;
+  end
+
+  // Hold the shot's code and number with its bank
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_bank <= 1'b0;
+      bank_code <= '0;
+      bank_number <= '0;
+    end else if (shot_started) begin
+      window_bank <= started_number[0];
+      bank_code[started_number[0]] <= started_code;
+      bank_number[started_number[0]] <= started_number;
+    end
+  end
+
+endmodule

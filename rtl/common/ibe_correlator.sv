@@ -1,0 +1,152 @@
+// Correlator
+module ibe_correlator
+  import ibe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          pass_start,
+  input  logic                          group_valid,
+  input  logic                          group_last,
+  input  logic [8*LANES-1:0]            group_samples,
+  input  logic [LANES-1:0]              group_mask,
+  input  logic [31:0]                   code,
+  input  logic [5:0]                    min_chips,
+
+  output logic                          score_valid,
+  output logic [LAG_BITS-1:0]           score_lag,
+  output logic [SCORE_BITS*LANES-1:0]   scores,
+  output logic                          score_last
+);
+
+  // Groups shifted in before the line holds a whole lag group
+  localparam int FILL_GROUPS = CODE_SAMPLES / LANES;
+  localparam int FILL_BITS = $clog2(FILL_GROUPS + 1);
+
+  logic                       flush;
+  logic                       shift;
+  logic [FILL_BITS-1:0]       fill_base;
+  logic [FILL_BITS-1:0]       fill_count;
+  logic                       tap_valid;
+  logic                       tap_last;
+  logic                       valid_a;
+  logic                       last_a;
+  logic                       valid_b;
+  logic                       last_b;
+  logic                       first_score;
+
+  logic [9*TAP_SAMPLES-1:0]   tap_sum;
+  logic [TAP_SAMPLES-1:0]     tap_clean;
+  logic [COUNT_BITS*LANES-1:0] chips;
+  logic [COUNT_BITS-1:0]      code_minus;
+  logic [COUNT_BITS-1:0]      minus_chips;
+
+  // Shift on each group, and once more after the last
+  assign shift = group_valid || flush;
+  assign fill_base = pass_start ? '0 : fill_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+      fill_count <= '0;
+      tap_valid <= 1'b0;
+      tap_last <= 1'b0;
+    end else begin
+      flush <= group_valid && group_last && !pass_start;
+      if (shift && fill_base != FILL_BITS'(FILL_GROUPS)) begin
+        fill_count <= fill_base + 1'b1;
+      end else begin
+        fill_count <= fill_base;
+      end
+      tap_valid <= shift && fill_base == FILL_BITS'(FILL_GROUPS);
+      tap_last <= flush && fill_base == FILL_BITS'(FILL_GROUPS);
+    end
+  end
+
+  ibe_tap_line u_tap_line (
+    .clk           (clk),
+    .shift         (shift),
+    .flush         (flush),
+    .group_samples (group_samples),
+    .group_mask    (group_mask),
+    .tap_sum       (tap_sum),
+    .tap_clean     (tap_clean)
+  );
+
+  // Track the lag groups through the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      last_a <= 1'b0;
+      valid_b <= 1'b0;
+      last_b <= 1'b0;
+      score_valid <= 1'b0;
+      score_last <= 1'b0;
+    end else begin
+      valid_a <= tap_valid && !pass_start;
+      last_a <= tap_last && !pass_start;
+      valid_b <= valid_a && !pass_start;
+      last_b <= last_a && !pass_start;
+      score_valid <= valid_b && !pass_start;
+      score_last <= last_b && !pass_start;
+    end
+  end
+
+  // Count the lag of each output group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_score <= 1'b1;
+      score_lag <= '0;
+    end else if (pass_start) begin
+      first_score <= 1'b1;
+      score_lag <= '0;
+    end else if (valid_b) begin
+      first_score <= 1'b0;
+      if (!first_score) begin
+        score_lag <= score_lag + LAG_BITS'(LANES);
+      end
+    end
+  end
+
+  // Count the minus chips of the code, which is held for the whole pass
+  always_comb begin
+    code_minus = '0;
+    for (int chip = 0; chip < CODE_CHIPS; chip++) begin
+      code_minus = code_minus + COUNT_BITS'(!code[chip]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    minus_chips <= code_minus;
+  end
+
+  ibe_clean_count u_clean_count (
+    .tap_clean (tap_clean),
+    .chips     (chips)
+  );
+
+  // Lane j takes the chips at taps j, j+2, .. j+62
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [9*CODE_CHIPS-1:0] chip_sum;
+    logic                    in_range;
+
+    for (genvar chip = 0; chip < CODE_CHIPS; chip++) begin : g_chip
+      assign chip_sum[9*chip +: 9] = tap_sum[9*(lane+2*chip) +: 9];
+    end
+
+    // Zero the lanes past the last lag
+    assign in_range = !(last_b && lane > LAST_LAG % LANES);
+
+    ibe_lane u_lane (
+      .clk         (clk),
+      .chip_sum    (chip_sum),
+      .code        (code),
+      .minus_chips (minus_chips),
+      .chips       (chips[COUNT_BITS*lane +: COUNT_BITS]),
+      .min_chips   (min_chips),
+      .in_range    (in_range),
+      .score       (scores[SCORE_BITS*lane +: SCORE_BITS])
+    );
+  end
+
+endmodule
