@@ -1,0 +1,83 @@
+# numbat-ibe channel partition
+
+# Kit and mode
+set kit ihp
+if {[info exists ::env(IBE_KIT)]} {
+  set kit $::env(IBE_KIT)
+}
+set mode func
+if {[info exists ::env(IBE_MODE)]} {
+  set mode $::env(IBE_MODE)
+}
+if {$mode ni {func shift bist flow}} {
+  error "ibe_channel.sdc: unknown mode $mode"
+}
+source constraints/$kit.sdc
+
+# Period and setup uncertainty
+if {$mode eq "shift"} {
+  set sample_period 40.0
+  set sample_setup 1.2
+} else {
+  set sample_period 8.0
+  set sample_setup 0.24
+}
+set hold_uncertainty 0.05
+
+# Sample clock
+create_clock -name sample_clk -period $sample_period [get_ports sample_clk]
+set_clock_uncertainty -setup $sample_setup [get_clocks sample_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks sample_clk]
+
+# Mode
+switch $mode {
+  func - bist {
+    # Functional mode and memory BIST: the scan multiplexers and clock gate test enables are off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode and memory BIST: the reset retiming flop is in use.
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  shift {
+    # Scan shift: the chains are shifting.
+    set_case_analysis 1 [get_ports scan_en]
+    # Scan shift: the reset retiming flop is bypassed.
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro $typical_only_macros {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Design rules
+set_max_fanout 8 [current_design]
+
+# Port environment, without drivers for the timing views
+set_load 0.020 [all_outputs]
+if {![info exists ::env(IBE_VIEWS)] || !$::env(IBE_VIEWS)} {
+  set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
+}
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set sample_outside [at_mean_arrival sample_clk]
+
+# Registered ports on both sides, 60% of the period outside. The flow variant leaves scan_en and
+# test_mode free so that shift paths get hold repair.
+set outside_delay [expr {0.60 * $sample_period}]
+set inputs [get_ports {rst_n bist_rst_n in_sample[*] shot_start shot_code[*] shot_number[*]
+  cfg_write cfg_address[*] cfg_data[*] bist_enable bist_write bist_read bist_address[*] bist_data
+  bist_wide bist_clear scan_in[*]}]
+if {$mode eq "flow"} {
+  set inputs [concat $inputs [get_ports {scan_en test_mode}]]
+}
+set_input_delay {*}$sample_outside -max $outside_delay $inputs
+set_input_delay {*}$sample_outside -min 0.0 $inputs
+set_output_delay {*}$sample_outside -max $outside_delay [all_outputs]
+set_output_delay {*}$sample_outside -min 0.0 [all_outputs]
