@@ -1,0 +1,158 @@
+# Channel partition floorplan
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the netlist
+read_physical
+read_views slow
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+source $wire_rc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count cell and SRAM area, each flop at its scan twin's size
+set db [ord::get_db]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[info exists scan_twin($name)]} {
+    set master [$db findMaster $scan_twin($name)]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the outline: its area follows from the planned utilization, and its width is the one
+# at which two columns of partitions with the planned spine between their rows make a die of
+# the planned aspect
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y $row_height
+set core_area [expr {($cell_area * (1.0 + $tree_and_repair_share) + $sram_area) / $target_utilization}]
+set sample_w [expr {[[$db findMaster $sample_sram] getWidth] / double($dbu)}]
+set low [expr {2 * $sample_w + 2 * $core_margin_x + 2 * $keepout}]
+set high [expr {4 * $low}]
+for {set step 0} {$step < 50} {incr step} {
+  set width [expr {($low + $high) / 2}]
+  set height [expr {$core_area / ($width - 2 * $core_margin_x) + 2 * $core_margin_y}]
+  set aspect [expr {(2 * $width + $channel_width + 2 * $edge_margin) / (2 * $height + $planned_spine + 2 * $edge_margin)}]
+  if {$aspect > $die_aspect} {
+    set high $width
+  } else {
+    set low $width
+  }
+}
+set die_width [snap $width 0 $site_width up]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set die_height [expr {ceil($rows * $row_height + 2 * $core_margin_y)}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, die %.2f x %.2f um" \
+  $cell_area $sram_area $core_area $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# Make routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layers($design)
+
+# Find the macros by master
+set sample_banks [instances_of $sample_sram]
+set mask_banks [instances_of $mask_sram]
+if {[llength $sample_banks] != 2 || [llength $mask_banks] != 2} {
+  error "expected two sample and two mask SRAMs, found [llength $sample_banks] and [llength $mask_banks]"
+}
+
+# Read the core edges
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Place the sample banks side by side on the north edge, pins facing south
+set sample_master [[lindex $sample_banks 0] getMaster]
+set sample_h [expr {[$sample_master getHeight] / double($dbu)}]
+set sample_y [snap [expr {$core_uy - $sample_h}] $core_ly $row_height down]
+set west_x $core_lx
+set east_x [snap [expr {$core_ux - $sample_w}] $core_lx $site_width down]
+place_macro -macro_name [[lindex $sample_banks 0] getName] -location [list $west_x $sample_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $sample_banks 1] getName] -location [list $east_x $sample_y] -orientation R0 -exact
+
+# Place the mask banks in the south corners, flipped so that their pins face north
+set mask_master [[lindex $mask_banks 0] getMaster]
+set mask_w [expr {[$mask_master getWidth] / double($dbu)}]
+set mask_east_x [snap [expr {$core_ux - $mask_w}] $core_lx $site_width down]
+place_macro -macro_name [[lindex $mask_banks 0] getName] -location [list $core_lx $core_ly] -orientation MX -exact
+place_macro -macro_name [[lindex $mask_banks 1] getName] -location [list $mask_east_x $core_ly] -orientation MX -exact
+foreach inst [concat $sample_banks $mask_banks] {
+  $inst setPlacementStatus FIRM
+}
+
+# Keep cells off the macro edges, with a narrow strip on the pin side for the read flops
+foreach inst [concat $sample_banks $mask_banks] {
+  keep_out $inst $keepout $pin_side_keepout
+}
+
+# Close a narrow gap between the sample banks, which the router could reach only from the south
+set gap_lx [expr {$west_x + $sample_w}]
+if {$east_x > $gap_lx && $east_x - $gap_lx < 100.0} {
+  create_blockage -region [list $gap_lx [expr {$sample_y - $pin_side_keepout}] $east_x $core_uy]
+}
+
+# Remove rows under the macros
+cut_rows -halo_width_x $pin_side_keepout -halo_width_y $pin_side_keepout
+
+# Place the partition pins in one group on the south edge
+set pins {}
+foreach base $partition_pin_order {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      lappend bits [list -1 $name]
+    } elseif {[regexp {^(.*)\[(\d+)\]$} $name -> stem index] && $stem eq $base} {
+      lappend bits [list $index $name]
+    }
+  }
+  if {$bits eq {}} {
+    error "partition pin $base is not in the netlist"
+  }
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend pins [lindex $bit 1]
+  }
+}
+if {[llength $pins] != [llength [$block getBTerms]]} {
+  error "pin order names [llength $pins] of [llength [$block getBTerms]] ports"
+}
+lassign $partition_pin_span span_start span_end
+set pitch [expr {($span_end - $span_start) / ([llength $pins] - 1)}]
+set track 0.48
+set index 0
+foreach pin $pins {
+  set x [expr {round(($span_start + $index * $pitch) / $track) * $track}]
+  place_pin -pin_name $pin -layer $pin_layer($design) -location [list $x 0.4] \
+    -pin_size {0.2 0.8} -force_to_die_boundary -placed_status
+  incr index
+}
+puts [format "pins: %d on the south edge, %.2f um apart, from %.1f to %.1f um" \
+  [llength $pins] $pitch $span_start $span_end]
+
+# Swap the flops for their scan twins before the power grid exists
+source flow/scan_swap.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,85 @@
+# Placement with timing repair
+
+source flow/settings.tcl
+source flow/utilization.tcl
+set_thread_count $threads
+read_db $results/3_scan.odb
+read_views slow
+read_sdc $::env(SDC)
+source $wire_rc
+set_dont_use $dont_use
+
+# Repair slew, capacitance and fanout, which also gives scan_en its buffer tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup at the slow corner, derated by the SDC
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+
+# Report timing
+estimate_parasitics -placement
+set reports $results/4_place
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.txt
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+puts [format "timing: worst slack %.3f ns, total negative slack %.3f ns" $wns $tns]
+
+# Report the scan enable tree
+set scan_en_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
+puts "scan: scan_en drives $scan_en_loads pins directly"
+
+# Estimate the static drop of each rail from vectorless power. The partition is fed over the
+# whole of its TopMetal1 pins, the top at both ends of its TopMetal2 straps, and each
+# partition draws what its own placed run estimated.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+if {$design eq "ibe_top"} {
+  set file [open build/pnr/ibe_channel/4_place.figures.txt]
+  set partition_power [dict get [read $file] power_w]
+  close $file
+  foreach inst [instances_of ibe_channel] {
+    set_pdnsim_inst_power -inst [$inst getName] -power $partition_power
+  }
+  set power [expr {$power + 4 * $partition_power}]
+}
+foreach net {VDD VSS} {
+  if {$design eq "ibe_top"} {
+    set sources $results/4_place.$net.sources
+    set file [open $sources w]
+    set volts [expr {$net eq "VDD" ? 1.08 : 0.0}]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+          puts $file [format "%.3f, %.3f, 4.0, %.2f" [expr {[$box xMin] / $dbu + 2.0}] $y $volts]
+          puts $file [format "%.3f, %.3f, 4.0, %.2f" [expr {[$box xMax] / $dbu - 2.0}] $y $volts]
+        }
+      }
+    }
+    close $file
+    analyze_power_grid -net $net -vsrc $sources
+  } else {
+    analyze_power_grid -net $net -source_type FULL
+  }
+}
+
+# Report utilization and save the figures for the run table
+set figures [design_utilization]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+  }
+}
+set file [open $reports.figures.txt w]
+puts $file [format "wns_ns %.3f\ntns_ns %.3f\ncells %d\ncell_area_um2 %.0f\nutilization_pct %.1f\npower_w %.4f" \
+  $wns $tns $cells [dict get $figures cell_area] [expr {100.0 * [dict get $figures utilization]}] $power]
+close $file
+
+save_stage 4_place

@@ -1,0 +1,167 @@
+# Layout settings
+
+# Design and folders
+set design $::env(DESIGN)
+set results build/pnr/$design
+file mkdir $results
+
+# Threads, fixed for a machine shared by the team
+set threads 6
+
+# Kit views. The LEFs are the ones that sign-off reads: the flow platform's where it has
+# one, else the kit's.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# SRAM masters of each level
+set sample_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set mask_sram RM_IHPSG13_1P_256x16_c2_bm_bist
+set code_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set fifo_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set srams(ibe_channel) [list $sample_sram $mask_sram]
+set srams(ibe_top) [list $code_sram $fifo_sram]
+
+# Corners: cell library and SRAM view of each
+set corners {slow typ fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(typ) typ_1p20V_25C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+# The kit characterizes its SRAMs at -55 C only, so that view stands in at -40 C.
+set sram_corner(fast) fast_1p32V_m55C
+
+# Cells that repair must leave alone
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set wire_rc $platform/setRC.tcl
+
+# Plan figures
+set target_utilization 0.62
+set tree_and_repair_share 0.20
+set planned_spine 248.0
+set channel_width 30.0
+set edge_margin 25.0
+set die_aspect 1.6
+set max_chain_length 1250
+set keepout 10.0
+set pin_side_keepout 2.0
+set partition_keepout 4.0
+set place_density(ibe_channel) 0.70
+set place_density(ibe_top) 0.60
+
+# Routing layers
+set signal_layers(ibe_channel) Metal2-TopMetal1
+set signal_layers(ibe_top) Metal2-TopMetal2
+set pin_layer(ibe_channel) Metal2
+set pin_layer(ibe_top) Metal3
+
+# Partition pins, west to east, in one group on the south edge
+set partition_pin_order {
+  in_sample shot_start shot_number shot_code cfg_write cfg_address cfg_data
+  rst_n result_valid result_shot result_passes result_pass_extra
+  result_pass_gap result_entry_valid
+  sample_clk
+  result_score result_lag gain blank
+  bist_rst_n bist_enable bist_write bist_read bist_address bist_data
+  bist_wide bist_clear bist_fail
+  scan_in scan_en test_mode scan_out
+}
+set partition_pin_span {260.0 760.0}
+
+# Scan
+set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set scan_chains(ibe_channel) {{sample_clk 0 1 2 3}}
+set scan_chains(ibe_top) {{sample_clk 16 17 18} {link_clk 19}}
+set sync_first_pattern {*sync*first*}
+
+# Partition views for the top
+set partition_lef build/pnr/ibe_channel/ibe_channel.lef
+proc partition_lib {corner} {
+  return build/pnr/ibe_channel/ibe_channel_$corner.lib
+}
+
+# Read the LEF views of the level
+proc read_physical {} {
+  global tech_lef cell_lef kit platform srams design partition_lef
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $srams($design) {
+    if {[file exists $platform/lef/$master.lef]} {
+      read_lef $platform/lef/$master.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+  }
+  if {$design eq "ibe_top"} {
+    read_lef $partition_lef
+  }
+}
+
+# Read the timing views of one corner
+proc read_views {corner} {
+  global kit srams design cell_corner sram_corner
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $srams($design) {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+  if {$design eq "ibe_top"} {
+    read_liberty [partition_lib $corner]
+  }
+}
+
+# Save a stage for the next one and for other tools
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+  puts "saved $results/$name"
+}
+
+# Find the instances of a master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Snap a coordinate to a grid that starts at origin
+proc snap {value origin pitch direction} {
+  set steps [expr {($value - $origin) / $pitch}]
+  set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [format %.3f [expr {$origin + $steps * $pitch}]]
+}
+
+# Block placement around a macro inside the core, narrower on its pin side
+proc keep_out {inst margin pin_margin} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set lx [expr {[$box xMin] / $dbu - $margin}]
+  set ux [expr {[$box xMax] / $dbu + $margin}]
+  # SRAM pins lie on the master's south edge, which MX turns north
+  if {[$inst getOrient] eq "MX"} {
+    set ly [expr {[$box yMin] / $dbu - $margin}]
+    set uy [expr {[$box yMax] / $dbu + $pin_margin}]
+  } else {
+    set ly [expr {[$box yMin] / $dbu - $pin_margin}]
+    set uy [expr {[$box yMax] / $dbu + $margin}]
+  }
+  set lx [expr {max($lx, [$core xMin] / $dbu)}]
+  set ly [expr {max($ly, [$core yMin] / $dbu)}]
+  set ux [expr {min($ux, [$core xMax] / $dbu)}]
+  set uy [expr {min($uy, [$core yMax] / $dbu)}]
+  create_blockage -region [list $lx $ly $ux $uy]
+}

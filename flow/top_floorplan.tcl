@@ -1,0 +1,133 @@
+# Top level floorplan
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the netlist with the partition abstract
+read_physical
+read_views slow
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+source $wire_rc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Size the die from the partition outline: two columns with a channel between them, the
+# spine taking what the 1.6:1 aspect leaves between the rows
+set partition [$db findMaster ibe_channel]
+set partition_w [expr {[$partition getWidth] / $dbu}]
+set partition_h [expr {[$partition getHeight] / $dbu}]
+set margin_x [snap $edge_margin 0 $site_width up]
+set margin_y [snap $edge_margin 0 $row_height up]
+set die_width [snap [expr {2 * $partition_w + $channel_width + 2 * $margin_x}] 0 $site_width up]
+set die_height [snap [expr {$die_width / $die_aspect}] 0 0.42 up]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Read the core edges, which hold the partitions
+set core [$block getCoreArea]
+set core_ly [expr {[$core yMin] / $dbu}]
+set core_uy [expr {[$core yMax] / $dbu}]
+set spine_ly [expr {$core_ly + $partition_h}]
+set spine_uy [expr {$core_uy - $partition_h}]
+puts [format "outline: die %.2f x %.2f um, partitions %.2f x %.2f um, spine %.2f um high" \
+  $die_width $die_height $partition_w $partition_h [expr {$spine_uy - $spine_ly}]]
+
+# Make routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layers($design)
+
+# Place the partitions in two rows about the spine, the south row mirrored so that every
+# partition's pins face the spine
+set west_x $margin_x
+set east_x [snap [expr {$margin_x + $partition_w + $channel_width}] 0 $site_width down]
+set north_y $spine_uy
+set partitions [instances_of ibe_channel]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+# The partition's number is the first number in its instance name.
+set slots [list \
+  [list $west_x $north_y R0] [list $east_x $north_y R0] \
+  [list $west_x $core_ly MX] [list $east_x $core_ly MX]]
+foreach inst $partitions {
+  regexp {(\d+)} [$inst getName] -> number
+  lassign [lindex $slots $number] x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Keep the top's cells a few rows off the partition edges, where their pins are
+foreach inst $partitions {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([$box xMin] / $dbu - $partition_keepout, $margin_x)}] \
+    [expr {max([$box yMin] / $dbu - $partition_keepout, $margin_y)}] \
+    [expr {min([$box xMax] / $dbu + $partition_keepout, $die_width - $margin_x)}] \
+    [expr {min([$box yMax] / $dbu + $partition_keepout, $die_height - $margin_y)}]]
+}
+
+# Place the code table west of the centre against the north spine edge, pins facing south,
+# beside the stretch of u_channel0's edge that has no pins
+lassign $partition_pin_span pins_start pins_end
+set centre_x [expr {$die_width / 2}]
+set code_table [lindex [instances_of $code_sram] 0]
+set code_w [expr {[[$code_table getMaster] getWidth] / $dbu}]
+set code_h [expr {[[$code_table getMaster] getHeight] / $dbu}]
+set code_x [snap [expr {$centre_x - $channel_width / 2 - 60.0 - $code_w}] 0 $site_width down]
+set code_y [snap [expr {$spine_uy - $partition_keepout - $code_h}] $core_ly $row_height down]
+if {$code_x < $west_x + $pins_end + $keepout} {
+  error "code table would stand in front of u_channel0's pins"
+}
+place_macro -macro_name [$code_table getName] -location [list $code_x $code_y] -orientation R0 -exact
+
+# Place the echo FIFO east of u_channel3's pins against the south spine edge, flipped so that
+# its pins face north, leaving the east end for the decoder and the link clock domain
+set fifo [lindex [instances_of $fifo_sram] 0]
+set fifo_w [expr {[[$fifo getMaster] getWidth] / $dbu}]
+set fifo_x [snap [expr {$east_x + $pins_end + 4 * $keepout}] 0 $site_width up]
+set fifo_y [snap [expr {$spine_ly + $partition_keepout}] $core_ly $row_height up]
+if {$fifo_x + $fifo_w > $die_width - $margin_x - 60.0} {
+  error "echo FIFO leaves no room at the east end"
+}
+place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation MX -exact
+foreach inst [list $code_table $fifo] {
+  $inst setPlacementStatus FIRM
+  keep_out $inst $keepout $pin_side_keepout
+}
+
+# Remove rows under the partitions and SRAMs, and those beside a partition edge, where the
+# partition's TopMetal1 leaves the rails no strap to reach
+cut_rows -halo_width_x $partition_keepout -halo_width_y $partition_keepout
+
+# Place the front-end pins on the west edge and the link and test pins on the east edge,
+# both around the spine, with each clock at the middle of its group
+set pin_band 200.0
+set band_ly [expr {$spine_ly - $pin_band}]
+set band_uy [expr {$spine_uy + $pin_band}]
+set west_ports [get_ports {fe_* sample_clk sample_rst_n}]
+set east_ports [get_ports {echo_* cfg_* scan_* test_mode bist_* link_clk link_rst_n}]
+if {[llength $west_ports] + [llength $east_ports] != [llength [$block getBTerms]]} {
+  error "[llength [$block getBTerms]] ports, of which [expr {[llength $west_ports] + [llength $east_ports]}] have an edge"
+}
+set spine_y [snap [expr {($spine_ly + $spine_uy) / 2}] 0 0.42 down]
+place_pin -pin_name sample_clk -layer $pin_layer($design) -location [list 0.4 $spine_y] \
+  -pin_size {0.8 0.2} -force_to_die_boundary -placed_status
+place_pin -pin_name link_clk -layer $pin_layer($design) -location [list [expr {$die_width - 0.4}] $spine_y] \
+  -pin_size {0.8 0.2} -force_to_die_boundary -placed_status
+set_io_pin_constraint -pin_names [delete_from_list $west_ports [get_ports sample_clk]] -region left:$band_ly-$band_uy
+set_io_pin_constraint -pin_names [delete_from_list $east_ports [get_ports link_clk]] -region right:$band_ly-$band_uy
+place_pins -hor_layers $pin_layer($design) -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# Swap the flops for their scan twins before the power grid exists
+source flow/scan_swap.tcl
+
+save_stage 1_floorplan

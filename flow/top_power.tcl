@@ -1,0 +1,42 @@
+# Top level power grid
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db $results/1_floorplan.odb
+
+# Connect cell, SRAM and partition supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: rails and TopMetal1 in the spine and channel, TopMetal2 over the whole
+# die as the top's supply pins, fed at its west and east ends
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Cross the spine SRAMs' Metal4 supply pins with Metal5, as in the partition
+define_pdn_grid -name sram -macro -cells $srams($design) -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Join the partitions' TopMetal1 supply pins to the TopMetal2 straps above them
+define_pdn_grid -name partition -macro -cells ibe_channel -grid_over_boundary -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Check that every SRAM and partition supply pin reached the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_power
