@@ -1,0 +1,88 @@
+# Layout of both levels with laypnr
+
+PNR_THREADS := 6
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -exit
+
+CHANNEL_NETLIST ?= build/synth/ihp/channel/synth.v
+TOP_NETLIST ?= build/synth/ihp/top/synth.v
+CHANNEL_SDC ?= constraints/ibe_channel.sdc
+TOP_SDC ?= constraints/ibe_top.sdc
+
+CHANNEL_PNR = build/pnr/ibe_channel
+TOP_PNR = build/pnr/ibe_top
+PNR_CORNERS = slow typ fast
+PNR_COMMON = flow/settings.tcl tools/pnr.mk
+
+# The flow reads the SDC in its own mode, with scan_en and test_mode free.
+CHANNEL_ENV = DESIGN=ibe_channel NETLIST=$(CHANNEL_NETLIST) SDC=$(CHANNEL_SDC) IBE_KIT=ihp IBE_MODE=flow
+TOP_ENV = DESIGN=ibe_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) IBE_KIT=ihp IBE_MODE=flow
+
+.PHONY: pnr pnr-channel pnr-top pnr-abstract pnr-check pnr-check-cases
+
+pnr: pnr-channel pnr-top pnr-check pnr-check-cases
+
+pnr-channel: $(CHANNEL_PNR)/4_place.odb pnr-abstract $(CHANNEL_PNR)/4_place.png
+
+pnr-top: $(TOP_PNR)/4_place.odb $(TOP_PNR)/4_place.png
+
+CHANNEL_ABSTRACT = $(CHANNEL_PNR)/ibe_channel.lef $(foreach corner,$(PNR_CORNERS),$(CHANNEL_PNR)/ibe_channel_$(corner).lib)
+
+pnr-abstract: $(CHANNEL_ABSTRACT)
+
+# Channel partition
+$(CHANNEL_PNR)/1_floorplan.odb: flow/channel_floorplan.tcl flow/scan_swap.tcl $(CHANNEL_NETLIST) $(CHANNEL_SDC) $(PNR_COMMON)
+	mkdir -p $(CHANNEL_PNR)
+	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/1_floorplan.log flow/channel_floorplan.tcl
+
+$(CHANNEL_PNR)/2_power.odb: flow/channel_power.tcl $(CHANNEL_PNR)/1_floorplan.odb
+	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/2_power.log flow/channel_power.tcl
+
+$(CHANNEL_PNR)/3_scan.odb: flow/scan.tcl $(CHANNEL_PNR)/2_power.odb
+	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/3_scan.log flow/scan.tcl
+
+$(CHANNEL_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(CHANNEL_PNR)/3_scan.odb
+	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/4_place.log flow/place.tcl
+
+# Each corner's view is written in a session of its own, so that no corner's clock-to-output
+# leaks into another's view. The slow session also writes the LEF.
+$(CHANNEL_PNR)/ibe_channel.lef: $(CHANNEL_PNR)/ibe_channel_slow.lib ;
+
+$(CHANNEL_PNR)/ibe_channel_%.lib: flow/abstract.tcl $(CHANNEL_PNR)/4_place.odb
+	env $(CHANNEL_ENV) CORNER=$* IBE_VIEWS=1 $(PNR) -log $(CHANNEL_PNR)/abstract_$*.log flow/abstract.tcl
+
+# Top level
+$(TOP_PNR)/1_floorplan.odb: flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(PNR_COMMON) $(CHANNEL_ABSTRACT)
+	mkdir -p $(TOP_PNR)
+	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/1_floorplan.log flow/top_floorplan.tcl
+
+$(TOP_PNR)/2_power.odb: flow/top_power.tcl $(TOP_PNR)/1_floorplan.odb
+	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/2_power.log flow/top_power.tcl
+
+$(TOP_PNR)/3_scan.odb: flow/scan.tcl $(TOP_PNR)/2_power.odb
+	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/3_scan.log flow/scan.tcl
+
+$(TOP_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(TOP_PNR)/3_scan.odb
+	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/4_place.log flow/place.tcl
+
+# Pictures, from the DEF
+build/pnr/%/4_place.png: build/pnr/%/4_place.odb flow/picture.tcl
+	env DESIGN=$* STAGE=4_place $(PNR_PICTURE) -log build/pnr/$*/picture.log flow/picture.tcl
+
+# Floorplan and scan check of both placed levels
+pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
+	env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def $(PNR) flow/check_floorplan.tcl
+	env DESIGN=ibe_top DEF=$(TOP_PNR)/4_place.def $(PNR) flow/check_floorplan.tcl
+
+# The check must fail on each bad input in tests/cases, on the item that the case names
+CHECK_CASES = build/pnr/check_cases
+pnr-check-cases: $(CHANNEL_PNR)/4_place.odb
+	mkdir -p $(CHECK_CASES)
+	sed -f tests/cases/floorplan_mask_unflipped.sed $(CHANNEL_PNR)/4_place.def > $(CHECK_CASES)/mask_unflipped.def
+	if env DESIGN=ibe_channel DEF=$(CHECK_CASES)/mask_unflipped.def $(PNR) flow/check_floorplan.tcl \
+	    > $(CHECK_CASES)/mask_unflipped.log 2>&1; then echo "check passed a bad input"; exit 1; fi
+	grep "FAIL  macro/.*mask_bank" $(CHECK_CASES)/mask_unflipped.log
+	if env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def SETTINGS=tests/cases/floorplan_top_layer.tcl \
+	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
+	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
+	@echo "check cases: the check failed on every bad input"
