@@ -27,7 +27,6 @@ set srams(ibe_channel) [list $sample_sram $mask_sram]
 set srams(ibe_top) [list $code_sram $fifo_sram]
 
 # Corners: cell library and SRAM view of each
-set corners {slow typ fast}
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(typ) typ_1p20V_25C
 set cell_corner(fast) fast_1p32V_m40C
@@ -48,6 +47,8 @@ set channel_width 30.0
 set edge_margin 25.0
 set die_aspect 1.6
 set max_chain_length 1250
+
+# Keep-outs and placement density
 set keepout 10.0
 set pin_side_keepout 2.0
 set partition_keepout 4.0

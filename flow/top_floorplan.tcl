@@ -36,6 +36,10 @@ set spine_ly [expr {$core_ly + $partition_h}]
 set spine_uy [expr {$core_uy - $partition_h}]
 puts [format "outline: die %.2f x %.2f um, partitions %.2f x %.2f um, spine %.2f um high" \
   $die_width $die_height $partition_w $partition_h [expr {$spine_uy - $spine_ly}]]
+set fifo_h [expr {[[$db findMaster $fifo_sram] getHeight] / $dbu}]
+if {$spine_uy - $spine_ly < $fifo_h + 2 * ($partition_keepout + $keepout)} {
+  error "the spine is too low for the echo FIFO"
+}
 
 # Make routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -104,6 +108,38 @@ foreach inst [list $code_table $fifo] {
   keep_out $inst $keepout $pin_side_keepout
 }
 
+# Swap the flops for their scan twins before the power grid exists
+source flow/scan_swap.tcl
+
+# Guide the spine's units from west to east as the data flows: the front-end port registers
+# within 300 um of their pins, the BIST controller and echo merger at the centre, and the
+# configuration decoder and link output at the east end beside the FIFO. The regions are
+# inclusive, so other cells may also stand in them.
+proc guide {name units lx ux} {
+  global spine_ly spine_uy dbu
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($spine_ly * $dbu)}] \
+    [expr {round($ux * $dbu)}] [expr {round($spine_uy * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach unit $units {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts [format "guide: %s, %d cells from x = %.0f to %.0f um" $name $count $lx $ux]
+}
+set core_lx [expr {[$core xMin] / $dbu}]
+set core_ux [expr {[$core xMax] / $dbu}]
+guide front_end u_frontend_ports $core_lx [expr {$core_lx + 300.0}]
+guide centre {u_bist_controller u_echo_merger} [expr {$centre_x - 400.0}] [expr {$centre_x + 400.0}]
+guide link_end {u_config_decoder u_link_output} $fifo_x $core_ux
+
 # Remove rows under the partitions and SRAMs, and those beside a partition edge, where the
 # partition's TopMetal1 leaves the rails no strap to reach
 cut_rows -halo_width_x $partition_keepout -halo_width_y $partition_keepout
@@ -126,8 +162,5 @@ place_pin -pin_name link_clk -layer $pin_layer($design) -location [list [expr {$
 set_io_pin_constraint -pin_names [delete_from_list $west_ports [get_ports sample_clk]] -region left:$band_ly-$band_uy
 set_io_pin_constraint -pin_names [delete_from_list $east_ports [get_ports link_clk]] -region right:$band_ly-$band_uy
 place_pins -hor_layers $pin_layer($design) -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
-
-# Swap the flops for their scan twins before the power grid exists
-source flow/scan_swap.tcl
 
 save_stage 1_floorplan

@@ -5,3 +5,7 @@ trial-k8-sky130-channel,2026-12-22,ibe_channel,sky130,synthesis,-2.427,-1192.661
 trial-k8-sky130-top,2026-12-22,ibe_top,sky130,synthesis,-1.644,-166.659,,,,3298,429176,"reference; ibe_channel as a black box; area includes 381425 um2 of SRAM"
 trial-k4-ihp-channel,2026-12-22,ibe_channel,ihp,synthesis,-0.671,-33.762,,,,24670,713566,"LANES = 4 from a copy of the package; area includes 356459 um2 of SRAM"
 trial-k4-sky130-channel,2026-12-22,ibe_channel,sky130,synthesis,-2.561,-719.975,,,,24792,1749112,"LANES = 4 from a copy of the package; reference"
+pnr-channel-grid-60,2026-12-22,ibe_channel,ihp,placement,0.629,0.000,,,,41378,928410,"TopMetal1 straps 60 um apart: static drop 5.28% VDD, 5.61% VSS (vectorless); area includes 356459 um2 of SRAM"
+pnr-channel-place,2026-12-22,ibe_channel,ihp,placement,0.629,0.000,,,,41378,928410,"K = 8; outline 1735.68 x 964.00 um; utilization 56.2%; chains 819/819/819/818; drop 1.14% (vectorless); area includes 356459 um2 of SRAM; ideal clocks"
+pnr-top-place,2026-12-22,ibe_top,ihp,placement,-1.720,-22.881,,,,6720,298342,"die 3552.48 x 2220.54 um; utilization 33.5% less partitions; misses start at test_mode in the flow mode; drop 1.43%; area includes 145755 um2 of SRAM; ideal clocks"
+pnr-top-place-guided,2026-12-22,ibe_top,ihp,placement,-1.689,-100.859,,,,7349,308989,"spine regions for front-end registers, merger and link end; TopMetal2 straps 20 um; drop 1.16%; misses start at test_mode or scan_en or end at partition scan_out; area includes 145755 um2 of SRAM; ideal clocks"
