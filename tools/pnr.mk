@@ -12,7 +12,7 @@ TOP_SDC ?= constraints/ibe_top.sdc
 CHANNEL_PNR = build/pnr/ibe_channel
 TOP_PNR = build/pnr/ibe_top
 PNR_CORNERS = slow typ fast
-PNR_COMMON = flow/settings.tcl tools/pnr.mk
+PNR_COMMON = flow/settings.tcl tools/pnr.mk constraints/ihp.sdc
 
 # The flow reads the SDC in its own mode, with scan_en and test_mode free.
 CHANNEL_ENV = DESIGN=ibe_channel NETLIST=$(CHANNEL_NETLIST) SDC=$(CHANNEL_SDC) IBE_KIT=ihp IBE_MODE=flow
