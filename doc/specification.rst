@@ -49,9 +49,11 @@ Shots and windows
 
 The shot sequencer in the top starts shot 0 in the cycle after the run bit
 (``CTRL.RUN``) reaches the sample domain, and a new shot every shot period while
-the bit stays set. Clearing the bit lets the current shot finish and starts no
-new one. Setting it again restarts the shot number at 0. The shot number is
-8 bits and wraps.
+the bit stays set. The sequencer reads the bit at every shot boundary.
+Clearing it lets the current shot finish and starts no new one. Setting it
+again after that restarts the shot number at 0, but clearing and setting it
+within one shot period has no effect, and the numbering goes on. The shot
+number is 8 bits and wraps.
 
 The window of a shot is the 512 cycles (4,096 samples) that follow its start.
 Each channel announces its window on ``fe_blank``: ``fe_blank[n]`` is low at
@@ -333,6 +335,10 @@ least 32 words of the FIFO are free. Otherwise it drops the whole shot, counts
 it in a 6-bit saturating counter, and carries the count in every record of the
 next shot that it writes. The count then starts again from 0.
 
+The merger takes the results of the newest shot for which all four channels
+have reported. Shots that complete while a FIFO reset holds the write pointer
+are dropped and counted like any other.
+
 The FIFO holds 256 words, eight shots. An echo record is two words, the upper
 half of the beat first. The link output presents a beat when it holds both
 words of a record, and holds ``echo_data`` steady while ``echo_valid`` is high
@@ -391,9 +397,9 @@ is clocked from ``sample_clk`` through its BIST clock pin, and its read data is
 compared in a ``sample_clk`` flop.
 
 A rising edge of ``bist_start`` runs a March C- test over every SRAM, first
-the 512-word memories and then the 256-word ones, with the data background
-all zeros and then all ones in each element:
-up(w0), up(r0, w1), down(r1, w0), down(r0). Each partition's collar compares
+the 512-word memories and then the 256-word ones. The four elements
+up(w0), up(r0, w1), down(r1, w0) and down(r0) run with the data background
+all zeros, and then again with every bit inverted. Each partition's collar compares
 its own read data and keeps a sticky fail bit, and ``bist_fail`` is the OR of
 all of them and of the top's. ``bist_done`` rises when the test ends and stays
 high until ``bist_mode`` falls or a new start. After ``bist_mode`` falls, the
