@@ -7,6 +7,7 @@ LEVELS := ibe_channel ibe_top
 
 all: synth pnr
 
+include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/equiv.mk
