@@ -231,7 +231,7 @@ sample ``16v + j``. The shot's code and shot number are held with its bank.
 The mask bank is single-port. From pass 2 on, the pass reads a mask word in one
 cycle and writes it back, updated, in another, and these alternate with the
 reads, which exactly matches eight samples a cycle. Pass 1 writes nothing
-back, so its write slots take the detector's last 16 mask words of the same
+back, so its write slots take the detector's last mask words of the same
 shot, which leave the delay line after the window has ended. Pass 1 reads
 those words about 500 cycles after it starts.
 

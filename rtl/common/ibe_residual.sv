@@ -138,16 +138,27 @@ module ibe_residual
     for (int e = 0; e < ENTRIES; e++) begin
       logic [9:0] word_offset;
       logic       in_reach;
-      logic [5:0] window_base;
+      logic [7:0] window_present;
+      logic [7:0] window_sign;
       logic [3:0] pick;
 
+      // Take the eight chips around the word
       word_offset = {1'b0, stage1_word} - {1'b0, echo_lag[e][LAG_BITS-1:3]};
       in_reach = echo_valid[e] && word_offset <= 10'd8;
-      window_base = {word_offset[3:0], 2'b00};
+      window_present = '0;
+      window_sign = '0;
+      for (int u = 0; u <= 8; u++) begin
+        if (word_offset[3:0] == 4'(u)) begin
+          window_present = CHIP_PRESENT[4*u +: 8];
+          window_sign = chip_sign[4*u +: 8];
+        end
+      end
+
+      // Pick each sample's chip, which depends on the lag alone
       for (int j = 0; j < 8; j++) begin
         pick = (4'(j) + 4'd8 - {1'b0, echo_lag[e][2:0]}) >> 1;
-        lane_on[e][j] = in_reach && CHIP_PRESENT[window_base + 6'(pick)];
-        lane_sign[e][j] = in_reach && chip_sign[window_base + 6'(pick)];
+        lane_on[e][j] = in_reach && window_present[pick[2:0]];
+        lane_sign[e][j] = in_reach && window_sign[pick[2:0]];
       end
     end
   end

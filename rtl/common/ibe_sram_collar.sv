@@ -1,7 +1,5 @@
 // Window memories and their collar
-module ibe_sram_collar
-  import ibe_pkg::*;
-(
+module ibe_sram_collar (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        bist_rst_n,

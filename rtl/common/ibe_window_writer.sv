@@ -1,7 +1,5 @@
 // Window writer
-module ibe_window_writer
-  import ibe_pkg::*;
-(
+module ibe_window_writer (
   input  logic        clk,
   input  logic        reset_n,
 
