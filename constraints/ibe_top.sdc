@@ -143,10 +143,18 @@ if {$mode eq "flow"} {
   set_input_delay {*}$sample_outside -min 0.0 $test_controls
   set_input_delay {*}$link_outside -max $link_delay -add_delay $test_controls
   set_input_delay {*}$link_outside -min 0.0 -add_delay $test_controls
+  # scan_en changes only between shift and capture, which run at 25 MHz, and test_mode never while
+  # the clocks run, so setup from both is bounded by the shift period. Hold keeps the delays above.
+  set_max_delay 40.0 -from $test_controls
 }
 
 # Asynchronous inputs
 set async_bound $sample_period
+# The flow variant leaves test_mode free, so the reset pins also reach every register through the
+# bypass multiplexers, as in scan shift. Bound them by the shift period there.
+if {$mode eq "flow"} {
+  set async_bound 40.0
+}
 set async_inputs {sample_rst_n link_rst_n bist_start}
 if {$mode in {func flow}} {
   lappend async_inputs bist_mode

@@ -28,8 +28,8 @@ Port               Dir    Width  Clock         Edge    Function
 ``scan_out``       out    20     both          East    Scan chain outputs
 ``scan_en``        in     1      both          East    Scan shift enable
 ``test_mode``      in     1      static        East    Bypasses the reset synchronizers
-``bist_mode``      in     1      sample_clk    East    Memory BIST mode
-``bist_start``     in     1      sample_clk    East    A rising edge starts the test
+``bist_mode``      in     1      async         East    Memory BIST mode, synchronized
+``bist_start``     in     1      async         East    A rising edge starts the test
 ``bist_done``      out    1      sample_clk    East    The test has ended
 ``bist_fail``      out    1      sample_clk    East    A read compare failed
 =================  =====  =====  ============  ======  ===========================================

@@ -467,6 +467,7 @@ by location after global placement. A chain holds at most 1,250 flops. A
 partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the
 top has four of its own, three on ``sample_clk`` and one on ``link_clk``. The
 top's ``scan_in`` and ``scan_out`` carry all 20 chains, partition n on bits
-4n to 4n+3 and the top's own on bits 16 to 19. No chain crosses a clock
+4n to 4n+3 and the top's own on bits 16 to 19, of which bit 19 is the
+``link_clk`` chain. No chain crosses a clock
 domain, and none ends on the first stage of a synchronizer. In ``test_mode``
 the reset synchronizers are bypassed.
