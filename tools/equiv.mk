@@ -1,0 +1,92 @@
+# Equivalence of the layout netlists with the RTL
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+EQUIV = build/equiv
+EQUIV_THREADS = 3
+EQUIV_WALL_S = 1200
+EQUIV_RSS_GB = 16
+
+# One step at a time, also under make -j, to stay within three threads
+EQUIV_LOCK = flock $(EQUIV)/run.lock
+
+# Sources with the package first, and the slow views with the macros last
+EQUIV_SOURCES = rtl/common/ibe_pkg.sv $(filter-out rtl/common/ibe_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/ihp/*.sv)))
+EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+EQUIV_LIBERTY = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Clocks and black boxes of each level
+EQUIV_CLOCKS_channel = sample_clk
+EQUIV_CLOCKS_top = sample_clk link_clk
+EQUIV_BOXES_top = --blackbox ibe_channel
+
+# The netlist of each level is found in its layout folder when the check runs, unless
+# EQUIV_NETLIST_channel or EQUIV_NETLIST_top names one.
+EQUIV_NETLIST_channel ?=
+EQUIV_NETLIST_top ?=
+
+EQUIV_LEVELS = equivalence-channel equivalence-top
+
+.PHONY: equivalence $(EQUIV_LEVELS)
+
+equivalence: $(EQUIV_LEVELS)
+	@cat $(EQUIV)/ibe_channel/result.txt $(EQUIV)/ibe_top/result.txt
+
+# Reference of each level, with the scan outputs left out
+$(EQUIV)/ibe_channel/in/ref.v $(EQUIV)/ibe_top/in/ref.v: $(EQUIV)/ibe_%/in/ref.v: $(EQUIV_SOURCES) tools/equiv.mk
+	@mkdir -p $(@D)
+	@echo "equivalence: reference of ibe_$*"
+	@$(EQUIV_LOCK) $(GATESYN) ref --top ibe_$* $(addprefix --lib ,$(EQUIV_LIBERTY)) $(EQUIV_BOXES_$*) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) --findings $(@D)/findings.txt -o $@ $(EQUIV_SOURCES) \
+	  > $(EQUIV)/ibe_$*/ref.log 2>&1 || { tail -20 $(EQUIV)/ibe_$*/ref.log; exit 1; }
+
+# Synthesis of each level again, as the flow runs it, with the stages that guide the proof
+$(EQUIV)/ibe_channel/in/stages/hints.lec $(EQUIV)/ibe_top/in/stages/hints.lec: $(EQUIV)/ibe_%/in/stages/hints.lec: \
+    tools/synth.tcl tools/equiv_synth.tcl constraints/ibe_%.sdc constraints/ihp.sdc $(EQUIV_SOURCES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "equivalence: synthesis of ibe_$* with its stages"
+	@$(EQUIV_LOCK) $(GATESYN) tools/equiv_synth.tcl ihp $* out=$(EQUIV)/ibe_$*/synth stages=$(@D) \
+	  > $(EQUIV)/ibe_$*/synth.log 2>&1 || { tail -20 $(EQUIV)/ibe_$*/synth.log; exit 1; }
+
+# Check the latest layout stage of a level. A stage without a netlist of its own gets one
+# written from its database. eqcheck refuses paths through the build link and inputs in
+# its working folder, so it runs in the real folder with the inputs in in/.
+$(EQUIV_LEVELS): equivalence-%: $(EQUIV)/ibe_%/in/ref.v $(EQUIV)/ibe_%/in/stages/hints.lec \
+    tools/equiv_job.yaml tools/equiv_netlist.tcl tools/equiv_ports.tcl
+	@set -o pipefail; exec 9> $(EQUIV)/run.lock; flock 9; \
+	design=ibe_$*; layout=build/pnr/$$design; work=$(EQUIV)/$$design; \
+	netlist="$(EQUIV_NETLIST_$*)"; stage=given; \
+	if [ -z "$$netlist" ]; then \
+	  stage=$$(ls $$layout 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[A-Za-z0-9_]*\)\.\(odb\|v\)$$/\1/p' | sort -V -u | tail -1); \
+	  if [ -z "$$stage" ]; then echo "equivalence: no layout stage in $$layout"; exit 1; fi; \
+	  netlist=$$layout/$$stage.v; \
+	  if [ ! -f $$netlist ] || [ $$netlist -ot $$layout/$$stage.odb ]; then \
+	    netlist=$$work/$$stage.v; \
+	    echo "equivalence: $$design netlist written from $$layout/$$stage.odb"; \
+	    env ODB=$$layout/$$stage.odb NETLIST=$$netlist laypnr -threads $(EQUIV_THREADS) -no_splash -exit \
+	      tools/equiv_netlist.tcl > $$work/netlist.log 2>&1 || { tail -20 $$work/netlist.log; exit 1; }; \
+	  fi; \
+	fi; \
+	if [ ! -f $$netlist ]; then echo "equivalence: no netlist $$netlist"; exit 1; fi; \
+	echo "equivalence: $$design stage $$stage, netlist $$netlist"; \
+	if ! cmp -s $$work/synth/synth.v build/synth/ihp/$*/synth.v; then \
+	  echo "equivalence: note that the sources now give a netlist other than build/synth/ihp/$*/synth.v, so the layout may be older than the RTL"; \
+	fi; \
+	tclsh tools/equiv_ports.tcl $$netlist $$work/in/net.v scan_out || exit 1; \
+	liberty=$$(realpath -e $(EQUIV_LIBERTY) | sed "s/.*/'&'/" | paste -sd , - | sed 's/,/, /g') || exit 1; \
+	clocks=$$(printf "'%s'\n" $(EQUIV_CLOCKS_$*) | paste -sd , - | sed 's/,/, /g'); \
+	sed -e "s|@DESIGN@|$$design|" -e "s|@LIBERTY@|$$liberty|" -e "s|@CLOCKS@|$$clocks|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@RSS_GB@|$(EQUIV_RSS_GB)|" \
+	  tools/equiv_job.yaml > $$work/job.yaml; \
+	real=$$(realpath $$work); \
+	echo "equivalence: $$design proof in $$real, at most $(EQUIV_WALL_S) s"; \
+	start=$$(date +%s); \
+	(cd $$real && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	case $$status in 0) result=equal ;; 1) result=different ;; 2) result=undecided ;; 3|4) result=refused ;; *) result=failed ;; esac; \
+	printf "equivalence: %-11s %-9s %-9s exit %d, %d s\n" $$design $$stage $$result $$status $$seconds | tee $$work/result.txt; \
+	if [ $$status -ne 0 ]; then grep -h 'Verdict\|diagnosis' $$real/eqcheck.out | cut -c1-400; exit 1; fi
