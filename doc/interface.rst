@@ -165,8 +165,13 @@ Resets and the ports
 ``sample_rst_n`` and ``link_rst_n`` are asserted asynchronously, must stay low
 for at least 80 ns, and are released through synchronizers. While
 ``link_rst_n`` is low, ``echo_valid`` and ``cfg_ready`` are 0. While the sample
-domain is in reset, ``cfg_ready`` is 0 from the second or third link edge
-after ``sample_rst_n`` falls, and no record leaves. The first access after a reset ends is handled as any other,
+domain is in reset, ``cfg_ready`` is 0 from the third or fourth link edge
+after ``sample_rst_n`` falls, since the reset crosses into the link domain
+through a two-flop synchronizer and ``cfg_ready`` is a registered output. It
+stays 0 until the sample domain's release has crossed back the same way. A
+word taken in those first edges is handled by the decoder as usual, and a
+register write in it is dropped as the Requests table says. No record leaves
+while the sample domain is in reset. The first access after a reset ends is handled as any other,
 once ``cfg_ready`` is high again.
 
 Partition ports

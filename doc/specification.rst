@@ -360,7 +360,7 @@ Event                             Effect
                                   handshake's link side are reset two to three link
                                   cycles later, which empties the FIFO and drops a
                                   write still waiting to cross. ``cfg_ready`` falls
-                                  on a ``link_clk`` edge
+                                  on the third or fourth ``link_clk`` edge
 ``link_rst_n`` low                The link domain is reset, ``cfg_ready`` and
                                   ``echo_valid`` fall at once. In the sample domain
                                   the FIFO write pointer and the handshake's sample
