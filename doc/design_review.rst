@@ -7,7 +7,8 @@ the budgets. A second reading of the plan added four cases (R2-1 to R2-4).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
-run has passed on the design as it stands.
+run has passed on the design as it stands, in the bench runs made on the RTL
+of the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ run has passed on the design as it stands.
        and each channel has a result register written after the last pass
      - ``test=edges`` (pass-1 echoes subtracted through pass 2, pass 3 run),
        ``test=workload``
-     - open
+     - passed
    * - DR-02
      - Echoes at lags 1,000 and 1,005 fall in one lane group, so whether both
        are kept depends on the group boundaries and on K
@@ -37,7 +38,7 @@ run has passed on the design as it stands.
        at least 8 lags apart and a group holds at most one
      - ``test=edges`` (pairs 5, 7, 8 and 9 lags apart at every alignment),
        unit bench of the correlator and peak unit
-     - open
+     - passed
    * - DR-03
      - The detector releases mask bits after the window ends into a bank
        whose single port the pass is using
@@ -46,28 +47,28 @@ run has passed on the design as it stands.
        and pass 1's free write slots take the last mask words
      - ``test=edges`` (pulses ending 0, 1 and 32 samples after the window,
        one across its end)
-     - open
+     - passed
    * - DR-04
      - K = 5, 6 or 7 breaks the 8-sample read schedule and the mask word
        alignment
      - Medium
      - K is 4 or 8, checked at elaboration
      - Elaboration with K = 6 fails; bench at K = 8, trial synthesis at K = 4
-     - open
+     - K = 6 stops elaboration; no bench run at K = 4
    * - DR-05
      - The latency budget counted 20 sample cycles for 16 beats and left out
        the front-end registers
      - Medium
      - Budget restated at about 1,690 cycles
      - ``FIGURE echo_latency_cycles`` in ``test=workload``
-     - open
+     - passed (1,626 cycles)
    * - DR-06
      - The shot number on the records came from the sequencer, which has
        moved on to the next shot when the list leaves
      - Medium
      - The shot number is held with its bank
      - Shot numbers of every record checked in ``test=workload``
-     - open
+     - passed
    * - DR-07
      - A reset of one domain alone moves one FIFO pointer several Gray bits
        at once, repeats or corrupts a configuration write, and leaves
@@ -76,7 +77,7 @@ run has passed on the design as it stands.
      - Each reset is synchronized into both domains and clears both sides of
        the FIFO and of the handshake; ``cfg_ready`` is a link-domain flop
      - ``test=resets`` and ``test=reset_sweep``
-     - open
+     - passed
    * - DR-08
      - ``echo_ready`` low for eight shots fills the FIFO, and a waiting merger
        would let a bank with an unprocessed shot be overwritten
@@ -84,7 +85,7 @@ run has passed on the design as it stands.
      - The merger copies the results into its own buffer and writes a shot
        only when 32 words are free, else drops and counts it
      - ``test=backpressure``
-     - open
+     - passed
    * - DR-09
      - Raising ``bist_mode`` mid-window meets a ``BIST_EN`` change with an
        access, and after BIST the FIFO holds march patterns
@@ -93,7 +94,7 @@ run has passed on the design as it stands.
        high, ``BIST_EN`` moved two cycles inside that reset, FIFO port B
        compared on ``sample_clk``
      - ``test=bist``; ``bist`` mode timing in sign-off
-     - open
+     - passed
    * - DR-10
      - Evaluating all 4,096 lags needs 8 more cycles after the last read, and
        lags with one or no clean chip outrank real echoes
@@ -102,7 +103,7 @@ run has passed on the design as it stands.
        clean chips to score
      - ``test=edges`` (echo in the last 63 lags, every chip erased);
        ``FIGURE pass_gap_cycles``
-     - open
+     - passed
    * - DR-11
      - With scan flops and the tree, the partition reaches 68 to 70% instead
        of 62%
@@ -124,7 +125,7 @@ run has passed on the design as it stands.
      - Shared chip sums and carry-save trees; K chosen at the first
        synthesis
      - Trial synthesis at K = 8 and K = 4, cells per unit
-     - open
+     - done: K = 8 at 34,262 cells, K = 4 at 22,551; K = 8 kept for the goals
    * - DR-14
      - 284 port registers and their buffers do not fit within 100 um of the
        west pins
@@ -150,7 +151,7 @@ run has passed on the design as it stands.
        only the threshold test
      - ``test=edges`` and ``test=workload`` (pass-1 echoes reported after
        passes 2 and 3)
-     - open
+     - passed
    * - R2-2
      - A link reset during a shot's FIFO writes leaves an odd number of words
        behind, and every later beat joins halves of two records
@@ -158,7 +159,7 @@ run has passed on the design as it stands.
      - A FIFO reset makes the merger abandon and count its shot and clears
        the link output's word pairing
      - ``test=resets`` (link reset mid-burst, sample reset with one word held)
-     - open
+     - passed
    * - R2-3
      - A sample reset that clears ``cfg_ready`` asynchronously just before a
        link edge makes the sender and the decoder disagree on a transfer
@@ -168,7 +169,7 @@ run has passed on the design as it stands.
        into the other domain
      - ``test=resets`` (sample reset with a word waiting),
        ``test=reset_sweep``
-     - open
+     - passed
    * - R2-4
      - A configuration write to the single-port code table meets the
        sequencer's read, so either the shot's code or the write is lost
@@ -177,4 +178,4 @@ run has passed on the design as it stands.
        handshake, and a read of the same entry returns the old code
      - ``test=config`` (write colliding with the read of the same and of
        another entry)
-     - open
+     - passed
