@@ -317,6 +317,7 @@ module ibe_channel
   ibe_correlator u_correlator (
     .clk           (sample_clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .group_valid   (group_valid),
     .group_last    (group_last),
@@ -333,6 +334,7 @@ module ibe_channel
   ibe_peak_unit u_peak_unit (
     .clk         (sample_clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .pass_start  (pass_start),
     .score_valid (score_valid),
     .score_lag   (score_lag),

@@ -4,6 +4,7 @@ module ibe_correlator
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          pass_start,
   input  logic                          group_valid,
@@ -22,6 +23,7 @@ module ibe_correlator
   // Groups shifted in before the line holds a whole lag group
   localparam int FILL_GROUPS = CODE_SAMPLES / LANES;
   localparam int FILL_BITS = $clog2(FILL_GROUPS + 1);
+  localparam int LANE_BITS = $clog2(LANES);
 
   logic                       flush;
   logic                       shift;
@@ -33,11 +35,13 @@ module ibe_correlator
   logic                       last_a;
   logic                       valid_b;
   logic                       last_b;
-  logic                       first_score;
+  logic [LAG_BITS-1:LANE_BITS] group_count;
 
   logic [9*TAP_SAMPLES-1:0]   tap_sum;
   logic [TAP_SAMPLES-1:0]     tap_clean;
   logic [COUNT_BITS*LANES-1:0] chips;
+  logic                       code_clk;
+  logic [CODE_CHIPS-1:0]      pass_code;
   logic [COUNT_BITS-1:0]      code_minus;
   logic [COUNT_BITS-1:0]      minus_chips;
 
@@ -65,6 +69,7 @@ module ibe_correlator
 
   ibe_tap_line u_tap_line (
     .clk           (clk),
+    .scan_en       (scan_en),
     .shift         (shift),
     .flush         (flush),
     .group_samples (group_samples),
@@ -92,23 +97,20 @@ module ibe_correlator
     end
   end
 
-  // Count the lag of each output group
+  // Count the output groups, moving on after each
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_score <= 1'b1;
-      score_lag <= '0;
+      group_count <= '0;
     end else if (pass_start) begin
-      first_score <= 1'b1;
-      score_lag <= '0;
-    end else if (valid_b) begin
-      first_score <= 1'b0;
-      if (!first_score) begin
-        score_lag <= score_lag + LAG_BITS'(LANES);
-      end
+      group_count <= '0;
+    end else if (score_valid) begin
+      group_count <= group_count + 1'b1;
     end
   end
 
-  // Count the minus chips of the code, which is held for the whole pass
+  assign score_lag = {group_count, LANE_BITS'(0)};
+
+  // Count the minus chips of the code
   always_comb begin
     code_minus = '0;
     for (int chip = 0; chip < CODE_CHIPS; chip++) begin
@@ -116,7 +118,18 @@ module ibe_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the code and its count from the cycle after pass_start. The code
+  // input is steady through a pass, and this register takes the bank select
+  // and its fanout off the lanes' first stage.
+  ibe_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (pass_start),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    pass_code <= code;
     minus_chips <= code_minus;
   end
 
@@ -140,7 +153,7 @@ module ibe_correlator
     ibe_lane u_lane (
       .clk         (clk),
       .chip_sum    (chip_sum),
-      .code        (code),
+      .code        (pass_code),
       .minus_chips (minus_chips),
       .chips       (chips[COUNT_BITS*lane +: COUNT_BITS]),
       .min_chips   (min_chips),

@@ -3,7 +3,9 @@ module ibe_csa_tree #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8,
   parameter int INJECT = 0,
-  parameter logic [64*ROWS-1:0] LIVE = '1
+  parameter logic [64*ROWS-1:0] LIVE = '1,
+  parameter logic [63:0] SUM_KEPT = '1,
+  parameter logic [63:0] CARRY_KEPT = '1
 ) (
   input  logic [WIDTH-1:0]                      rows [ROWS],
   input  logic [(INJECT > 0 ? INJECT : 1)-1:0]  inject,
@@ -139,6 +141,12 @@ module ibe_csa_tree #(
   endfunction
 
   localparam int LEVELS = level_count();
+
+  // Stop elaboration where the caller drops an output bit that can be set
+  if ((plan(QUERY_MASK, LEVELS, 0) & ~SUM_KEPT) != 64'd0
+      || (plan(QUERY_MASK, LEVELS, 1) & ~CARRY_KEPT) != 64'd0) begin : g_kept_check
+    ibe_csa_tree_output_bit_dropped u_kept_check ();
+  end
 
   logic [WIDTH-1:0] stage [LEVELS+1][ROWS];
 

@@ -4,6 +4,7 @@ module ibe_peak_unit
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          pass_start,
   input  logic                          score_valid,
@@ -21,12 +22,10 @@ module ibe_peak_unit
   // Lags on either side that an echo must beat
   localparam int REACH = 7;
   localparam int AHEAD = (REACH + LANES - 1) / LANES;
-  localparam int SLOTS = AHEAD;
   localparam int LANE_BITS = $clog2(LANES);
 
   logic [SCORE_BITS-1:0] incoming [LANES];
-  logic [SCORE_BITS-1:0] slot_score [SLOTS][LANES];
-  logic [SLOTS-1:0]      slot_valid;
+  logic                  group_clk;
   logic [AHEAD-1:0]      candidate_valid;
   logic [AHEAD-1:0]      candidate_clear;
   logic [SCORE_BITS-1:0] candidate_score [AHEAD];
@@ -35,15 +34,21 @@ module ibe_peak_unit
   logic                  advance;
   logic                  final_step;
 
+  logic [SCORE_BITS-1:0] history [1:REACH];
+  logic [SCORE_BITS-1:0] history_next [1:REACH];
+  logic [SCORE_BITS-1:0] suffix [LANES];
+  logic [LANES-1:0]      beats_history;
+
   logic [SCORE_BITS-1:0] best_score [LANE_BITS+1][LANES];
   logic [LANE_BITS-1:0]  best_lane [LANE_BITS+1][LANES];
+  logic                  best_clear [LANE_BITS+1][LANES];
   logic [SCORE_BITS-1:0] best;
   logic [LANE_BITS-1:0]  best_at;
-  logic [REACH:1]        before_clear;
 
   logic [LANE_BITS-1:0]  lane;
   logic [SCORE_BITS-1:0] candidate;
-  logic [REACH:1]        after_clear;
+  logic [AHEAD-1:0]      held_clear;
+  logic [LANES-1:0]      arriving_clear;
   logic                  above_minimum;
   logic                  echo_found;
 
@@ -77,11 +82,26 @@ module ibe_peak_unit
     end
   end
 
-  // Find the first highest score of the incoming group. Only that lag can be
-  // an echo, because the rest of the group lies within reach of it.
+  // Test every lane at once against the lags before its group that lie
+  // within reach, so that only a select follows the tree below. History entry
+  // m holds the highest score of the last m lags. Lags before the pass count
+  // as 0, which every candidate beats.
+  for (genvar index = 0; index < LANES; index++) begin : g_before
+    if (index < REACH) begin : g_reach
+      assign beats_history[index] = !candidate_valid[AHEAD-1]
+                                 || incoming[index] > history[REACH-index];
+    end else begin : g_beyond
+      assign beats_history[index] = 1'b1;
+    end
+  end
+
+  // Find the first highest score of the incoming group, and carry its test
+  // along. Only that lag can be an echo, because the rest of the group lies
+  // within reach of it.
   for (genvar index = 0; index < LANES; index++) begin : g_leaf
     assign best_score[0][index] = incoming[index];
     assign best_lane[0][index] = LANE_BITS'(index);
+    assign best_clear[0][index] = beats_history[index];
   end
 
   for (genvar level = 0; level < LANE_BITS; level++) begin : g_round
@@ -93,83 +113,98 @@ module ibe_peak_unit
                                                    : best_score[level][2*node+1];
       assign best_lane[level+1][node] = keep_left ? best_lane[level][2*node]
                                                   : best_lane[level][2*node+1];
+      assign best_clear[level+1][node] = keep_left ? best_clear[level][2*node]
+                                                   : best_clear[level][2*node+1];
     end
   end
 
   assign best = best_score[LANE_BITS][0];
   assign best_at = best_lane[LANE_BITS][0];
 
-  // Test it at once against the held lags before its group. Lags outside the
-  // pass count as 0, which every candidate beats.
-  for (genvar distance = 1; distance <= REACH; distance++) begin : g_before
-    localparam int SLOT = SLOTS - (distance + LANES - 1) / LANES;
-    localparam int LANE = (LANES - distance % LANES) % LANES;
+  // Take the highest score of each lane and the lanes after it, from the
+  // aligned blocks of the tree
+  always_comb begin
+    for (int index = 0; index < LANES; index++) begin
+      logic [SCORE_BITS-1:0] running;
+      int                    position;
 
-    logic needed;
-
-    assign needed = int'(best_at) + distance <= REACH;
-    assign before_clear[distance] = !needed || !slot_valid[SLOT]
-                                 || best > slot_score[SLOT][LANE];
+      running = incoming[index];
+      position = index + 1;
+      for (int level = 0; level < LANE_BITS; level++) begin
+        if (position < LANES && position[level]) begin
+          running = (running >= best_score[level][position >> level]) ? running
+                  : best_score[level][position >> level];
+          position = position + (1 << level);
+        end
+      end
+      suffix[index] = running;
+    end
   end
 
-  // Hold the groups that later tests read, and the candidates
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int slot = 0; slot < SLOTS - 1; slot++) begin
-        slot_score[slot] <= slot_score[slot+1];
-      end
-      slot_score[SLOTS-1] <= incoming;
-      for (int slot = 0; slot < AHEAD - 1; slot++) begin
-        candidate_score[slot] <= candidate_score[slot+1];
-        candidate_lag[slot] <= candidate_lag[slot+1];
-        candidate_clear[slot] <= candidate_clear[slot+1];
-      end
-      candidate_score[AHEAD-1] <= best;
-      candidate_lag[AHEAD-1] <= {score_lag[LAG_BITS-1:LANE_BITS], best_at};
-      candidate_clear[AHEAD-1] <= &before_clear;
+  // Slide the history by one group. The last m lags are the group's last m
+  // lanes, or the whole group and the m - K lags before it.
+  for (genvar depth = 1; depth <= REACH; depth++) begin : g_history
+    if (depth <= LANES) begin : g_group
+      assign history_next[depth] = suffix[LANES-depth];
+    end else begin : g_older
+      logic [SCORE_BITS-1:0] older;
+
+      assign older = candidate_valid[AHEAD-1] ? history[depth-LANES] : '0;
+      assign history_next[depth] = (suffix[0] >= older) ? suffix[0] : older;
     end
+  end
+
+  // Hold the history and the candidates
+  ibe_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    history <= history_next;
+    for (int slot = 0; slot < AHEAD - 1; slot++) begin
+      candidate_score[slot] <= candidate_score[slot+1];
+      candidate_lag[slot] <= candidate_lag[slot+1];
+      candidate_clear[slot] <= candidate_clear[slot+1];
+    end
+    candidate_score[AHEAD-1] <= best;
+    candidate_lag[AHEAD-1] <= {score_lag[LAG_BITS-1:LANE_BITS], best_at};
+    candidate_clear[AHEAD-1] <= best_clear[LANE_BITS][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= '0;
       candidate_valid <= '0;
     end else if (pass_start) begin
-      slot_valid <= '0;
       candidate_valid <= '0;
     end else if (advance) begin
-      slot_valid <= (slot_valid >> 1) | (SLOTS'(score_valid) << (SLOTS - 1));
       candidate_valid <= (candidate_valid >> 1) | (AHEAD'(score_valid) << (AHEAD - 1));
     end
   end
 
   // Test the oldest candidate against the lags after its group, once they
-  // have all arrived
+  // have all arrived. A held group lies wholly within reach, so its best
+  // score stands for all of its lags.
   assign lane = candidate_lag[0][LANE_BITS-1:0];
   assign candidate = candidate_score[0];
+  assign held_clear[0] = 1'b1;
 
-  for (genvar distance = 1; distance <= REACH; distance++) begin : g_after
-    localparam int GROUP = (LANES - 1 + distance) / LANES;
-    localparam int LANE = (LANES - 1 + distance) % LANES;
+  for (genvar group = 1; group < AHEAD; group++) begin : g_held
+    assign held_clear[group] = !candidate_valid[group] || candidate >= candidate_score[group];
+  end
 
-    logic [SCORE_BITS-1:0] after_score;
-    logic                  after_valid;
-    logic                  needed;
+  for (genvar index = 0; index < LANES; index++) begin : g_arriving
+    logic needed;
 
-    if (GROUP < AHEAD) begin : g_held
-      assign after_score = slot_score[GROUP][LANE];
-      assign after_valid = slot_valid[GROUP];
-    end else begin : g_arriving
-      assign after_score = incoming[LANE];
-      assign after_valid = score_valid;
-    end
-
-    assign needed = LANES - 1 + distance <= REACH + int'(lane);
-    assign after_clear[distance] = !needed || !after_valid || candidate >= after_score;
+    assign needed = AHEAD * LANES + index <= REACH + int'(lane);
+    assign arriving_clear[index] = !needed || !score_valid || candidate >= incoming[index];
   end
 
   assign above_minimum = candidate >= score_min && candidate != '0;
-  assign echo_found = candidate_valid[0] && candidate_clear[0] && above_minimum && (&after_clear);
+  assign echo_found = candidate_valid[0] && candidate_clear[0] && above_minimum
+                   && (&held_clear) && (&arriving_clear);
 
   // Register the verdict
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,36 +229,50 @@ module ibe_peak_unit
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     localparam int PREVIOUS = entry > 0 ? entry - 1 : 0;
 
-    logic take_echo;
+    logic                  take_echo;
+    logic                  entry_clk;
+    logic                  valid;
+    logic [SCORE_BITS-1:0] score;
+    logic [LAG_BITS-1:0]   lag;
 
-    assign above[entry] = !entry_valid[entry] || echo_score > entry_score[entry];
+    assign above[entry] = !valid || echo_score > score;
     if (entry == 0) begin : g_head
       assign take_echo = 1'b1;
     end else begin : g_tail
       assign take_echo = !above[PREVIOUS];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the entry only when it clears or moves
+    ibe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (pass_start || (echo_valid && above[entry])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_valid[entry] <= 1'b0;
-        entry_score[entry] <= '0;
-        entry_lag[entry] <= '0;
+        valid <= 1'b0;
+        score <= '0;
+        lag <= '0;
       end else if (pass_start) begin
-        entry_valid[entry] <= 1'b0;
-        entry_score[entry] <= '0;
-        entry_lag[entry] <= '0;
-      end else if (echo_valid && above[entry]) begin
-        if (take_echo) begin
-          entry_valid[entry] <= 1'b1;
-          entry_score[entry] <= echo_score;
-          entry_lag[entry] <= echo_lag;
-        end else begin
-          entry_valid[entry] <= entry_valid[PREVIOUS];
-          entry_score[entry] <= entry_score[PREVIOUS];
-          entry_lag[entry] <= entry_lag[PREVIOUS];
-        end
+        valid <= 1'b0;
+        score <= '0;
+        lag <= '0;
+      end else if (take_echo) begin
+        valid <= 1'b1;
+        score <= echo_score;
+        lag <= echo_lag;
+      end else begin
+        valid <= entry_valid[PREVIOUS];
+        score <= entry_score[PREVIOUS];
+        lag <= entry_lag[PREVIOUS];
       end
     end
+
+    assign entry_valid[entry] = valid;
+    assign entry_score[entry] = score;
+    assign entry_lag[entry] = lag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,9 @@
 // Score multiplier
 module ibe_score_multiplier
   import ibe_pkg::*;
-(
+#(
+  parameter logic [23:0] CARRY_KEPT = '1
+) (
   input  logic [13:0]           magnitude,
   input  logic [COUNT_BITS-1:0] chips,
   output logic [23:0]           sum,
@@ -87,15 +89,16 @@ module ibe_score_multiplier
 
   // Reduce the partial products
   ibe_csa_tree #(
-    .ROWS   (DIGITS + 1),
-    .WIDTH  (24),
-    .INJECT (0),
-    .LIVE   (live_bits())
+    .ROWS       (DIGITS + 1),
+    .WIDTH      (24),
+    .INJECT     (0),
+    .LIVE       (live_bits()),
+    .CARRY_KEPT (64'(CARRY_KEPT))
   ) u_tree (
-    .rows   (rows),
-    .inject (1'b0),
-    .sum    (sum),
-    .carry  (carry)
+    .rows       (rows),
+    .inject     (1'b0),
+    .sum        (sum),
+    .carry      (carry)
   );
 
 endmodule

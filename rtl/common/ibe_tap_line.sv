@@ -3,6 +3,7 @@ module ibe_tap_line
   import ibe_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
 
   input  logic                          shift,
   input  logic                          flush,
@@ -13,6 +14,7 @@ module ibe_tap_line
   output logic [TAP_SAMPLES-1:0]        tap_clean
 );
 
+  logic             line_clk;
   logic [7:0]       held_sample;
   logic             held_erased;
   logic [7:0]       sample [LANES+1];
@@ -41,13 +43,18 @@ module ibe_tap_line
   end
 
   // Shift the line by one group
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      tap_sum <= {new_sum, tap_sum[9*TAP_SAMPLES-1:9*LANES]};
-      tap_clean <= {new_clean, tap_clean[TAP_SAMPLES-1:LANES]};
-      held_sample <= sample[LANES];
-      held_erased <= erased[LANES];
-    end
+  ibe_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    tap_sum <= {new_sum, tap_sum[9*TAP_SAMPLES-1:9*LANES]};
+    tap_clean <= {new_clean, tap_clean[TAP_SAMPLES-1:LANES]};
+    held_sample <= sample[LANES];
+    held_erased <= erased[LANES];
   end
 
 endmodule
