@@ -148,7 +148,9 @@ module ibe_csa_tree #(
     ibe_csa_tree_output_bit_dropped u_kept_check ();
   end
 
-  logic [WIDTH-1:0] stage [LEVELS+1][ROWS];
+  // Split the rows of every level for the simulator, as each level reads the
+  // one below it in the same array.
+  logic [WIDTH-1:0] stage [LEVELS+1][ROWS] /* verilator split_var */;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_input
     assign stage[0][row] = rows[row];

@@ -39,9 +39,12 @@ module ibe_peak_unit
   logic [SCORE_BITS-1:0] suffix [LANES];
   logic [LANES-1:0]      beats_history;
 
-  logic [SCORE_BITS-1:0] best_score [LANE_BITS+1][LANES];
-  logic [LANE_BITS-1:0]  best_lane [LANE_BITS+1][LANES];
-  logic                  best_clear [LANE_BITS+1][LANES];
+  // Each level of the tree reads the one below it in the same array. Split
+  // the arrays for the simulator, which would otherwise settle them as one
+  // loop and run several times slower.
+  logic [SCORE_BITS-1:0] best_score [LANE_BITS+1][LANES] /* verilator split_var */;
+  logic [LANE_BITS-1:0]  best_lane [LANE_BITS+1][LANES] /* verilator split_var */;
+  logic                  best_clear [LANE_BITS+1][LANES] /* verilator split_var */;
   logic [SCORE_BITS-1:0] best;
   logic [LANE_BITS-1:0]  best_at;
 
@@ -121,24 +124,41 @@ module ibe_peak_unit
   assign best = best_score[LANE_BITS][0];
   assign best_at = best_lane[LANE_BITS][0];
 
+  // Find the aligned block of the tree that a lane's suffix takes at a level,
+  // or -1 where it takes none
+  function automatic int block_at(int index, int level);
+    int position;
+    position = index + 1;
+    for (int step = 0; step < level; step++) begin
+      if (position < LANES && ((position >> step) & 1) == 1) begin
+        position = position + (1 << step);
+      end
+    end
+    if (position < LANES && ((position >> level) & 1) == 1) begin
+      return position >> level;
+    end
+    return -1;
+  endfunction
+
   // Take the highest score of each lane and the lanes after it, from the
   // aligned blocks of the tree
-  always_comb begin
-    for (int index = 0; index < LANES; index++) begin
-      logic [SCORE_BITS-1:0] running;
-      int                    position;
+  for (genvar index = 0; index < LANES; index++) begin : g_suffix
+    logic [SCORE_BITS-1:0] running [LANE_BITS+1] /* verilator split_var */;
 
-      running = incoming[index];
-      position = index + 1;
-      for (int level = 0; level < LANE_BITS; level++) begin
-        if (position < LANES && position[level]) begin
-          running = (running >= best_score[level][position >> level]) ? running
-                  : best_score[level][position >> level];
-          position = position + (1 << level);
-        end
+    assign running[0] = incoming[index];
+
+    for (genvar level = 0; level < LANE_BITS; level++) begin : g_level
+      localparam int BLOCK = block_at(index, level);
+
+      if (BLOCK >= 0) begin : g_take
+        assign running[level+1] = (running[level] >= best_score[level][BLOCK]) ? running[level]
+                                : best_score[level][BLOCK];
+      end else begin : g_skip
+        assign running[level+1] = running[level];
       end
-      suffix[index] = running;
     end
+
+    assign suffix[index] = running[LANE_BITS];
   end
 
   // Slide the history by one group. The last m lags are the group's last m
