@@ -3,15 +3,24 @@
 source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(CORNER)
-read_db $results/4_place.odb
+set stage $::env(STAGE)
+read_db $results/$stage.odb
 read_views $corner
+
+# Time the clock as built from the tree on, so that the view carries the insertion delay
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(SDC)
 source $wire_rc
-estimate_parasitics -placement
+if {$stage eq "7_route"} {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner alone
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
-puts "abstract: $results/${design}_$corner.lib"
+puts "abstract: $results/${design}_$corner.lib from $stage"
 
 # Write the LEF once, with the slow view
 if {$corner eq "slow"} {

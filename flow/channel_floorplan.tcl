@@ -90,6 +90,22 @@ set sample_h [expr {[$sample_master getHeight] / double($dbu)}]
 set sample_y [snap [expr {$core_uy - $sample_h}] $core_ly $row_height down]
 set west_x $core_lx
 set east_x [snap [expr {$core_ux - $sample_w}] $core_lx $site_width down]
+
+# Move the east bank west until neither edge lies under a TopMetal1 strap, where the vias from
+# its Metal5 straps were cut short at the macro edge and the router flagged them
+proc under_strap {x} {
+  global core_lx strap_pitch strap_width strap_offset
+  foreach centre [list $strap_offset [expr {$strap_offset + $strap_pitch / 2}]] {
+    set distance [expr {abs(fmod($x - $core_lx - $centre + 1.5 * $strap_pitch, $strap_pitch) - $strap_pitch / 2)}]
+    if {$distance < $strap_width / 2 + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+while {[under_strap $east_x] || [under_strap [expr {$east_x + $sample_w}]]} {
+  set east_x [expr {$east_x - $site_width}]
+}
 place_macro -macro_name [[lindex $sample_banks 0] getName] -location [list $west_x $sample_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $sample_banks 1] getName] -location [list $east_x $sample_y] -orientation R0 -exact
 

@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at a 60 um strap pitch the placed partition dropped 5.3%, at 25.2 um 1.1%.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Cross the SRAM supply pins on Metal4 with Metal5 straps. At a 20 um pitch one pair falls

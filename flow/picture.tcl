@@ -12,9 +12,13 @@ read_def $results/$stage.def
 set pixels [dict get {ibe_channel 512 ibe_top 1024} $design]
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Once routed, the signal wires are hidden too, and the clock nets show the trees.
+set options [list {Nets/Power false} {Nets/Ground false} {Layers/Metal1 false} \
+  {Misc/Instances/Pins false} {Misc/Regions false}]
+if {[string match {[5-7]_*} $stage]} {
+  lappend options {Nets/Signal false}
+}
 save_image -resolution [expr {$width / $pixels}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/Metal1 false} -display_option {Misc/Instances/Pins false} \
-  -display_option {Misc/Regions false} \
+  {*}[concat {*}[lmap option $options {list -display_option $option}]] \
   $results/$stage.png
 puts "picture: $results/$stage.png"

@@ -9,7 +9,15 @@ read_sdc $::env(SDC)
 source $wire_rc
 set_dont_use $dont_use
 
-# Repair slew, capacitance and fanout, which also gives scan_en its buffer tree
+# Build the top's scan enable trunk from the east edge
+if {$design eq "ibe_top"} {
+  source flow/scan_enable.tcl
+}
+
+# Buffer every port, as sign-off asks of each port that switches. Repair leaves these buffers.
+buffer_ports
+
+# Repair slew, capacitance and fanout, which also builds the local scan enable trees
 estimate_parasitics -placement
 repair_design
 detailed_placement

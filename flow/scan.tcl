@@ -71,15 +71,19 @@ foreach group $scan_chains($design) {
     set east [snake [lrange $stripe $half end] $chain_band south]
     set order [lmap flop [concat $west $east] {lindex $flop 0}]
 
-    # Keep the first stage of a synchronizer from ending the chain
+    # Keep the first stage of a synchronizer from ending the chain, and a flop that drives a
+    # port too, whose two outputs the partition's timing view would merge into one slow arc
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match $sync_first_pattern [[lindex $order $index] getName]]} {
+      set inst [lindex $order $index]
+      set q_net [[$inst findITerm Q] getNet]
+      set drives_port [expr {$q_net ne "NULL" && [llength [$q_net getBTerms]] > 0}]
+      if {![string match $sync_first_pattern [$inst getName]] && !$drives_port} {
         break
       }
     }
     if {$index < 0} {
-      error "chain $bit holds only synchronizer first stages"
+      error "chain $bit has no flop that may end it"
     }
     if {$index != $last} {
       set end [lindex $order $index]
@@ -158,8 +162,11 @@ proc release_port {name} {
   return $net
 }
 
-# Stitch each chain: scan_in to SCD, Q to the next SCD, and the last Q through a buffer to scan_out
-set scan_buffer [$db findMaster sg13g2_buf_2]
+# Stitch each chain: scan_in to SCD, Q to the next SCD, and the last Q through a buffer to scan_out.
+# The buffer stands at its port, strong and kept from resizing, because a partition's scan_out
+# crosses the die at the top while the partition's own constraints load it with 20 fF only.
+set scan_buffer [$db findMaster sg13g2_buf_8]
+set core [$block getCoreArea]
 set report [open $results/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain bit clock order
@@ -172,9 +179,12 @@ foreach chain $chains {
   set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$bit"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
-  set location [[lindex $order end] getLocation]
-  $buffer setLocation {*}$location
+  set pin [[$block findBTerm "scan_out\[$bit\]"] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$scan_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$scan_buffer getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts $report [format "chain %d clock %s flops %d first %s last %s" \
     $bit $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
   puts [format "scan: chain %d on %s, %d flops" $bit $clock [llength $order]]

@@ -41,12 +41,21 @@ set wire_rc $platform/setRC.tcl
 
 # Plan figures
 set target_utilization 0.62
-set tree_and_repair_share 0.20
-set planned_spine 248.0
+# Size the partition for 10% of growth over its scan netlist: placement added 5% and the tree
+# with hold repair adds the rest, which leaves it near 62% when routed. The spine is set by
+# global routing at the top, not by its cells: at 241 um it routes, at 207 um and at the
+# 174 um that a 7 mm2 die leaves it overflows beside the code table.
+set tree_and_repair_share 0.10
+set planned_spine 250.0
 set channel_width 30.0
 set edge_margin 25.0
 set die_aspect 1.6
 set max_chain_length 1250
+
+# TopMetal1 straps of the core grids, one of each supply net a pitch
+set strap_pitch 25.2
+set strap_width 4.0
+set strap_offset 6.3
 
 # Keep-outs and placement density
 set keepout 10.0
@@ -55,11 +64,24 @@ set partition_keepout 4.0
 set place_density(ibe_channel) 0.70
 set place_density(ibe_top) 0.60
 
+# Clock tree and repair. Hold into IHP's SRAMs needs a margin of about 0.1 ns.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.1
+set sram_clock_levels 3
+
 # Routing layers
 set signal_layers(ibe_channel) Metal2-TopMetal1
 set signal_layers(ibe_top) Metal2-TopMetal2
 set pin_layer(ibe_channel) Metal2
 set pin_layer(ibe_top) Metal3
+
+# Global routing capacity held back for detailed routing, as IHP needs at the partition's
+# density. The top keeps less back, because its spine carries long wires past few cells.
+set layer_adjustments(ibe_channel) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set layer_adjustments(ibe_top) {Metal2 0.3 Metal3 0.2 Metal4-TopMetal2 0.1}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Partition pins, west to east, in one group on the south edge
 set partition_pin_order {
@@ -118,11 +140,27 @@ proc read_views {corner} {
   }
 }
 
+# Read the timing views of several corners in one session, for repair across them
+proc read_corner_views {corners} {
+  global kit srams design cell_corner sram_corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $srams($design) {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+    }
+    if {$design eq "ibe_top"} {
+      read_liberty -corner $corner [partition_lib $corner]
+    }
+  }
+}
+
 # Save a stage for the next one and for other tools
 proc save_stage {name} {
   global results
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
   puts "saved $results/$name"
 }
 

@@ -79,6 +79,12 @@ foreach inst $partitions {
     [expr {min([$box yMax] / $dbu + $partition_keepout, $die_height - $margin_y)}]]
 }
 
+# Keep cells out of the channel between the partition columns beside the rows, which holds
+# routing and supply only. Cells there could reach the spine through its 30 um alone.
+set channel_lx [expr {$west_x + $partition_w}]
+create_blockage -region [list $channel_lx $spine_uy $east_x $core_uy]
+create_blockage -region [list $channel_lx $core_ly $east_x $spine_ly]
+
 # Place the code table west of the centre against the north spine edge, pins facing south,
 # beside the stretch of u_channel0's edge that has no pins
 lassign $partition_pin_span pins_start pins_end
@@ -111,17 +117,17 @@ foreach inst [list $code_table $fifo] {
 # Swap the flops for their scan twins before the power grid exists
 source flow/scan_swap.tcl
 
-# Guide the spine's units from west to east as the data flows: the front-end port registers
-# within 300 um of their pins, the BIST controller and echo merger at the centre, and the
-# configuration decoder and link output at the east end beside the FIFO. The regions are
-# inclusive, so other cells may also stand in them.
-proc guide {name units lx ux} {
-  global spine_ly spine_uy dbu
+# Hold the front-end port registers within 300 um of their pins. The placer keeps other cells
+# out of a guide, so the other units are left to their connections: guides for the merger at the
+# centre and the link end above the FIFO piled cells up at their edges, and global routing
+# overflowed there.
+proc guide {name units lx ly ux uy} {
+  global dbu
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($spine_ly * $dbu)}] \
-    [expr {round($ux * $dbu)}] [expr {round($spine_uy * $dbu)}]
+  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+    [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -132,13 +138,11 @@ proc guide {name units lx ux} {
       }
     }
   }
-  puts [format "guide: %s, %d cells from x = %.0f to %.0f um" $name $count $lx $ux]
+  puts [format "guide: %s, %d cells from (%.0f, %.0f) to (%.0f, %.0f) um" $name $count $lx $ly $ux $uy]
 }
 set core_lx [expr {[$core xMin] / $dbu}]
 set core_ux [expr {[$core xMax] / $dbu}]
-guide front_end u_frontend_ports $core_lx [expr {$core_lx + 300.0}]
-guide centre {u_bist_controller u_echo_merger} [expr {$centre_x - 400.0}] [expr {$centre_x + 400.0}]
-guide link_end {u_config_decoder u_link_output} $fifo_x $core_ux
+guide front_end u_frontend_ports $core_lx $spine_ly [expr {$core_lx + 300.0}] $spine_uy
 
 # Remove rows under the partitions and SRAMs, and those beside a partition edge, where the
 # partition's TopMetal1 leaves the rails no strap to reach

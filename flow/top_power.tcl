@@ -13,11 +13,21 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Centre one TopMetal1 strap of each net in the channel between the partition columns. They
+# are the only straps that join the TopMetal2 over the partition rows to the spine's grid.
+set block [ord::get_db_block]
+set partitions [instances_of ibe_channel]
+set channel_lx [[[lindex $partitions 0] getBBox] xMax]
+set channel_ux [[[lindex $partitions 1] getBBox] xMin]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set channel_centre [expr {($channel_lx + $channel_ux) / 2 / $dbu}]
+set strap_offset [expr {fmod($channel_centre + $strap_pitch / 4 - [[$block getCoreArea] xMin] / $dbu, $strap_pitch)}]
+
 # Build the core grid: rails and TopMetal1 in the spine and channel, TopMetal2 over the whole
 # die as the top's supply pins, fed at its west and east ends
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [format %.2f $strap_offset]
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -15,3 +15,11 @@ pnr-channel-grid-60,2026-12-22,ibe_channel,ihp,placement,0.629,0.000,,,,41378,92
 pnr-channel-place,2026-12-22,ibe_channel,ihp,placement,0.629,0.000,,,,41378,928410,"K = 8; outline 1735.68 x 964.00 um; utilization 56.2%; chains 819/819/819/818; drop 1.14% (vectorless); area includes 356459 um2 of SRAM; ideal clocks"
 pnr-top-place,2026-12-22,ibe_top,ihp,placement,-1.720,-22.881,,,,6720,298342,"die 3552.48 x 2220.54 um; utilization 33.5% less partitions; misses start at test_mode in the flow mode; drop 1.43%; area includes 145755 um2 of SRAM; ideal clocks"
 pnr-top-place-guided,2026-12-22,ibe_top,ihp,placement,-1.689,-100.859,,,,7349,308989,"spine regions for front-end registers, merger and link end; TopMetal2 straps 20 um; drop 1.16%; misses start at test_mode or scan_en or end at partition scan_out; area includes 145755 um2 of SRAM; ideal clocks"
+pnr-top-test-controls,2026-12-22,ibe_top,ihp,placement,0.292,0.000,,,,8582,319800,"test_mode held at 0 in the flow mode; scan_en on sample_clk with a trunk of 9 buffers from the east pin; partition scan_out buffered at the pin; partition WNS 0.303; 24 SRAM pin capacitance misses; area includes 145755 um2 of SRAM; ideal clocks"
+pnr-size-spine-174,2026-12-22,ibe_top,ihp,global route,0.672,0.000,,16320,,,,"die 3339.36 x 2087.40 um (6.97 mm2); spine 173.64 um; channel blocked, centre and link guides removed; 4% of the die over capacity beside the code table; partition 1629.12 x 930.00 um at 60.3%"
+pnr-size-spine-207,2026-12-22,ibe_top,ihp,global route,0.606,0.000,,3976,,,,"die 3370.08 x 2106.30 um (7.10 mm2); spine 206.54 um; tracks over 115% of the adjusted capacity, none over the real one; the router foresees no closure"
+pnr-size,2026-12-22,ibe_top,ihp,global route,0.772,0.000,,0,,6895,302566,"die 3399.84 x 2125.20 um (7.23 mm2); spine 241.44 um; partition 1659.36 x 915.00 um at 60.2% placed; 468 gcell edges over the adjusted capacity, none over the real one; area includes 145755 um2 of SRAM"
+pnr-channel-route,2026-12-22,ibe_channel,ihp,detailed route,0.212,0.000,0.086,0,0,39934,912906,"tree of 8-sink clusters, skew 102 ps; SRAM clocks 0.3 to 0.5 ns early; hold margin 0.1 ns, fast corner; utilization 61.0%; east sample bank clear of TopMetal1 straps; extracted wires; area includes 356459 um2 of SRAM"
+pnr-top-route,2026-12-22,ibe_top,ihp,detailed route,0.432,0.000,0.080,0,0,9273,318373,"routed partition abstract; partition clock pins tapped 1.1 ns early; link_clk tree of 68 buffers; 1237 diodes at partition pins; utilization 36.9%; extracted wires; area includes 145755 um2 of SRAM"
+pnr-channel-route-ports,2026-12-22,ibe_channel,ihp,detailed route,0.139,0.000,0.087,0,0,40161,911894,"a buffer on every port (148 in, 155 out) for sign-off's electrical check; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes every item (setup 0.336, hold 0.095); utilization 60.9%; area includes 356459 um2 of SRAM"
+pnr-top-route-ports,2026-12-22,ibe_top,ihp,detailed route,0.561,0.000,0.088,0,0,9192,313727,"a buffer on every port (272 in, 112 out); 1240 diodes at partition pins; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes every item (setup 0.465, hold 0.089) on the partition's views; utilization 36.3%; area includes 145755 um2 of SRAM"

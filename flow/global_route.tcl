@@ -1,0 +1,69 @@
+# Global routing and antenna repair
+
+source flow/settings.tcl
+source flow/utilization.tcl
+set_thread_count $threads
+read_db $results/5_cts.odb
+read_corner_views {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $wire_rc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Protect the nets that cross a partition edge
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+if {$design eq "ibe_top"} {
+  source flow/partition_diodes.tcl
+}
+
+# Route on the grid
+set_routing_layers -signal $signal_layers($design)
+foreach {layers adjustment} $layer_adjustments($design) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $results/6_groute.congestion.rpt
+
+# Repair setup and hold on the routed wires, then route the moved cells again
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $results/6_groute.congestion.rpt
+
+# Repair antennas with diodes, and route their nets again
+repair_antennas $diode_cell -ratio_margin 10
+global_connect
+detailed_placement
+check_placement
+global_route -congestion_report_file $results/6_groute.congestion.rpt
+set antenna_nets [check_antennas]
+
+# Report timing at each corner
+estimate_parasitics -global_routing
+set reports $results/6_groute
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports.paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.txt
+set wns [worst_slack -max -corner slow]
+set tns [total_negative_slack -max -corner slow]
+set hold_fast [worst_slack -min -corner fast]
+set hold_slow [worst_slack -min -corner slow]
+puts [format "timing: setup %.3f ns (total %.3f ns) slow, hold %.3f ns fast, %.3f ns slow" \
+  $wns $tns $hold_fast $hold_slow]
+
+# Save the figures for the run table
+set figures [design_utilization]
+set cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+  }
+}
+set file [open $reports.figures.txt w]
+puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_fast_ns %.3f\nhold_slow_ns %.3f\ncells %d\ncell_area_um2 %.0f\nutilization_pct %.1f\nantenna_nets %s" \
+  $wns $tns $hold_fast $hold_slow $cells [dict get $figures cell_area] [expr {100.0 * [dict get $figures utilization]}] $antenna_nets]
+close $file
+
+save_stage 6_groute
