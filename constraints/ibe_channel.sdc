@@ -68,14 +68,19 @@ if {![info exists ::env(IBE_VIEWS)] || !$::env(IBE_VIEWS)} {
 source /opt/signoff/sdc.tcl
 set sample_outside [at_mean_arrival sample_clk]
 
-# Registered ports on both sides, 60% of the period outside. The flow variant leaves scan_en and
-# test_mode free so that shift paths get hold repair.
+# Registered ports on both sides, 60% of the period outside
 set outside_delay [expr {0.60 * $sample_period}]
 set inputs [get_ports {rst_n bist_rst_n in_sample[*] shot_start shot_code[*] shot_number[*]
   cfg_write cfg_address[*] cfg_data[*] bist_enable bist_write bist_read bist_address[*] bist_data
   bist_wide bist_clear scan_in[*]}]
 if {$mode eq "flow"} {
-  set inputs [concat $inputs [get_ports {scan_en test_mode}]]
+  # Hold test_mode at 0 in the flow as in every signed-off mode but shift, because it never
+  # changes while the clock runs and shift is timed in its own mode.
+  set_case_analysis 0 [get_ports test_mode]
+  # Leave scan_en free, so that shift paths get hold repair. The top's trunk takes it across the
+  # die, so the partition keeps a quarter of the period for its own tree.
+  set_input_delay {*}$sample_outside -max [expr {0.75 * $sample_period}] [get_ports scan_en]
+  set_input_delay {*}$sample_outside -min 0.0 [get_ports scan_en]
 }
 set_input_delay {*}$sample_outside -max $outside_delay $inputs
 set_input_delay {*}$sample_outside -min 0.0 $inputs

@@ -136,25 +136,21 @@ set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$link_outside -max $link_delay [get_ports {scan_out[19]}]
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[19]}]
 
-# Scan enable and test mode, left free in the flow variant so that shift paths get hold repair
+# Test controls in the flow's own mode
 if {$mode eq "flow"} {
-  set test_controls [get_ports {scan_en test_mode}]
-  set_input_delay {*}$sample_outside -max $sample_delay $test_controls
-  set_input_delay {*}$sample_outside -min 0.0 $test_controls
-  set_input_delay {*}$link_outside -max $link_delay -add_delay $test_controls
-  set_input_delay {*}$link_outside -min 0.0 -add_delay $test_controls
-  # scan_en changes only between shift and capture, which run at 25 MHz, and test_mode never while
-  # the clocks run, so setup from both is bounded by the shift period. Hold keeps the delays above.
-  set_max_delay 40.0 -from $test_controls
+  # Hold test_mode at 0 in the flow as in every signed-off mode but shift, because it never
+  # changes while a clock runs and shift is timed in its own mode.
+  set_case_analysis 0 [get_ports test_mode]
+
+  # Leave scan_en free, so that shift paths get hold repair. It is timed on sample_clk alone:
+  # a link_clk delay would bound its whole tree by the crossing limit, while its few link_clk
+  # loads sit beside the port.
+  set_input_delay {*}$sample_outside -max $sample_delay [get_ports scan_en]
+  set_input_delay {*}$sample_outside -min 0.0 [get_ports scan_en]
 }
 
 # Asynchronous inputs
 set async_bound $sample_period
-# The flow variant leaves test_mode free, so the reset pins also reach every register through the
-# bypass multiplexers, as in scan shift. Bound them by the shift period there.
-if {$mode eq "flow"} {
-  set async_bound 40.0
-}
 set async_inputs {sample_rst_n link_rst_n bist_start}
 if {$mode in {func flow}} {
   lappend async_inputs bist_mode
