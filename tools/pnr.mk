@@ -14,17 +14,32 @@ TOP_PNR = build/pnr/ibe_top
 PNR_CORNERS = slow typ fast
 PNR_COMMON = flow/settings.tcl tools/pnr.mk constraints/ihp.sdc
 
-# The flow reads the SDC in its own mode, with scan_en and test_mode free.
+# The flow reads the SDC in its own mode, with test_mode held at 0 and scan_en free.
 CHANNEL_ENV = DESIGN=ibe_channel NETLIST=$(CHANNEL_NETLIST) SDC=$(CHANNEL_SDC) IBE_KIT=ihp IBE_MODE=flow
 TOP_ENV = DESIGN=ibe_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) IBE_KIT=ihp IBE_MODE=flow
 
-.PHONY: pnr pnr-channel pnr-top pnr-abstract pnr-check pnr-check-cases
+ENV_ibe_channel = $(CHANNEL_ENV)
+ENV_ibe_top = $(TOP_ENV)
 
-pnr: pnr-channel pnr-top pnr-check pnr-check-cases
+# The last stage that each level reaches, which CI gates, and the stage the abstract is taken from
+CHANNEL_LAST ?= 7_route
+TOP_LAST ?= 7_route
+ABSTRACT_STAGE ?= $(CHANNEL_LAST)
 
-pnr-channel: $(CHANNEL_PNR)/4_place.odb pnr-abstract $(CHANNEL_PNR)/4_place.png
+.PHONY: pnr pnr-channel pnr-top pnr-abstract pnr-check pnr-check-cases pnr-gate pnr-gds
 
-pnr-top: $(TOP_PNR)/4_place.odb $(TOP_PNR)/4_place.png
+pnr: pnr-channel pnr-top pnr-check pnr-check-cases pnr-gate
+
+pnr-channel: $(CHANNEL_PNR)/final.def pnr-abstract $(CHANNEL_PNR)/4_place.png $(CHANNEL_PNR)/$(CHANNEL_LAST).png
+
+pnr-top: $(TOP_PNR)/final.def $(TOP_PNR)/4_place.png $(TOP_PNR)/$(TOP_LAST).png
+
+# The DEF that sign-off reads is the last stage's
+$(CHANNEL_PNR)/final.def: $(CHANNEL_PNR)/$(CHANNEL_LAST).odb
+	cp $(CHANNEL_PNR)/$(CHANNEL_LAST).def $@
+
+$(TOP_PNR)/final.def: $(TOP_PNR)/$(TOP_LAST).odb
+	cp $(TOP_PNR)/$(TOP_LAST).def $@
 
 CHANNEL_ABSTRACT = $(CHANNEL_PNR)/ibe_channel.lef $(foreach corner,$(PNR_CORNERS),$(CHANNEL_PNR)/ibe_channel_$(corner).lib)
 
@@ -48,8 +63,8 @@ $(CHANNEL_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(CHANNEL_PNR)/3
 # leaks into another's view. The slow session also writes the LEF.
 $(CHANNEL_PNR)/ibe_channel.lef: $(CHANNEL_PNR)/ibe_channel_slow.lib ;
 
-$(CHANNEL_PNR)/ibe_channel_%.lib: flow/abstract.tcl $(CHANNEL_PNR)/4_place.odb
-	env $(CHANNEL_ENV) CORNER=$* IBE_VIEWS=1 $(PNR) -log $(CHANNEL_PNR)/abstract_$*.log flow/abstract.tcl
+$(CHANNEL_PNR)/ibe_channel_%.lib: flow/abstract.tcl $(CHANNEL_PNR)/$(ABSTRACT_STAGE).odb
+	env $(CHANNEL_ENV) CORNER=$* STAGE=$(ABSTRACT_STAGE) IBE_VIEWS=1 $(PNR) -log $(CHANNEL_PNR)/abstract_$*.log flow/abstract.tcl
 
 # Top level
 $(TOP_PNR)/1_floorplan.odb: flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(PNR_COMMON) $(CHANNEL_ABSTRACT)
@@ -62,12 +77,37 @@ $(TOP_PNR)/2_power.odb: flow/top_power.tcl $(TOP_PNR)/1_floorplan.odb
 $(TOP_PNR)/3_scan.odb: flow/scan.tcl $(TOP_PNR)/2_power.odb
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/3_scan.log flow/scan.tcl
 
-$(TOP_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(TOP_PNR)/3_scan.odb
+$(TOP_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl flow/scan_enable.tcl $(TOP_PNR)/3_scan.odb
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/4_place.log flow/place.tcl
 
+# Clock trees, routing and fill, the same at both levels
+build/pnr/%/5_cts.odb: flow/cts.tcl flow/sram_clocks.tcl build/pnr/%/4_place.odb
+	env $(ENV_$*) $(PNR) -log build/pnr/$*/5_cts.log flow/cts.tcl
+
+build/pnr/%/6_groute.odb: flow/global_route.tcl flow/partition_diodes.tcl build/pnr/%/5_cts.odb
+	env $(ENV_$*) $(PNR) -log build/pnr/$*/6_groute.log flow/global_route.tcl
+
+build/pnr/%/7_route.odb: flow/detail_route.tcl build/pnr/%/6_groute.odb
+	env $(ENV_$*) $(PNR) -log build/pnr/$*/7_route.log flow/detail_route.tcl
+
 # Pictures, from the DEF
-build/pnr/%/4_place.png: build/pnr/%/4_place.odb flow/picture.tcl
-	env DESIGN=$* STAGE=4_place $(PNR_PICTURE) -log build/pnr/$*/picture.log flow/picture.tcl
+build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
+	env DESIGN=$(*D) STAGE=$(*F) $(PNR_PICTURE) -log build/pnr/$(*D)/picture_$(*F).log flow/picture.tcl
+
+# Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
+# less what signoff/pending lists
+pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).odb $(TOP_PNR)/$(TOP_LAST).odb
+	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
+	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
+
+# GDS of each routed level, merged with the cell and SRAM layouts
+pnr-gds: $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds
+
+$(CHANNEL_PNR)/ibe_channel.gds: flow/gds.py $(CHANNEL_PNR)/7_route.odb
+	env DESIGN=ibe_channel $(PYTHON_EXE) flow/gds.py
+
+$(TOP_PNR)/ibe_top.gds: flow/gds.py $(TOP_PNR)/7_route.odb $(CHANNEL_PNR)/ibe_channel.gds
+	env DESIGN=ibe_top $(PYTHON_EXE) flow/gds.py
 
 # Floorplan and scan check of both placed levels
 pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
