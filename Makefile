@@ -16,7 +16,7 @@ include tools/pnr.mk
 function:
 	@for level in $(LEVELS); do \
 	  echo "function checks: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 bench:
