@@ -75,11 +75,14 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
+      "+test=workload +seed=3",
       "+test=backpressure",
       "+test=bist",
       "+test=edges",
       "+test=config",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=reset_sweep"
     ]
   },
