@@ -179,3 +179,14 @@ of the commit that last changed this table.
      - ``test=config`` (write colliding with the read of the same and of
        another entry)
      - passed
+   * - R3-1
+     - ``CTRL.RUN`` set again just after the boundary at which it was seen
+       clear restarts at shot 0 in bank 0, while an even last shot's third
+       pass still reads bank 0, so the two share the bank for about 20
+       cycles
+     - Medium
+     - The interface requires ``CTRL.RUN`` to stay clear for at least one
+       shot period; choosing the bank by a toggle of its own instead of the
+       shot number's lowest bit would remove the rule
+     - None yet: the bench restarts only after longer pauses
+     - open

@@ -95,7 +95,10 @@ When a write takes effect:
   ``ERASE_THRESHOLD`` when pass 1 of a shot starts, and every pass of the shot
   uses those values. A write during a shot's passes takes effect from the next
   shot.
-- ``CTRL.RUN`` is read by the sequencer at every shot boundary.
+- ``CTRL.RUN`` is read by the sequencer at every shot boundary. Once it
+  has been cleared, keep it clear for at least one shot period before you set
+  it again. The restart begins at shot 0 in bank 0, and the last shot's third
+  pass may still be reading that bank.
 
 Because a write crosses from ``link_clk`` to ``sample_clk``, you cannot tell to
 the cycle when it reaches the sample domain. A write taken on the link within
