@@ -142,9 +142,9 @@ if {$mode eq "flow"} {
   # changes while a clock runs and shift is timed in its own mode.
   set_case_analysis 0 [get_ports test_mode]
 
-  # Leave scan_en free, so that shift paths get hold repair. It is timed on sample_clk alone:
-  # a link_clk delay would bound its whole tree by the crossing limit, while its few link_clk
-  # loads sit beside the port.
+  # Leave scan_en free, so that shift paths get hold repair. It is timed on sample_clk alone,
+  # because a link_clk delay of 5 ns would leave 3 ns under the crossing bound for the tree
+  # across the die to the partitions. Its link_clk loads keep that bound from sample_clk.
   set_input_delay {*}$sample_outside -max $sample_delay [get_ports scan_en]
   set_input_delay {*}$sample_outside -min 0.0 [get_ports scan_en]
 }

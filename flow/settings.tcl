@@ -41,10 +41,11 @@ set wire_rc $platform/setRC.tcl
 
 # Plan figures
 set target_utilization 0.62
-# Size the partition for 10% of growth over its scan netlist: placement added 5% and the tree
-# with hold repair adds the rest, which leaves it near 62% when routed. The spine is set by
-# global routing at the top, not by its cells: at 241 um it routes, at 207 um and at the
-# 174 um that a 7 mm2 die leaves it overflows beside the code table.
+# Size the partition for 10% of growth over its scan netlist: placement adds about 5% and the
+# tree with hold repair 2%, which leaves it near 61% when routed. The spine is set by routing at
+# the top, not by its cells: at 241 um the top routes and meets timing, at 207 um global routing
+# overflows beside the code table, and at 221 um, which a 7 mm2 die leaves, it routes but misses
+# setup.
 set tree_and_repair_share 0.10
 set planned_spine 250.0
 set channel_width 30.0

@@ -23,3 +23,7 @@ pnr-channel-route,2026-12-22,ibe_channel,ihp,detailed route,0.212,0.000,0.086,0,
 pnr-top-route,2026-12-22,ibe_top,ihp,detailed route,0.432,0.000,0.080,0,0,9273,318373,"routed partition abstract; partition clock pins tapped 1.1 ns early; link_clk tree of 68 buffers; 1237 diodes at partition pins; utilization 36.9%; extracted wires; area includes 145755 um2 of SRAM"
 pnr-channel-route-ports,2026-12-22,ibe_channel,ihp,detailed route,0.139,0.000,0.087,0,0,40161,911894,"a buffer on every port (148 in, 155 out) for sign-off's electrical check; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes every item (setup 0.336, hold 0.095); utilization 60.9%; area includes 356459 um2 of SRAM"
 pnr-top-route-ports,2026-12-22,ibe_top,ihp,detailed route,0.561,0.000,0.088,0,0,9192,313727,"a buffer on every port (272 in, 112 out); 1240 diodes at partition pins; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes every item (setup 0.465, hold 0.089) on the partition's views; utilization 36.3%; area includes 145755 um2 of SRAM"
+pnr-clock-gated-channel,2026-12-22,ibe_channel,ihp,detailed route,0.230,0.000,0.095,0,0,37688,895125,"RTL b35a46a, 32494 synthesized cells; partition 1641.12 x 904.00 um; utilization 61.2%; 16 clock gates kept; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes (setup 0.550, hold 0.116); area includes 356459 um2 of SRAM"
+pnr-clock-gated-top,2026-12-22,ibe_top,ihp,detailed route,0.205,0.000,0.076,0,0,9301,314728,"RTL b35a46a; die 3363.36 x 2102.10 um (7.07 mm2), spine 240.76 um; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes (setup 0.052, hold 0.086) on the partition's views; area includes 145755 um2 of SRAM"
+pnr-spine-233,2026-12-22,ibe_top,ihp,detailed route,0.254,0.000,0.113,0,0,,,"RTL b35a46a; die 3354.72 x 2097.06 um (7.04 mm2), spine 233.20 um; scratch run, not kept"
+pnr-spine-221,2026-12-22,ibe_top,ihp,detailed route,-0.066,-1.043,0.095,0,0,,,"RTL b35a46a; die 3346.08 x 2091.60 um (7.00 mm2), spine 221.42 um; misses on scan_en into the configuration decoder and in the echo merger; 2824 violations in the first routing pass; scratch run, not kept"
