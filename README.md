@@ -8,14 +8,55 @@ passes. The top merges the four echo lists and sends them on a 100 MHz link.
 The design is built for IHP SG13G2 at 125 MHz as four hardened channel
 partitions and a top, with a sky130 reference that is only synthesized.
 
-![Top level placed](runs/pnr_top_place.png)
+![Top level routed](runs/pnr_clock_gated_rtl.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the whole sign-off run are still open.
+**Status: not signed off.** Both levels are synthesized, placed, clock-treed
+and routed at full size to GDS, with positive setup and hold at the slow and
+fast corners and no router violation. The partition's first whole sign-off
+run passes every check that ran except those listed below; the top's whole
+run has not been made yet. `signoff/pending` lists every open item.
 
 ## Targets and results
 
-FIGURES
+Figures come from commit 0c8dbb6 (RTL of b35a46a, K = 8) unless the row
+says otherwise. "Bench" is the top-level testbench's sustained workload,
+"flow" the layout flow's own timing with its extraction, and "sign-off" the
+`signoff` command.
+
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0 with 3% uncertainty, 5% OCV | +0.550 ns | +0.052 ns | sign-off `slack` (run `pnr-clock-gated-*`) |
+| Hold, fast and slow corners | slack >= 0 with 50 ps uncertainty | +0.116 ns | +0.086 ns | sign-off `slack` |
+| Router violations, antennas | 0 | 0, 0 | 0, 0 | flow gate, CI |
+| Utilization | 62% | 61.2% | 36.9% of the die less the partitions | project's own script, routed |
+| Plain channel between partitions | at most 30 um | | 29.76 um | floorplan (run `pnr-size`) |
+| Static IR drop | 3% per rail, 1.5% per level | see the partition record | not run | sign-off `ir` (partition) |
+| Pass gap | at most 16 cycles | 12 | | bench |
+| Pass length | at most 592 cycles | 523 | | bench (design's own counters) |
+| Echo latency, K = 8 | at most 1,900 cycles | | 1,626 | bench |
+| Shot rate per channel | at least 61.0 kHz | | 61.04 kHz | bench |
+| Die plan | 7 mm2, 1.6:1 | | 7.07 mm2, 3,363 x 2,102 um | floorplan; 1% over, see below |
+| Cells (K = 8) | about 28,000 per partition | 32,494 synthesized | 4,029 synthesized | trial synthesis |
+
+Open items, each in `signoff/pending` or below:
+
+- The top's whole sign-off run, flat timing across the levels, the scan shift
+  simulation through every chain, the four-state netlist simulation and the
+  sky130 netlist against the IHP netlist (requirement 8) have not been run.
+- The die is 7.07 mm2, 1% over the plan's 7 mm2. A 221 um spine reaches
+  7.00 mm2 but misses setup by 0.066 ns (run `pnr-spine-221`).
+- The partition is 32,494 cells against the estimate of 28,000. K = 4 would fit
+  the estimate but miss the shot-rate and pass-length goals, so K = 8 is kept
+  (runs/trial_synthesis.rst).
+- Mutants that no legal input can show remain: at the top the sequencer's read
+  delay reset, the mask bank's read enable on writes, two BIST capture terms
+  and the pending bank select; in the partition the pass control's busy flag
+  and the code register's clock gate. Their reasons are in runs/mutants.rst.
+- Equivalence runs with the control rule off at both levels, so glitches on
+  clocks and resets are unchecked there.
+- Restarting the run bit within one shot period of stopping it shares a bank
+  with the last shot's third pass; the interface forbids it, and the design
+  review lists it as open.
 
 ## Building and testing
 
