@@ -111,14 +111,14 @@ of the commit that last changed this table.
      - Outlines set from the trial synthesis with scan: cell area plus 20%,
        plus SRAMs, over 0.62
      - Trial synthesis record; placed utilization by the floorplan check
-     - open
+     - passed: 61.2% routed, by the project's own script
    * - DR-12
      - The spine at 248 um cannot hold the top's registers at 62%
      - High
      - Chain counts follow the register counts, and the spine is sized from
        the trial synthesis
      - The same, for the top
-     - open
+     - passed: the spine is set by routing at 241 um, 36.9% of the die less the partitions
    * - DR-13
      - With no full-adder cell, K = 8 may synthesize far above 28,000 cells
      - High
@@ -132,7 +132,7 @@ of the commit that last changed this table.
      - Medium
      - Port registers within 300 um of their pins
      - Placed front-end paths at the slow corner; port skew in sign-off
-     - open
+     - registers held within 300 um by a placement guide, paths met at the slow corner; port skew in sign-off not run at the top
    * - DR-15
      - A spine SRAM against a partition's pin edge blocks Metal2 and Metal4
        to those pins in all four copies
@@ -141,7 +141,7 @@ of the commit that last changed this table.
        stretches without pins
      - Floorplan check: no partition pin behind a spine macro; global route
        without overflow at the pin group
-     - open
+     - passed: the check finds both spine SRAMs clear of partition pins, and global routing has no overflow
    * - R2-1
      - Read literally, later passes correlate the subtracted samples, so an
        echo found in pass 1 vanishes from the list that is sent
