@@ -408,8 +408,21 @@ FIFO is empty and the next shot runs as after a reset.
 Floorplan
 ---------
 
-The sizes below are set from the trial synthesis with scan: a partition's core
-is its cell area plus 20% for the tree and repairs, plus its SRAMs, over 0.62.
+The outlines are set from the synthesized netlist with scan flops: a
+partition's core is its cell area plus 10% for the tree and repairs, plus its
+SRAMs, over 0.62. The spine's height is set by the wires that pass the code
+table, about 550 across each cut, and not by its cells.
+
+==============================  =========================  ==================
+Region                          Size (um)                  Notes
+==============================  =========================  ==================
+Die                             3,363.36 x 2,102.10        7.07 mm2, 1.6:1
+Partition                       1,641.12 x 904.00          61% utilized
+Spine                           3,313 x 240.76             top logic, 2 SRAMs
+Channel between the columns     29.76                      routing and supply
+Edge margin                     about 25                   supply and pins
+==============================  =========================  ==================
+
 The die is a 1.6:1 rectangle, the partitions form a 2x2 array around a
 horizontal spine, and every partition's pins face the spine. ``u_channel0``
 and ``u_channel1`` sit north of the spine in orientation R0, ``u_channel2``
@@ -437,8 +450,10 @@ only Metal5 and above are free, because the macros block Metal1 to Metal4.
 Power
 -----
 
-Each partition has Metal1 rails, Metal5 straps that also cross the SRAMs'
-Metal4 supply pins, and TopMetal1 straps, which are its supply pins. The top
+Each partition has Metal1 rails, Metal5 straps over the SRAMs that cross
+their Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
+Over the logic the rails join the TopMetal1 straps directly, because Metal5
+runs parallel to the rails and could not be tied to them. The top
 has the same in the spine, and TopMetal2 straps over the whole die, joined to
 the partitions' TopMetal1 straps. The top is fed at the ends of its TopMetal2
 straps on the west and east edges. The 3% static drop per rail is split

@@ -1,0 +1,47 @@
+Partition sign-off
+==================
+
+The first whole sign-off run of ``ibe_channel`` read the routed layout and
+GDS that a clean checkout built with ``make ci`` and ``make pnr-gds`` at commit
+26c2a53 (RTL of b35a46a, K = 8). It took 33 minutes on this machine, DRC with
+the kit's extra rules being 20 of them.
+
+Every check passed its items except two. The mutant check fell short over all
+modules (24 of 30 caught, bar 85%), and ``record`` had no row yet. Every other
+check failed only on its own pending row, which no longer covered a miss.
+Those rows were then removed, and the bench gained the tests of the mutant
+record.
+
+::
+
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  bench        10 of 10 items passed
+  OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught
+  FAIL  drc          3 of 4 items passed, 1959 s
+          fail pending/*: nothing fails under the pending row ibe_*:drc: remove the row
+
+==========================================  ==============
+Figure (first run)                          Value
+==========================================  ==============
+Setup slack, func, slow corner              +0.550 ns
+Hold slack, func, fast corner               +0.116 ns
+Hold slack, func, slow corner               +0.350 ns
+Setup slack, shift, slow corner             +9.878 ns
+Lines and branches covered                  98.9%, 97.8%
+Synthesized cells (logic cells)             33,072 (32,490)
+Placed cells, cell area                     37,689, 538,672 um2
+Utilization (sign-off's figure)             61.2%
+Router violations, DRC markers              0, 0
+Power of the workload, typical corner       36.8 mW
+Static IR drop (fed at the TopMetal1 pins)  0.02%
+==========================================  ==============
+
+The IR figure feeds the partition at every TopMetal1 pin, as its own level
+does. The drop of the top's grid adds to it and is not yet measured.
+
+The second run, at the commit that adds this record, was made with
+``--record`` to write ``runs/signoff.csv``. Its verdict is below.
+
+VERDICT
