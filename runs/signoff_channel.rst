@@ -44,4 +44,17 @@ does. The drop of the top's grid adds to it and is not yet measured.
 The second run, at the commit that adds this record, was made with
 ``--record`` to write ``runs/signoff.csv``. Its verdict is below.
 
-VERDICT
+The second run (28 minutes) passed all 27 checks that judge this level,
+mutants included (28 of 30 over all modules), and DRC again found 0 markers.
+It ended ``SIGNOFF FAIL`` only because the pending list it read still held
+rows for ``drc`` and ``record``, under which nothing failed::
+
+  FAIL  drc          3 of 4 items passed, 1685 s
+          fail pending/*: nothing fails under the pending row ibe_channel:drc: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row ibe_channel:record: remove the row
+  SIGNOFF FAIL ibe_channel (not signed off): 27 passed; failed: drc, record
+
+Those rows are removed and ``runs/signoff.csv`` holds the recorded figures.
+No run has been made with the final pending list, so the partition is not
+yet signed off.

@@ -12,9 +12,11 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 **Status: not signed off.** Both levels are synthesized, placed, clock-treed
 and routed at full size to GDS, with positive setup and hold at the slow and
-fast corners and no router violation. The partition's first whole sign-off
-run passes every check that ran except those listed below; the top's whole
-run has not been made yet. `signoff/pending` lists every open item.
+fast corners and no router violation. The partition `ibe_channel` passed every
+check of its whole sign-off run, but that run ended FAIL on two stale pending
+rows, since removed, and has not been repeated (runs/signoff_channel.rst). The
+top's whole run has not been made yet, so the design is not signed off.
+`signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ says otherwise. "Bench" is the top-level testbench's sustained workload,
 | Router violations, antennas | 0 | 0, 0 | 0, 0 | flow gate, CI |
 | Utilization | 62% | 61.2% | 36.9% of the die less the partitions | project's own script, routed |
 | Plain channel between partitions | at most 30 um | | 29.76 um | floorplan (run `pnr-size`) |
-| Static IR drop | 3% per rail, 1.5% per level | see the partition record | not run | sign-off `ir` (partition) |
+| Static IR drop | 3% per rail, 1.5% per level | 0.02% (fed at its own TopMetal1 pins) | not run | sign-off `ir` |
 | Pass gap | at most 16 cycles | 12 | | bench |
 | Pass length | at most 592 cycles | 523 | | bench (design's own counters) |
 | Echo latency, K = 8 | at most 1,900 cycles | | 1,626 | bench |
