@@ -55,7 +55,7 @@ proc enable_buffer {master name input x y} {
   global dbu site_width row_height
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {round([snap $x 0 $site_width down] * $dbu)}] \
