@@ -126,3 +126,20 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb
 	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
 	@echo "check cases: the check failed on every bad input"
+
+# Hand-off views of each routed level: GDS, LEF and Liberty of the partition, netlist, SPEF and
+# the constraints of every mode
+HANDOFF = build/handoff
+HANDOFF_MODES = func shift bist
+
+.PHONY: handoff
+handoff: pnr-gds pnr-abstract
+	for mode in $(HANDOFF_MODES); do \
+	  env $(CHANNEL_ENV) IBE_MODE=$$mode $(PNR) -log $(HANDOFF)/ibe_channel.$$mode.log flow/handoff.tcl || exit 1; \
+	  env $(TOP_ENV) IBE_MODE=$$mode $(PNR) -log $(HANDOFF)/ibe_top.$$mode.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(CHANNEL_PNR)/ibe_channel.gds $(CHANNEL_ABSTRACT) $(HANDOFF)/ibe_channel/
+	cp $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(HANDOFF)/ibe_channel/ibe_channel.v
+	cp $(TOP_PNR)/ibe_top.gds $(HANDOFF)/ibe_top/
+	cp $(TOP_PNR)/$(TOP_LAST).v $(HANDOFF)/ibe_top/ibe_top.v
+	ls -l $(HANDOFF)/ibe_channel $(HANDOFF)/ibe_top
