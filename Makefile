@@ -11,12 +11,15 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/equiv.mk
+-include tools/netsim.mk
+-include tools/reference.mk
+-include tools/flat.mk
 
 # Bench, design and lock checks of both levels
 function:
 	@for level in $(LEVELS); do \
 	  echo "function checks: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 bench:
