@@ -444,8 +444,11 @@ configuration decoder and the link clock domain at the east end. Each spine
 SRAM stands against a stretch of partition edge that has no pins.
 
 The plain channel between the partition columns is at most 30 um. Partitions
-route Metal1 to Metal5 and TopMetal1, and the top also TopMetal2. Over an SRAM
-only Metal5 and above are free, because the macros block Metal1 to Metal4.
+route Metal1 to Metal5 and TopMetal1, and the top also TopMetal2, which holds
+its supply straps. The top's signals stop at TopMetal1, because the straps
+leave 10 um gaps on TopMetal2 and a wire beside a wide line there needs 5 um
+of space (rule TM2.bR). Over an SRAM only Metal5 and above are free, because
+the macros block Metal1 to Metal4.
 
 Power
 -----
@@ -485,4 +488,6 @@ top's ``scan_in`` and ``scan_out`` carry all 20 chains, partition n on bits
 4n to 4n+3 and the top's own on bits 16 to 19, of which bit 19 is the
 ``link_clk`` chain. No chain crosses a clock
 domain, and none ends on the first stage of a synchronizer. In ``test_mode``
-the reset synchronizers are bypassed.
+the reset synchronizers are bypassed, and the reset that each domain carries
+into the other is held inactive, so each domain is reset from its own pin
+alone.

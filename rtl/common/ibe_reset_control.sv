@@ -84,8 +84,10 @@ module ibe_reset_control (
     .q     (sample_running_sync)
   );
 
-  // bypass the crossings in test mode
-  assign link_reset_in_sample = test_mode ? ~link_function_rst_n : ~link_running_sync;
-  assign sample_reset_in_link = test_mode ? ~sample_function_rst_n : ~sample_running_sync;
+  // Hold the crossed resets off in test mode. Selecting the other domain's
+  // reset there let synthesis merge it into the functional path, so the raw
+  // reset pin reached data inputs of the other domain.
+  assign link_reset_in_sample = ~link_running_sync & ~test_mode;
+  assign sample_reset_in_link = ~sample_running_sync & ~test_mode;
 
 endmodule
