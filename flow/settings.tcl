@@ -73,14 +73,17 @@ set sram_clock_levels 3
 
 # Routing layers
 set signal_layers(ibe_channel) Metal2-TopMetal1
-set signal_layers(ibe_top) Metal2-TopMetal2
+# The top's TopMetal2 is all supply straps, 20 um wide with 10 um gaps, and a signal wire
+# beside such a strap needs 5 um of space over a parallel run of 50 um (rule TM2.bR), which
+# the router's rules leave out. The top's signals therefore stop at TopMetal1.
+set signal_layers(ibe_top) Metal2-TopMetal1
 set pin_layer(ibe_channel) Metal2
 set pin_layer(ibe_top) Metal3
 
 # Global routing capacity held back for detailed routing, as IHP needs at the partition's
 # density. The top keeps less back, because its spine carries long wires past few cells.
 set layer_adjustments(ibe_channel) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
-set layer_adjustments(ibe_top) {Metal2 0.3 Metal3 0.2 Metal4-TopMetal2 0.1}
+set layer_adjustments(ibe_top) {Metal2 0.3 Metal3 0.2 Metal4-TopMetal1 0.1}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
