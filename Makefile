@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench function early equivalence signoff clean
+.PHONY: all ci bench function early equivalence netlists signoff clean
 
 all: synth pnr
 
@@ -32,13 +32,18 @@ early: build/pnr/ibe_channel/4_place.def build/pnr/ibe_top/4_place.def
 
 build/pnr/%/4_place.def: build/pnr/%/4_place.odb ;
 
-# Every check of CI, in order
-ci: function synth-ihp pnr early equivalence
+# Netlist simulations of the routed levels and the sky130 reference
+netlists: scan-flush reset-x netsim-check-cases reference
 
-# Whole sign-off of every level, the partition first
-signoff: pnr
+# Every check of CI, in order
+ci: function synth-ihp pnr early equivalence netlists
+
+# Whole sign-off of every level, the partition first, then the project's own checks across the
+# levels and the hand-off views
+signoff: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
+	$(MAKE) flat-timing flat-check-cases netlists handoff
 
 clean:
 	rm -rf build/*
