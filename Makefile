@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench function early equivalence netlists signoff clean
+.PHONY: all ci bench function early equivalence netlists ir-levels ir-levels-check-cases signoff clean
 
 all: synth pnr
 
@@ -35,6 +35,20 @@ build/pnr/%/4_place.def: build/pnr/%/4_place.odb ;
 # Netlist simulations of the routed levels and the sky130 reference
 netlists: scan-flush reset-x netsim-check-cases reference
 
+# Static drop of each level and of both together, per rail, and its bad case
+IR_CASE = build/ir_cases/ibe_top
+
+ir-levels:
+	python3 flow/ir_levels.py build/signoff/ibe_top build/signoff/ibe_channel
+
+ir-levels-check-cases:
+	rm -rf $(IR_CASE) && mkdir -p $(IR_CASE)/ir
+	cp build/signoff/ibe_top/report.json $(IR_CASE)/
+	cp build/signoff/ibe_top/ir/VSS.voltage.csv $(IR_CASE)/ir/
+	sed -f tests/cases/ir_levels_drop.sed build/signoff/ibe_top/ir/VDD.voltage.csv > $(IR_CASE)/ir/VDD.voltage.csv
+	if python3 flow/ir_levels.py $(IR_CASE) build/signoff/ibe_channel; then echo "ir levels passed a bad input"; exit 1; fi
+	echo "ir levels: failed on the bad input as it must"
+
 # Every check of CI, in order
 ci: function synth-ihp pnr early equivalence netlists
 
@@ -43,7 +57,7 @@ ci: function synth-ihp pnr early equivalence netlists
 signoff: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
-	$(MAKE) flat-timing flat-check-cases netlists handoff
+	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff
 
 clean:
 	rm -rf build/*
