@@ -261,8 +261,9 @@ Figure                                                 Limit
 =====================================================  ==========================
 Pass length, first read to the next pass's first read  at most 4,096/K + 80 (592)
 Gap, last read to the next pass's first read           at most 16 cycles
-Echo latency, last sample to last record on the link   at most 1,900 cycles
+Echo latency at K = 8, last sample to last record      at most 1,900 cycles
 Shot rate per channel at K = 8                         at least 61.0 kHz
+Shot rate per channel at K = 4 (3,312-cycle period)    at least 37.7 kHz
 =====================================================  ==========================
 
 Pass 1 starts when the shot's last sample is in its bank. Three passes end
