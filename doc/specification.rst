@@ -410,16 +410,19 @@ Floorplan
 ---------
 
 The outlines are set from the synthesized netlist with scan flops: a
-partition's core is its cell area plus 10% for the tree and repairs, plus its
-SRAMs, over 0.62. The spine's height is set by the wires that pass the code
-table, about 550 across each cut, and not by its cells.
+partition's core is its cell area plus 8.5% for the tree and repairs, plus its
+SRAMs, over 0.62. The partition's width is the one at which the two columns,
+the channel and the edge margins fill a 7 mm2 die of 1.6:1, and the spine
+takes the height left between the rows. The spine must be at least 233 um,
+because it is set by the wires that pass the code table, about 550 across
+each cut, and not by its cells.
 
 ==============================  =========================  ==================
 Region                          Size (um)                  Notes
 ==============================  =========================  ==================
-Die                             3,363.36 x 2,102.10        7.07 mm2, 1.6:1
-Partition                       1,641.12 x 904.00          61% utilized
-Spine                           3,313 x 240.76             top logic, 2 SRAMs
+Die                             3,346.08 x 2,091.60        7.00 mm2, 1.6:1
+Partition                       1,632.48 x 900.00          62% utilized
+Spine                           3,295 x 237.42             top logic, 2 SRAMs
 Channel between the columns     29.76                      routing and supply
 Edge margin                     about 25                   supply and pins
 ==============================  =========================  ==================

@@ -32,25 +32,17 @@ foreach inst [$block getInsts] {
 }
 
 # Size the outline: its area follows from the planned utilization, and its width is the one
-# at which two columns of partitions with the planned spine between their rows make a die of
-# the planned aspect
+# at which two columns of partitions with the channel and the edge margins fill the planned die
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 set core_area [expr {($cell_area * (1.0 + $tree_and_repair_share) + $sram_area) / $target_utilization}]
+set margin_x [snap $edge_margin 0 $site_width up]
+set planned_width [expr {sqrt($planned_die_area * $die_aspect)}]
+set die_width [snap [expr {($planned_width - $channel_width - 2 * $margin_x) / 2}] 0 $site_width down]
 set sample_w [expr {[[$db findMaster $sample_sram] getWidth] / double($dbu)}]
-set low [expr {2 * $sample_w + 2 * $core_margin_x + 2 * $keepout}]
-set high [expr {4 * $low}]
-for {set step 0} {$step < 50} {incr step} {
-  set width [expr {($low + $high) / 2}]
-  set height [expr {$core_area / ($width - 2 * $core_margin_x) + 2 * $core_margin_y}]
-  set aspect [expr {(2 * $width + $channel_width + 2 * $edge_margin) / (2 * $height + $planned_spine + 2 * $edge_margin)}]
-  if {$aspect > $die_aspect} {
-    set high $width
-  } else {
-    set low $width
-  }
+if {$die_width < 2 * $sample_w + 2 * $core_margin_x + 2 * $keepout} {
+  error "a partition $die_width um wide cannot hold the two sample banks"
 }
-set die_width [snap $width 0 $site_width up]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set die_height [expr {ceil($rows * $row_height + 2 * $core_margin_y)}]

@@ -10,6 +10,8 @@ if {[info exists ::env(SETTINGS)]} {
 set plan_utilization 0.62
 set plan_channel 30.0
 set plan_margin 25.0
+set plan_die_area 7.0
+set plan_aspect 1.6
 set plan_top_layer(ibe_channel) TopMetal1
 set plan_top_layer(ibe_top) TopMetal1
 set plan_chain_length 1250
@@ -137,6 +139,10 @@ if {$design eq "ibe_channel"} {
   set west_ux [lindex [place_of [lindex $partitions 0]] 2]
   set channel [expr {[lindex $columns 1] - $west_ux}]
   judge [expr {$channel <= $plan_channel + 0.01}] channel [format "%.2f um between the columns, at most %.0f" $channel $plan_channel]
+  set area [expr {$die_w * $die_h / 1e6}]
+  set aspect [expr {$die_w / $die_h}]
+  judge [expr {$area <= $plan_die_area && abs($aspect - $plan_aspect) < 0.01}] die \
+    [format "%.3f mm2 at %.3f:1, at most %.2f mm2 at %.1f:1" $area $aspect $plan_die_area $plan_aspect]
   set margins [list [lindex $columns 0] [expr {$die_w - [lindex [place_of [lindex $partitions 1]] 2]}]]
   judge [expr {abs([lindex $margins 0] - $plan_margin) < 2.0 && abs([lindex $margins 1] - $plan_margin) < 2.0}] \
     edge_margin [format "west %.2f um, east %.2f um, about %.0f planned" {*}$margins $plan_margin]

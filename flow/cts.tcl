@@ -24,6 +24,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Hold the buffers at the ports, as placement sized them. Setup repair after the clock tree takes
+# out buffers, and at the 7 mm2 die it left cfg_valid driving logic directly.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "ports: $port_buffers port buffers held through repair"
+
 # Repair slew and load on the new nets, then setup at the slow corner
 repair_design
 detailed_placement

@@ -14,7 +14,7 @@ if {$design eq "ibe_top"} {
   source flow/scan_enable.tcl
 }
 
-# Buffer every port, as sign-off asks of each port that switches. Repair leaves these buffers.
+# Buffer every port, as sign-off asks of each port that switches. Repair sizes these buffers.
 buffer_ports
 
 # Repair slew, capacitance and fanout, which also builds the local scan enable trees

@@ -41,13 +41,14 @@ set wire_rc $platform/setRC.tcl
 
 # Plan figures
 set target_utilization 0.62
-# Size the partition for 10% of growth over its scan netlist: placement adds about 5% and the
-# tree with hold repair 2%, which leaves it near 61% when routed. The spine is set by routing at
-# the top, not by its cells: at 241 um the top routes and meets timing, at 207 um global routing
-# overflows beside the code table, and at 221 um, which a 7 mm2 die leaves, it routes but misses
-# setup.
-set tree_and_repair_share 0.10
-set planned_spine 250.0
+# Size the partition for 8.5% of growth over its scan netlist: placement adds about 6% and the
+# tree with hold repair 2.5%, which leaves it just under 62% when routed.
+set tree_and_repair_share 0.085
+# The die is held to the planned area at the planned aspect, which sets the partition's width,
+# and the spine takes the height left between the rows. The spine is set by the top's routing, not
+# by its cells: at 233 um the top routes and meets timing, and at 221 um it misses setup.
+set planned_die_area 7.0e6
+set minimum_spine 233.0
 set channel_width 30.0
 set edge_margin 25.0
 set die_aspect 1.6

@@ -36,6 +36,14 @@ set spine_ly [expr {$core_ly + $partition_h}]
 set spine_uy [expr {$core_uy - $partition_h}]
 puts [format "outline: die %.2f x %.2f um, partitions %.2f x %.2f um, spine %.2f um high" \
   $die_width $die_height $partition_w $partition_h [expr {$spine_uy - $spine_ly}]]
+if {$die_width * $die_height > $planned_die_area} {
+  error [format "the die is %.3f mm2, over the planned %.3f mm2" \
+    [expr {$die_width * $die_height / 1e6}] [expr {$planned_die_area / 1e6}]]
+}
+if {$spine_uy - $spine_ly < $minimum_spine} {
+  error [format "the spine is %.2f um high, below the %.0f um that the top needs to route" \
+    [expr {$spine_uy - $spine_ly}] $minimum_spine]
+}
 set fifo_h [expr {[[$db findMaster $fifo_sram] getHeight] / $dbu}]
 if {$spine_uy - $spine_ly < $fifo_h + 2 * ($partition_keepout + $keepout)} {
   error "the spine is too low for the echo FIFO"

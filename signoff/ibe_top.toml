@@ -26,76 +26,76 @@ vars = { IBE_KIT = "ihp", IBE_MODE = "bist" }
 # Feed points: the west and east ends of every TopMetal2 strap, 2 um inside the die edge
 [power]
 sources.VDD = [
-  ["TopMetal2", 2.00, 76.46], ["TopMetal2", 3361.36, 76.46],
-  ["TopMetal2", 2.00, 136.46], ["TopMetal2", 3361.36, 136.46],
-  ["TopMetal2", 2.00, 196.46], ["TopMetal2", 3361.36, 196.46],
-  ["TopMetal2", 2.00, 256.46], ["TopMetal2", 3361.36, 256.46],
-  ["TopMetal2", 2.00, 316.46], ["TopMetal2", 3361.36, 316.46],
-  ["TopMetal2", 2.00, 376.46], ["TopMetal2", 3361.36, 376.46],
-  ["TopMetal2", 2.00, 436.46], ["TopMetal2", 3361.36, 436.46],
-  ["TopMetal2", 2.00, 496.46], ["TopMetal2", 3361.36, 496.46],
-  ["TopMetal2", 2.00, 556.46], ["TopMetal2", 3361.36, 556.46],
-  ["TopMetal2", 2.00, 616.46], ["TopMetal2", 3361.36, 616.46],
-  ["TopMetal2", 2.00, 676.46], ["TopMetal2", 3361.36, 676.46],
-  ["TopMetal2", 2.00, 736.46], ["TopMetal2", 3361.36, 736.46],
-  ["TopMetal2", 2.00, 796.46], ["TopMetal2", 3361.36, 796.46],
-  ["TopMetal2", 2.00, 856.46], ["TopMetal2", 3361.36, 856.46],
-  ["TopMetal2", 2.00, 916.46], ["TopMetal2", 3361.36, 916.46],
-  ["TopMetal2", 2.00, 976.46], ["TopMetal2", 3361.36, 976.46],
-  ["TopMetal2", 2.00, 1036.46], ["TopMetal2", 3361.36, 1036.46],
-  ["TopMetal2", 2.00, 1096.46], ["TopMetal2", 3361.36, 1096.46],
-  ["TopMetal2", 2.00, 1156.46], ["TopMetal2", 3361.36, 1156.46],
-  ["TopMetal2", 2.00, 1216.46], ["TopMetal2", 3361.36, 1216.46],
-  ["TopMetal2", 2.00, 1276.46], ["TopMetal2", 3361.36, 1276.46],
-  ["TopMetal2", 2.00, 1336.46], ["TopMetal2", 3361.36, 1336.46],
-  ["TopMetal2", 2.00, 1396.46], ["TopMetal2", 3361.36, 1396.46],
-  ["TopMetal2", 2.00, 1456.46], ["TopMetal2", 3361.36, 1456.46],
-  ["TopMetal2", 2.00, 1516.46], ["TopMetal2", 3361.36, 1516.46],
-  ["TopMetal2", 2.00, 1576.46], ["TopMetal2", 3361.36, 1576.46],
-  ["TopMetal2", 2.00, 1636.46], ["TopMetal2", 3361.36, 1636.46],
-  ["TopMetal2", 2.00, 1696.46], ["TopMetal2", 3361.36, 1696.46],
-  ["TopMetal2", 2.00, 1756.46], ["TopMetal2", 3361.36, 1756.46],
-  ["TopMetal2", 2.00, 1816.46], ["TopMetal2", 3361.36, 1816.46],
-  ["TopMetal2", 2.00, 1876.46], ["TopMetal2", 3361.36, 1876.46],
-  ["TopMetal2", 2.00, 1936.46], ["TopMetal2", 3361.36, 1936.46],
-  ["TopMetal2", 2.00, 1996.46], ["TopMetal2", 3361.36, 1996.46],
-  ["TopMetal2", 2.00, 2056.46], ["TopMetal2", 3361.36, 2056.46],
+  ["TopMetal2", 2.00, 76.46], ["TopMetal2", 3344.08, 76.46],
+  ["TopMetal2", 2.00, 136.46], ["TopMetal2", 3344.08, 136.46],
+  ["TopMetal2", 2.00, 196.46], ["TopMetal2", 3344.08, 196.46],
+  ["TopMetal2", 2.00, 256.46], ["TopMetal2", 3344.08, 256.46],
+  ["TopMetal2", 2.00, 316.46], ["TopMetal2", 3344.08, 316.46],
+  ["TopMetal2", 2.00, 376.46], ["TopMetal2", 3344.08, 376.46],
+  ["TopMetal2", 2.00, 436.46], ["TopMetal2", 3344.08, 436.46],
+  ["TopMetal2", 2.00, 496.46], ["TopMetal2", 3344.08, 496.46],
+  ["TopMetal2", 2.00, 556.46], ["TopMetal2", 3344.08, 556.46],
+  ["TopMetal2", 2.00, 616.46], ["TopMetal2", 3344.08, 616.46],
+  ["TopMetal2", 2.00, 676.46], ["TopMetal2", 3344.08, 676.46],
+  ["TopMetal2", 2.00, 736.46], ["TopMetal2", 3344.08, 736.46],
+  ["TopMetal2", 2.00, 796.46], ["TopMetal2", 3344.08, 796.46],
+  ["TopMetal2", 2.00, 856.46], ["TopMetal2", 3344.08, 856.46],
+  ["TopMetal2", 2.00, 916.46], ["TopMetal2", 3344.08, 916.46],
+  ["TopMetal2", 2.00, 976.46], ["TopMetal2", 3344.08, 976.46],
+  ["TopMetal2", 2.00, 1036.46], ["TopMetal2", 3344.08, 1036.46],
+  ["TopMetal2", 2.00, 1096.46], ["TopMetal2", 3344.08, 1096.46],
+  ["TopMetal2", 2.00, 1156.46], ["TopMetal2", 3344.08, 1156.46],
+  ["TopMetal2", 2.00, 1216.46], ["TopMetal2", 3344.08, 1216.46],
+  ["TopMetal2", 2.00, 1276.46], ["TopMetal2", 3344.08, 1276.46],
+  ["TopMetal2", 2.00, 1336.46], ["TopMetal2", 3344.08, 1336.46],
+  ["TopMetal2", 2.00, 1396.46], ["TopMetal2", 3344.08, 1396.46],
+  ["TopMetal2", 2.00, 1456.46], ["TopMetal2", 3344.08, 1456.46],
+  ["TopMetal2", 2.00, 1516.46], ["TopMetal2", 3344.08, 1516.46],
+  ["TopMetal2", 2.00, 1576.46], ["TopMetal2", 3344.08, 1576.46],
+  ["TopMetal2", 2.00, 1636.46], ["TopMetal2", 3344.08, 1636.46],
+  ["TopMetal2", 2.00, 1696.46], ["TopMetal2", 3344.08, 1696.46],
+  ["TopMetal2", 2.00, 1756.46], ["TopMetal2", 3344.08, 1756.46],
+  ["TopMetal2", 2.00, 1816.46], ["TopMetal2", 3344.08, 1816.46],
+  ["TopMetal2", 2.00, 1876.46], ["TopMetal2", 3344.08, 1876.46],
+  ["TopMetal2", 2.00, 1936.46], ["TopMetal2", 3344.08, 1936.46],
+  ["TopMetal2", 2.00, 1996.46], ["TopMetal2", 3344.08, 1996.46],
+  ["TopMetal2", 2.00, 2056.46], ["TopMetal2", 3344.08, 2056.46],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.00, 46.46], ["TopMetal2", 3361.36, 46.46],
-  ["TopMetal2", 2.00, 106.46], ["TopMetal2", 3361.36, 106.46],
-  ["TopMetal2", 2.00, 166.46], ["TopMetal2", 3361.36, 166.46],
-  ["TopMetal2", 2.00, 226.46], ["TopMetal2", 3361.36, 226.46],
-  ["TopMetal2", 2.00, 286.46], ["TopMetal2", 3361.36, 286.46],
-  ["TopMetal2", 2.00, 346.46], ["TopMetal2", 3361.36, 346.46],
-  ["TopMetal2", 2.00, 406.46], ["TopMetal2", 3361.36, 406.46],
-  ["TopMetal2", 2.00, 466.46], ["TopMetal2", 3361.36, 466.46],
-  ["TopMetal2", 2.00, 526.46], ["TopMetal2", 3361.36, 526.46],
-  ["TopMetal2", 2.00, 586.46], ["TopMetal2", 3361.36, 586.46],
-  ["TopMetal2", 2.00, 646.46], ["TopMetal2", 3361.36, 646.46],
-  ["TopMetal2", 2.00, 706.46], ["TopMetal2", 3361.36, 706.46],
-  ["TopMetal2", 2.00, 766.46], ["TopMetal2", 3361.36, 766.46],
-  ["TopMetal2", 2.00, 826.46], ["TopMetal2", 3361.36, 826.46],
-  ["TopMetal2", 2.00, 886.46], ["TopMetal2", 3361.36, 886.46],
-  ["TopMetal2", 2.00, 946.46], ["TopMetal2", 3361.36, 946.46],
-  ["TopMetal2", 2.00, 1006.46], ["TopMetal2", 3361.36, 1006.46],
-  ["TopMetal2", 2.00, 1066.46], ["TopMetal2", 3361.36, 1066.46],
-  ["TopMetal2", 2.00, 1126.46], ["TopMetal2", 3361.36, 1126.46],
-  ["TopMetal2", 2.00, 1186.46], ["TopMetal2", 3361.36, 1186.46],
-  ["TopMetal2", 2.00, 1246.46], ["TopMetal2", 3361.36, 1246.46],
-  ["TopMetal2", 2.00, 1306.46], ["TopMetal2", 3361.36, 1306.46],
-  ["TopMetal2", 2.00, 1366.46], ["TopMetal2", 3361.36, 1366.46],
-  ["TopMetal2", 2.00, 1426.46], ["TopMetal2", 3361.36, 1426.46],
-  ["TopMetal2", 2.00, 1486.46], ["TopMetal2", 3361.36, 1486.46],
-  ["TopMetal2", 2.00, 1546.46], ["TopMetal2", 3361.36, 1546.46],
-  ["TopMetal2", 2.00, 1606.46], ["TopMetal2", 3361.36, 1606.46],
-  ["TopMetal2", 2.00, 1666.46], ["TopMetal2", 3361.36, 1666.46],
-  ["TopMetal2", 2.00, 1726.46], ["TopMetal2", 3361.36, 1726.46],
-  ["TopMetal2", 2.00, 1786.46], ["TopMetal2", 3361.36, 1786.46],
-  ["TopMetal2", 2.00, 1846.46], ["TopMetal2", 3361.36, 1846.46],
-  ["TopMetal2", 2.00, 1906.46], ["TopMetal2", 3361.36, 1906.46],
-  ["TopMetal2", 2.00, 1966.46], ["TopMetal2", 3361.36, 1966.46],
-  ["TopMetal2", 2.00, 2026.46], ["TopMetal2", 3361.36, 2026.46],
+  ["TopMetal2", 2.00, 46.46], ["TopMetal2", 3344.08, 46.46],
+  ["TopMetal2", 2.00, 106.46], ["TopMetal2", 3344.08, 106.46],
+  ["TopMetal2", 2.00, 166.46], ["TopMetal2", 3344.08, 166.46],
+  ["TopMetal2", 2.00, 226.46], ["TopMetal2", 3344.08, 226.46],
+  ["TopMetal2", 2.00, 286.46], ["TopMetal2", 3344.08, 286.46],
+  ["TopMetal2", 2.00, 346.46], ["TopMetal2", 3344.08, 346.46],
+  ["TopMetal2", 2.00, 406.46], ["TopMetal2", 3344.08, 406.46],
+  ["TopMetal2", 2.00, 466.46], ["TopMetal2", 3344.08, 466.46],
+  ["TopMetal2", 2.00, 526.46], ["TopMetal2", 3344.08, 526.46],
+  ["TopMetal2", 2.00, 586.46], ["TopMetal2", 3344.08, 586.46],
+  ["TopMetal2", 2.00, 646.46], ["TopMetal2", 3344.08, 646.46],
+  ["TopMetal2", 2.00, 706.46], ["TopMetal2", 3344.08, 706.46],
+  ["TopMetal2", 2.00, 766.46], ["TopMetal2", 3344.08, 766.46],
+  ["TopMetal2", 2.00, 826.46], ["TopMetal2", 3344.08, 826.46],
+  ["TopMetal2", 2.00, 886.46], ["TopMetal2", 3344.08, 886.46],
+  ["TopMetal2", 2.00, 946.46], ["TopMetal2", 3344.08, 946.46],
+  ["TopMetal2", 2.00, 1006.46], ["TopMetal2", 3344.08, 1006.46],
+  ["TopMetal2", 2.00, 1066.46], ["TopMetal2", 3344.08, 1066.46],
+  ["TopMetal2", 2.00, 1126.46], ["TopMetal2", 3344.08, 1126.46],
+  ["TopMetal2", 2.00, 1186.46], ["TopMetal2", 3344.08, 1186.46],
+  ["TopMetal2", 2.00, 1246.46], ["TopMetal2", 3344.08, 1246.46],
+  ["TopMetal2", 2.00, 1306.46], ["TopMetal2", 3344.08, 1306.46],
+  ["TopMetal2", 2.00, 1366.46], ["TopMetal2", 3344.08, 1366.46],
+  ["TopMetal2", 2.00, 1426.46], ["TopMetal2", 3344.08, 1426.46],
+  ["TopMetal2", 2.00, 1486.46], ["TopMetal2", 3344.08, 1486.46],
+  ["TopMetal2", 2.00, 1546.46], ["TopMetal2", 3344.08, 1546.46],
+  ["TopMetal2", 2.00, 1606.46], ["TopMetal2", 3344.08, 1606.46],
+  ["TopMetal2", 2.00, 1666.46], ["TopMetal2", 3344.08, 1666.46],
+  ["TopMetal2", 2.00, 1726.46], ["TopMetal2", 3344.08, 1726.46],
+  ["TopMetal2", 2.00, 1786.46], ["TopMetal2", 3344.08, 1786.46],
+  ["TopMetal2", 2.00, 1846.46], ["TopMetal2", 3344.08, 1846.46],
+  ["TopMetal2", 2.00, 1906.46], ["TopMetal2", 3344.08, 1906.46],
+  ["TopMetal2", 2.00, 1966.46], ["TopMetal2", 3344.08, 1966.46],
+  ["TopMetal2", 2.00, 2026.46], ["TopMetal2", 3344.08, 2026.46],
 ]
 
 # Code table and echo FIFO
