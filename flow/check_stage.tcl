@@ -35,7 +35,7 @@ proc gate {ok item detail} {
 }
 
 # Time the stage on its own wires
-if {$stage eq "7_route"} {
+if {$stage in {7_route 8_antenna}} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics -for_timing
 } else {
@@ -95,6 +95,17 @@ if {[file exists $results/$stage.figures.txt]} {
   if {[dict exists $figures drc]} {
     gate [expr {[dict get $figures drc] == 0}] drc "[dict get $figures drc] router violations"
   }
+}
+
+# Read the nets that the antenna check of the stage listed
+set listing $results/$stage.antenna_nets.txt
+if {![file exists $listing]} {
+  gate 0 antenna "no antenna check of $stage"
+} else {
+  set file [open $listing]
+  set antenna_nets [llength [split [string trim [read $file]] "\n"]]
+  close $file
+  gate [expr {$antenna_nets == 0}] antenna "$antenna_nets nets break an antenna rule"
 }
 
 if {$failures} {

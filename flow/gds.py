@@ -8,6 +8,7 @@ import klayout.db as db
 
 design = os.environ["DESIGN"]
 results = f"build/pnr/{design}"
+stage = os.environ.get("STAGE", "7_route")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 srams = {
@@ -36,8 +37,8 @@ config.read_lef_with_def = False
 config.macro_layout_files = layouts
 config.macro_resolution_mode = 2
 layout = db.Layout()
-layout.read(f"{results}/7_route.def", options)
-print(f"gds: read {results}/7_route.def with {len(lefs)} LEFs and {len(layouts)} layouts")
+layout.read(f"{results}/{stage}.def", options)
+print(f"gds: read {results}/{stage}.def with {len(lefs)} LEFs and {len(layouts)} layouts")
 
 # Stop where a placed cell has no layout of its own. The kit's SRAM layouts hold a few empty
 # bit-cell frames of their own, which are allowed.

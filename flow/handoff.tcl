@@ -5,7 +5,7 @@ set_thread_count $threads
 set mode $::env(IBE_MODE)
 set handoff build/handoff/$design
 file mkdir $handoff
-read_db $results/7_route.odb
+read_db $results/$::env(STAGE).odb
 read_views slow
 
 # Write this mode's constraints as the tools read them
