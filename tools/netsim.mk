@@ -3,8 +3,8 @@
 POPPY ?= poppy
 NETSIM_BUILD ?= build/netsim
 NETSIM_THREADS ?= 2
-NETSIM_CHANNEL_NETLIST ?= build/pnr/ibe_channel/7_route.v
-NETSIM_TOP_NETLIST ?= build/pnr/ibe_top/7_route.v
+NETSIM_CHANNEL_NETLIST ?= build/pnr/ibe_channel/$(CHANNEL_LAST).v
+NETSIM_TOP_NETLIST ?= build/pnr/ibe_top/$(TOP_LAST).v
 NETSIM_CHANNEL_CHAINS ?= build/pnr/ibe_channel/3_scan.log
 NETSIM_TOP_CHAINS ?= build/pnr/ibe_top/scan_chains.txt
 

@@ -23,8 +23,9 @@ ENV_ibe_top = $(TOP_ENV)
 
 # The last stage that each level reaches, which CI gates, and the stage the abstract is taken from
 CHANNEL_LAST ?= 7_route
-TOP_LAST ?= 7_route
+TOP_LAST ?= 8_antenna
 ABSTRACT_STAGE ?= $(CHANNEL_LAST)
+PNR_ANTENNA = openroad -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: pnr pnr-channel pnr-top pnr-abstract pnr-check pnr-check-cases pnr-gate pnr-gds
 
@@ -90,24 +91,33 @@ build/pnr/%/6_groute.odb: flow/global_route.tcl flow/partition_diodes.tcl build/
 build/pnr/%/7_route.odb: flow/detail_route.tcl build/pnr/%/6_groute.odb
 	env $(ENV_$*) $(PNR) -log build/pnr/$*/7_route.log flow/detail_route.tcl
 
+# Antenna check of a routed stage in OpenROAD, which counts the partition pins' gates and
+# inner ratios that laypnr's own check leaves out
+build/pnr/%.antenna_nets.txt: build/pnr/%.odb flow/antenna_check.tcl
+	env DESIGN=$(*D) STAGE=$(*F) $(PNR_ANTENNA) -log build/pnr/$(*D)/$(*F).antenna.log flow/antenna_check.tcl
+
+# Antenna ECO on the routed top: a diode against each partition pin of the nets listed
+$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt
+	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/8_antenna.log flow/antenna_eco.tcl
+
 # Pictures, from the DEF
 build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
 	env DESIGN=$(*D) STAGE=$(*F) $(PNR_PICTURE) -log build/pnr/$(*D)/picture_$(*F).log flow/picture.tcl
 
 # Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
 # less what signoff/pending lists
-pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).odb $(TOP_PNR)/$(TOP_LAST).odb
+pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt
 	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
 	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
 
 # GDS of each routed level, merged with the cell and SRAM layouts
 pnr-gds: $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds
 
-$(CHANNEL_PNR)/ibe_channel.gds: flow/gds.py $(CHANNEL_PNR)/7_route.odb
-	env DESIGN=ibe_channel $(PYTHON_EXE) flow/gds.py
+$(CHANNEL_PNR)/ibe_channel.gds: flow/gds.py $(CHANNEL_PNR)/$(CHANNEL_LAST).odb
+	env DESIGN=ibe_channel STAGE=$(CHANNEL_LAST) $(PYTHON_EXE) flow/gds.py
 
-$(TOP_PNR)/ibe_top.gds: flow/gds.py $(TOP_PNR)/7_route.odb $(CHANNEL_PNR)/ibe_channel.gds
-	env DESIGN=ibe_top $(PYTHON_EXE) flow/gds.py
+$(TOP_PNR)/ibe_top.gds: flow/gds.py $(TOP_PNR)/$(TOP_LAST).odb $(CHANNEL_PNR)/ibe_channel.gds
+	env DESIGN=ibe_top STAGE=$(TOP_LAST) $(PYTHON_EXE) flow/gds.py
 
 # Floorplan and scan check of both placed levels
 pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
@@ -135,8 +145,8 @@ HANDOFF_MODES = func shift bist
 .PHONY: handoff
 handoff: pnr-gds pnr-abstract
 	for mode in $(HANDOFF_MODES); do \
-	  env $(CHANNEL_ENV) IBE_MODE=$$mode $(PNR) -log $(HANDOFF)/ibe_channel.$$mode.log flow/handoff.tcl || exit 1; \
-	  env $(TOP_ENV) IBE_MODE=$$mode $(PNR) -log $(HANDOFF)/ibe_top.$$mode.log flow/handoff.tcl || exit 1; \
+	  env $(CHANNEL_ENV) IBE_MODE=$$mode STAGE=$(CHANNEL_LAST) $(PNR) -log $(HANDOFF)/ibe_channel.$$mode.log flow/handoff.tcl || exit 1; \
+	  env $(TOP_ENV) IBE_MODE=$$mode STAGE=$(TOP_LAST) $(PNR) -log $(HANDOFF)/ibe_top.$$mode.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(CHANNEL_PNR)/ibe_channel.gds $(CHANNEL_ABSTRACT) $(HANDOFF)/ibe_channel/
 	cp $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(HANDOFF)/ibe_channel/ibe_channel.v

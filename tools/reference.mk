@@ -7,7 +7,7 @@ REFERENCE_RUNS = tb/reference/runs.txt
 
 # Netlists of each kit. The IHP levels are the routed ones with their scan chains,
 # which the bench holds off with scan_en and test_mode low.
-REFERENCE_IHP_NETLISTS ?= build/pnr/ibe_channel/7_route.v build/pnr/ibe_top/7_route.v
+REFERENCE_IHP_NETLISTS ?= build/pnr/ibe_channel/$(CHANNEL_LAST).v build/pnr/ibe_top/$(TOP_LAST).v
 REFERENCE_SKY130_NETLISTS ?= build/synth/sky130/channel/synth.v build/synth/sky130/top/synth.v
 
 # Four states with the kits' zero-delay cell models, whose specify blocks hold only zero
