@@ -27,3 +27,10 @@ pnr-clock-gated-channel,2026-12-22,ibe_channel,ihp,detailed route,0.230,0.000,0.
 pnr-clock-gated-top,2026-12-22,ibe_top,ihp,detailed route,0.205,0.000,0.076,0,0,9301,314728,"RTL b35a46a; die 3363.36 x 2102.10 um (7.07 mm2), spine 240.76 um; sign-off --only slack,electrical,placement,macros,grid,routing,antenna,clocks passes (setup 0.052, hold 0.086) on the partition's views; area includes 145755 um2 of SRAM"
 pnr-spine-233,2026-12-22,ibe_top,ihp,detailed route,0.254,0.000,0.113,0,0,,,"RTL b35a46a; die 3354.72 x 2097.06 um (7.04 mm2), spine 233.20 um; scratch run, not kept"
 pnr-spine-221,2026-12-22,ibe_top,ihp,detailed route,-0.066,-1.043,0.095,0,0,,,"RTL b35a46a; die 3346.08 x 2091.60 um (7.00 mm2), spine 221.42 um; misses on scan_en into the configuration decoder and in the echo merger; 2824 violations in the first routing pass; scratch run, not kept"
+pnr-top-reset-gate,2026-12-23,ibe_top,ihp,detailed route,0.028,0.000,0.066,0,0,,,"crossed resets held off in test mode (RTL 58143f7); flow setup is on scan_en, which sign-off holds by case; scratch run, not kept"
+pnr-top-metal1-signals,2026-12-23,ibe_top,ihp,detailed route,0.359,0.000,0.095,0,0,,,"top signals up to TopMetal1 (5665343); sign-off --only slack,electrical,crossings,routing passes (setup 0.631, hold 0.102); second whole top run: 29 passed, antenna failed on one partition-pin net"
+pnr-die-7mm2-sizing,2026-12-23,ibe_top,ihp,detailed route,0.548,0.000,0.107,0,0,,,"partition sized for 8.5% growth, die 3346.08 x 2091.60 um (6.999 mm2), spine 237.42 um; sign-off electrical fails on cfg_valid without a buffer; scratch run"
+pnr-die-7mm2-hold-before-place,2026-12-23,ibe_channel,ihp,detailed route,0.051,0.000,0.053,0,0,,,"port buffers held before placement; scan_en buffer left at buf_1; sign-off hold 0.037 ns; routed utilization 62.00%; scratch run"
+pnr-die-7mm2-channel,2026-12-23,ibe_channel,ihp,detailed route,0.248,0.000,0.092,0,0,37958,897163,"kept (3784c96): partition 1632.48 x 900.00 um, utilization 62.0% routed; 305 port buffers held after placement; sign-off slack +0.652 / +0.113; area includes 356459 um2 of SRAM"
+pnr-die-7mm2-top,2026-12-23,ibe_top,ihp,antenna eco,0.036,0.000,0.066,0,0,9402,315926,"kept (56e3137): die 3346.08 x 2091.60 um (6.999 mm2); 427 port buffers held; 0 antenna nets after routing, so 8_antenna adds none; sign-off slack +0.551 / +0.058; area includes 145755 um2 of SRAM"
+antenna-eco-trial,2026-12-23,ibe_top,ihp,antenna eco,0.359,0.000,0.095,0,0,,,"8_antenna on the pnr-top-metal1-signals layout: 1 net listed by the OpenROAD check, 1 diode, 0 nets after; scratch run"
