@@ -4,6 +4,8 @@ Design review
 The plan was reviewed by reading it against the requirements before any
 design work, in three parts: ordinary operation, limits and mode changes, and
 the budgets. A second reading of the plan added four cases (R2-1 to R2-4).
+R4-1 changed the plan's routing layers after the top's first sign-off run
+found it.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -53,8 +55,9 @@ of the commit that last changed this table.
        alignment
      - Medium
      - K is 4 or 8, checked at elaboration
-     - Elaboration with K = 6 fails; bench at K = 8, trial synthesis at K = 4
-     - K = 6 stops elaboration; no bench run at K = 4
+     - Elaboration with K = 6 fails; every bench run at K = 8 and at K = 4
+       (``LANES=4 tb/run_bench.sh``); trial synthesis at K = 4
+     - passed: K = 6 stops elaboration, all ten runs pass at K = 4 (37.74 kHz, pass 1,036 cycles)
    * - DR-05
      - The latency budget counted 20 sample cycles for 16 beats and left out
        the front-end registers
@@ -111,14 +114,14 @@ of the commit that last changed this table.
      - Outlines set from the trial synthesis with scan: cell area plus 20%,
        plus SRAMs, over 0.62
      - Trial synthesis record; placed utilization by the floorplan check
-     - passed: 61.2% routed, by the project's own script
+     - passed: 62.0% routed, by the project's own script
    * - DR-12
      - The spine at 248 um cannot hold the top's registers at 62%
      - High
      - Chain counts follow the register counts, and the spine is sized from
        the trial synthesis
      - The same, for the top
-     - passed: the spine is set by routing at 241 um, 36.9% of the die less the partitions
+     - passed: the registers fit; the spine is set by routing at 237 um, so the top stands at 37.8% of its core less the partitions, which stays open against 62%
    * - DR-13
      - With no full-adder cell, K = 8 may synthesize far above 28,000 cells
      - High
@@ -132,7 +135,7 @@ of the commit that last changed this table.
      - Medium
      - Port registers within 300 um of their pins
      - Placed front-end paths at the slow corner; port skew in sign-off
-     - registers held within 300 um by a placement guide, paths met at the slow corner; port skew in sign-off not run at the top
+     - registers held within 300 um by a placement guide, paths met at the slow corner; the top's sign-off clocks check, port skew included, passed
    * - DR-15
      - A spine SRAM against a partition's pin edge blocks Metal2 and Metal4
        to those pins in all four copies
@@ -190,3 +193,14 @@ of the commit that last changed this table.
        shot number's lowest bit would remove the rule
      - None yet: the bench restarts only after longer pauses
      - open
+   * - R4-1
+     - The plan lets the top route signals on TopMetal2, but its supply
+       straps fill that layer with 20 um lines 10 um apart, and a wire beside
+       such a line needs 5 um of space over a 50 um run (TM2.bR), which the
+       router's rules leave out
+     - Medium
+     - The top's signals stop at TopMetal1, and TopMetal2 carries only the
+       supply straps
+     - Sign-off DRC at the top; the floorplan check holds the top's signal
+       layers
+     - passed

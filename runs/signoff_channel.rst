@@ -58,3 +58,41 @@ rows for ``drc`` and ``record``, under which nothing failed::
 Those rows are removed and ``runs/signoff.csv`` holds the recorded figures.
 No run has been made with the final pending list, so the partition is not
 yet signed off.
+
+Third run
+---------
+
+The third run, on the layout of commit a08228a with the final pending list,
+ended ``SIGNOFF PASS ibe_channel: 28 passed`` in 29 minutes. The top's first
+run then changed the reset control (a top-level file, which the bench also
+compiles), so the check ``levels`` at the top needed the partition run again on
+the new RTL. The fourth run, on the new RTL, passed as well.
+
+Final run
+---------
+
+The final run read the layout of commit 56e3137: the partition resized for
+the 7 mm2 die (1,632.48 x 900.00 um) with its port buffers held through
+repair (``runs/pnr_die_7mm2.rst``). It took 31 minutes, most of them in DRC, and
+passed every check::
+
+  PASS  mutants      2 of 2 items passed, 670 s
+  PASS  lvs          11 of 11 items passed, 895 s
+  PASS  drc          3 of 3 items passed, 1860 s
+  SIGNOFF PASS ibe_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+=========================================  ==============
+Figure (final run)                          Value
+=========================================  ==============
+Setup slack, func, slow corner              +0.652 ns
+Hold slack, func, fast corner               +0.113 ns
+Hold slack, func, slow corner               +0.345 ns
+Setup slack, shift, slow corner             +10.467 ns
+Lines and branches covered                  98.9%, 97.8%
+Mutants caught, all and control             93.3%, 70.0%
+Synthesized cells, placed cells             33,072, 37,958
+Cell area, utilization (sign-off's figure)  540,704 um2, 62.0%
+Router violations, DRC markers              0, 0
+Power of the workload, typical corner       36.8 mW
+Static IR drop (fed at the TopMetal1 pins)  0.018%
+=========================================  ==============
