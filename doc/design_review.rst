@@ -184,15 +184,18 @@ of the commit that last changed this table.
      - passed
    * - R3-1
      - ``CTRL.RUN`` set again just after the boundary at which it was seen
-       clear restarts at shot 0 in bank 0, while an even last shot's third
-       pass still reads bank 0, so the two share the bank for about 20
-       cycles
+       clear restarts at shot 0 in bank 0, and the restart's first shot start
+       writes bank 0's code and shot number while an even last shot's third
+       pass still reads them
      - Medium
-     - The interface requires ``CTRL.RUN`` to stay clear for at least one
-       shot period; choosing the bank by a toggle of its own instead of the
-       shot number's lowest bit would remove the rule
-     - None yet: the bench restarts only after longer pauses
-     - open
+     - The interface requires ``CTRL.RUN`` to stay clear for at least two
+       shot periods. The first rule, one period, failed in ``test=config``
+       at K = 8 and K = 4 (the last shot came out as shot 0 with wrong
+       echoes). Choosing the bank by a toggle of its own instead of the shot
+       number's lowest bit would remove the rule, and is not made yet
+     - ``test=config`` (restart at the earliest legal moment after an even
+       shot with three passes, at K = 8 and K = 4)
+     - passed at two periods; the design itself still needs the rule
    * - R4-1
      - The plan lets the top route signals on TopMetal2, but its supply
        straps fill that layer with 20 um lines 10 um apart, and a wire beside

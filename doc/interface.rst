@@ -96,9 +96,12 @@ When a write takes effect:
   uses those values. A write during a shot's passes takes effect from the next
   shot.
 - ``CTRL.RUN`` is read by the sequencer at every shot boundary. Once it
-  has been cleared, keep it clear for at least one shot period before you set
-  it again. The restart begins at shot 0 in bank 0, and the last shot's third
-  pass may still be reading that bank.
+  has been cleared, keep it clear for at least two shot periods before you set
+  it again. The restart begins at shot 0 in bank 0, and its first shot start
+  writes that bank's code and shot number, which the last shot's third pass
+  may still be reading. One shot period is not enough: a restart up to about
+  40 cycles past it gave the last shot the number 0 and wrong echoes at
+  K = 8.
 
 Because a write crosses from ``link_clk`` to ``sample_clk``, you cannot tell to
 the cycle when it reaches the sample domain. A write taken on the link within

@@ -81,9 +81,12 @@ freeze on.
   (runs/mutants.rst and the sign-off reports).
 - Equivalence runs with the control rule off at both levels, so glitches on
   clocks and resets are not checked there.
-- Restarting the run bit within one shot period of stopping it shares a bank
-  with the last shot's third pass. The interface forbids it, and the design
-  review lists it as open (R3-1).
+- Restarting the run bit less than two shot periods after stopping it can
+  corrupt the last shot's records, because the restart writes the bank that
+  shot's third pass still reads. The interface forbids it, and the bench
+  tests the earliest legal restart (runs/restart_rule.rst). The first rule,
+  one period, failed that test at both K. The design itself still needs the
+  rule (R3-1).
 - The routed partition stands at 62.0%, so any growth of its netlist would
   take it over the plan's figure.
 
