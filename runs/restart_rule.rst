@@ -27,7 +27,8 @@ bank 0's code and shot number while the last shot's third pass still reads
 them.
 
 The RTL is frozen, so the interface now asks for two shot periods, and the
-test restarts exactly there. At K = 8 shot 0 followed 4,110 cycles after shot
-10, at K = 4 correspondingly later, and every run passed at both K. The review's
+test restarts exactly there. Shot 0 of the restart followed 4,110 cycles
+after shot 10 at K = 8 and 6,638 cycles at K = 4, and every run passed at both
+K. The review's
 own fix, a bank chosen by a toggle of its own, would remove the rule and is
 not made. The sweep at K = 4 was not run.
