@@ -23,6 +23,15 @@ EQUIV_CLOCKS_channel = sample_clk
 EQUIV_CLOCKS_top = sample_clk link_clk
 EQUIV_BOXES_top = --blackbox ibe_channel
 
+# Each level gets a function proof with the control rule off. A controls proof follows with the
+# rule on and test_mode held at 0, taking crossings as best effort beside two clocks. The top's
+# stays off, because the scan links out of its synchronizer first stages stop the rule
+# (tools/logs/equiv_controls.txt), and EQUIV_CONTROLS_top=on runs it.
+EQUIV_CONTROLS_channel = on
+EQUIV_CONTROLS_top = off
+EQUIV_CROSSINGS_channel = refused
+EQUIV_CROSSINGS_top = best_effort
+
 # The netlist of each level is found in its layout folder when the check runs, unless
 # EQUIV_NETLIST_channel or EQUIV_NETLIST_top names one.
 EQUIV_NETLIST_channel ?=
@@ -79,14 +88,25 @@ $(EQUIV_LEVELS): equivalence-%: $(EQUIV)/ibe_%/in/ref.v $(EQUIV)/ibe_%/in/stages
 	tclsh tools/equiv_ports.tcl $$netlist $$work/in/net.v scan_out || exit 1; \
 	liberty=$$(realpath -e $(EQUIV_LIBERTY) | sed "s/.*/'&'/" | paste -sd , - | sed 's/,/, /g') || exit 1; \
 	clocks=$$(printf "'%s'\n" $(EQUIV_CLOCKS_$*) | paste -sd , - | sed 's/,/, /g'); \
-	sed -e "s|@DESIGN@|$$design|" -e "s|@LIBERTY@|$$liberty|" -e "s|@CLOCKS@|$$clocks|" \
-	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@RSS_GB@|$(EQUIV_RSS_GB)|" \
-	  tools/equiv_job.yaml > $$work/job.yaml; \
 	real=$$(realpath $$work); \
-	echo "equivalence: $$design proof in $$real, at most $(EQUIV_WALL_S) s"; \
-	start=$$(date +%s); \
-	(cd $$real && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	case $$status in 0) result=equal ;; 1) result=different ;; 2) result=undecided ;; 3|4) result=refused ;; *) result=failed ;; esac; \
-	printf "equivalence: %-11s %-9s %-9s exit %d, %d s\n" $$design $$stage $$result $$status $$seconds | tee $$work/result.txt; \
-	if [ $$status -ne 0 ]; then grep -h 'Verdict\|diagnosis' $$real/eqcheck.out | cut -c1-400; exit 1; fi
+	rm -f $$work/result.txt; \
+	prove() { \
+	  job=$$1; \
+	  sed -e "s|@DESIGN@|$$design|" -e "s|@LIBERTY@|$$liberty|" -e "s|@CLOCKS@|$$clocks|" \
+	    -e "s|@CONSTANTS@|$$2|" -e "s|@CONTROL_RULE@|$$3|" -e "s|@CROSSINGS@|$$4|" -e "s|@JOB@|$$job|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@RSS_GB@|$(EQUIV_RSS_GB)|" \
+	    tools/equiv_job.yaml > $$work/$$job.yaml; \
+	  echo "equivalence: $$design $$job proof in $$real, at most $(EQUIV_WALL_S) s"; \
+	  start=$$(date +%s); \
+	  (cd $$real && $(EQCHECK) --config $$job.yaml > $$job.out 2>&1); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  case $$status in 0) result=equal ;; 1) result=different ;; 2) result=undecided ;; 3|4) result=refused ;; *) result=failed ;; esac; \
+	  printf "equivalence: %-11s %-9s %-8s %-9s exit %d, %d s\n" $$design $$stage $$job $$result $$status $$seconds | tee -a $$work/result.txt; \
+	  if [ $$status -ne 0 ]; then grep -h 'Verdict\|diagnosis' $$real/$$job.out | cut -c1-400; return 1; fi; \
+	}; \
+	prove function 'scan_en: 0' off refused || exit 1; \
+	if [ "$(EQUIV_CONTROLS_$*)" = on ]; then \
+	  prove controls 'scan_en: 0, test_mode: 0' on $(EQUIV_CROSSINGS_$*) || exit 1; \
+	else \
+	  printf "equivalence: %-11s %-9s %-8s %-9s EQUIV_CONTROLS_$* is off\n" $$design $$stage controls skipped | tee -a $$work/result.txt; \
+	fi
