@@ -33,7 +33,10 @@ pnr: pnr-channel pnr-top pnr-check pnr-check-cases pnr-gate
 
 pnr-channel: $(CHANNEL_PNR)/final.def pnr-abstract $(CHANNEL_PNR)/4_place.png $(CHANNEL_PNR)/$(CHANNEL_LAST).png
 
-pnr-top: $(TOP_PNR)/final.def $(TOP_PNR)/4_place.png $(TOP_PNR)/$(TOP_LAST).png
+pnr-top: $(TOP_PNR)/final.def $(TOP_PNR)/4_place.png $(TOP_PNR)/$(TOP_LAST).png $(TOP_PNR)/4_place.cuts.txt
+
+# Keep the middle stages, so that a run restarts from the stage that changed
+.SECONDARY: $(foreach stage,5_cts 6_groute 7_route,$(CHANNEL_PNR)/$(stage).odb $(TOP_PNR)/$(stage).odb)
 
 # The DEF that sign-off reads is the last stage's
 $(CHANNEL_PNR)/final.def: $(CHANNEL_PNR)/$(CHANNEL_LAST).odb
@@ -96,9 +99,18 @@ build/pnr/%/7_route.odb: flow/detail_route.tcl build/pnr/%/6_groute.odb
 build/pnr/%.antenna_nets.txt: build/pnr/%.odb flow/antenna_check.tcl
 	env DESIGN=$(*D) STAGE=$(*F) $(PNR_ANTENNA) -log build/pnr/$(*D)/$(*F).antenna.log flow/antenna_check.tcl
 
-# Antenna ECO on the routed top: a diode against each partition pin of the nets listed
-$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt
+# Clock balance of the routed top before its ECO, which delays the clock of an early partition
+$(TOP_PNR)/7_route.clock_balance_slow.txt: $(TOP_PNR)/7_route.odb flow/clock_balance.tcl $(CHANNEL_ABSTRACT)
+	env $(TOP_ENV) STAGE=7_route CORNER=slow REPORT_ONLY=1 $(PNR) -log $(TOP_PNR)/7_route.clock_balance.log flow/clock_balance.tcl
+
+# Antenna and clock balance ECO on the routed top: a diode against each partition pin of the nets
+# listed, and buffers in front of each early partition's clock pin
+$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt $(TOP_PNR)/7_route.clock_balance_slow.txt
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/8_antenna.log flow/antenna_eco.tcl
+
+# Wires across each cut through the top's spine, by what they carry
+$(TOP_PNR)/%.cuts.txt: $(TOP_PNR)/%.odb flow/cut_count.tcl
+	env $(TOP_ENV) STAGE=$* $(PNR) -log $(TOP_PNR)/$*.cuts.log flow/cut_count.tcl
 
 # Pictures, from the DEF
 build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
@@ -106,9 +118,18 @@ build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
 
 # Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
 # less what signoff/pending lists
-pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt
+pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt pnr-clock-balance
 	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
 	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
+
+# Clock balance of the routed top against each partition's view, at the slow and fast corners
+.PHONY: pnr-clock-balance
+pnr-clock-balance: $(TOP_PNR)/$(TOP_LAST).odb $(CHANNEL_ABSTRACT)
+	for corner in slow fast; do \
+	  env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=$$corner $(PNR) -log $(TOP_PNR)/clock_balance_$$corner.log \
+	    flow/clock_balance.tcl > /dev/null || { tail -3 $(TOP_PNR)/clock_balance_$$corner.log; exit 1; }; \
+	  cat $(TOP_PNR)/$(TOP_LAST).clock_balance_$$corner.txt; \
+	done
 
 # GDS of each routed level, merged with the cell and SRAM layouts
 pnr-gds: $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds
@@ -126,7 +147,7 @@ pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
 
 # The check must fail on each bad input in tests/cases, on the item that the case names
 CHECK_CASES = build/pnr/check_cases
-pnr-check-cases: $(CHANNEL_PNR)/4_place.odb
+pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).odb
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/floorplan_mask_unflipped.sed $(CHANNEL_PNR)/4_place.def > $(CHECK_CASES)/mask_unflipped.def
 	if env DESIGN=ibe_channel DEF=$(CHECK_CASES)/mask_unflipped.def $(PNR) flow/check_floorplan.tcl \
@@ -135,21 +156,134 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb
 	if env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def SETTINGS=tests/cases/floorplan_top_layer.tcl \
 	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
+	sed -f tests/cases/clock_balance_late_view.sed $(CHANNEL_PNR)/ibe_channel_slow.lib > $(CHECK_CASES)/late_view.lib
+	if env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=slow VIEW=$(CHECK_CASES)/late_view.lib $(PNR) flow/clock_balance.tcl \
+	    > $(CHECK_CASES)/late_view.log 2>&1; then echo "clock balance passed a bad input"; exit 1; fi
+	grep "clock balance: a partition's registers are" $(CHECK_CASES)/late_view.log
 	@echo "check cases: the check failed on every bad input"
 
-# Hand-off views of each routed level: GDS, LEF and Liberty of the partition, netlist, SPEF and
-# the constraints of every mode
+# Hand-off views of both levels: GDS, the partition's LEF and Liberty, the netlists of both kits,
+# SPEF of each corner and the constraints of every mode for both kits, with a manifest that names
+# the layout and sign-off run of each file
 HANDOFF = build/handoff
+HANDOFF_LOGS = build/handoff_logs
 HANDOFF_MODES = func shift bist
+HANDOFF_SDC_ibe_channel = $(CHANNEL_SDC)
+HANDOFF_SDC_ibe_top = $(TOP_SDC)
+HANDOFF_SKY130_ibe_channel = build/synth/sky130/channel/synth.v
+HANDOFF_SKY130_ibe_top = build/synth/sky130/channel/synth.v build/synth/sky130/top/synth.v
+# Folder of the cell Liberty files: the platform's, which sign-off reads
+HANDOFF_CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_RUNS = $(wildcard build/signoff/ibe_channel/report.json build/signoff/ibe_top/report.json)
+HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl $(PNR_COMMON) constraints/sky130.sdc \
+  $(CHANNEL_SDC) $(TOP_SDC) $(CHANNEL_PNR)/final.def $(TOP_PNR)/final.def \
+  $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds $(CHANNEL_ABSTRACT) \
+  $(HANDOFF_SKY130_ibe_top) $(HANDOFF_RUNS)
 
-.PHONY: handoff
-handoff: pnr-gds pnr-abstract
-	for mode in $(HANDOFF_MODES); do \
-	  env $(CHANNEL_ENV) IBE_MODE=$$mode STAGE=$(CHANNEL_LAST) $(PNR) -log $(HANDOFF)/ibe_channel.$$mode.log flow/handoff.tcl || exit 1; \
-	  env $(TOP_ENV) IBE_MODE=$$mode STAGE=$(TOP_LAST) $(PNR) -log $(HANDOFF)/ibe_top.$$mode.log flow/handoff.tcl || exit 1; \
+# The parasitics are extracted in OpenROAD, as sign-off extracts them. With laypnr's own extraction
+# of the same layout, the top's worst setup at the slow corner came out 44 ps lower and its worst
+# hold 18 ps higher than with sign-off's parasitics.
+HANDOFF_EXTRACT = openroad -threads $(PNR_THREADS) -no_splash -exit
+
+.PHONY: handoff handoff-check handoff-check-cases
+
+handoff: $(HANDOFF)/manifest.tsv
+
+# One session for the netlist, one for the parasitics, one for each mode and corner of IHP, and one
+# for each mode of the sky130 reference
+# $(1): level
+define handoff_level
+	@echo "handoff: $(1) netlist"
+	@env DESIGN=$(1) HANDOFF=$(HANDOFF) HANDOFF_STEP=netlist IBE_KIT=ihp \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(1)_netlist.log; exit 1; }
+	@echo "handoff: $(1) parasitics"
+	@env DESIGN=$(1) HANDOFF=$(HANDOFF) HANDOFF_STEP=parasitics IBE_KIT=ihp \
+	  $(HANDOFF_EXTRACT) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_parasitics.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(1)_parasitics.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(PNR_CORNERS); do \
+	    echo "handoff: $(1) ihp $$mode $$corner constraints"; \
+	    env DESIGN=$(1) HANDOFF=$(HANDOFF) HANDOFF_STEP=sdc IBE_KIT=ihp IBE_MODE=$$mode CORNER=$$corner \
+	      SDC=$(HANDOFF_SDC_$(1)) CELL_LIBRARY_DIR=$(HANDOFF_CELL_LIBRARY_DIR) \
+	      $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_ihp_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(HANDOFF_LOGS)/$(1)_ihp_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	  echo "handoff: $(1) sky130 $$mode constraints"; \
+	  env DESIGN=$(1) HANDOFF=$(HANDOFF) HANDOFF_STEP=sdc IBE_KIT=sky130 IBE_MODE=$$mode \
+	    SDC=$(HANDOFF_SDC_$(1)) NETLISTS="$(HANDOFF_SKY130_$(1))" \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_sky130_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/$(1)_sky130_$$mode.log; exit 1; }; \
 	done
+endef
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF)/ibe_channel $(HANDOFF)/ibe_top $(HANDOFF_LOGS)
+	$(call handoff_level,ibe_channel)
+	$(call handoff_level,ibe_top)
 	cp $(CHANNEL_PNR)/ibe_channel.gds $(CHANNEL_ABSTRACT) $(HANDOFF)/ibe_channel/
-	cp $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(HANDOFF)/ibe_channel/ibe_channel.v
 	cp $(TOP_PNR)/ibe_top.gds $(HANDOFF)/ibe_top/
-	cp $(TOP_PNR)/$(TOP_LAST).v $(HANDOFF)/ibe_top/ibe_top.v
-	ls -l $(HANDOFF)/ibe_channel $(HANDOFF)/ibe_top
+	cp build/synth/sky130/channel/synth.v $(HANDOFF)/ibe_channel/ibe_channel_sky130.v
+	cp build/synth/sky130/top/synth.v $(HANDOFF)/ibe_top/ibe_top_sky130.v
+	tclsh flow/handoff_manifest.tcl $(HANDOFF)
+
+# Timing of the top from the hand-off views alone, each mode at the slow and fast corners, one
+# corner a session, against the sign-off run of the top
+HANDOFF_CHECK = build/handoff_check
+HANDOFF_CORNERS = slow fast
+HANDOFF_SIGNOFF_RUN ?= build/signoff/ibe_top
+# The check times in OpenROAD, the timer that sign-off runs. On the same views laypnr's timer read
+# outputs whose delay counts from a reference register up to 0.17 ns apart from it, and other
+# endpoints up to 55 ps apart, which no tolerance derived from the views would cover.
+HANDOFF_TIMING = env SIGNOFF_RUN=$(HANDOFF_SIGNOFF_RUN) CELL_LIBRARY_DIR=$(HANDOFF_CELL_LIBRARY_DIR) \
+  openroad -threads $(PNR_THREADS) -no_splash -exit
+
+handoff-check: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl
+	@rm -rf $(HANDOFF_CHECK)/*.txt $(HANDOFF_CHECK)/*.log
+	@mkdir -p $(HANDOFF_CHECK)
+	@started=$$(date +%s); failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff check: $$mode $$corner"; \
+	    name=$(HANDOFF_CHECK)/$${mode}_$$corner; \
+	    env HANDOFF=$(HANDOFF) IBE_MODE=$$mode CORNER=$$corner FIGURES=$$name.txt \
+	      $(HANDOFF_TIMING) flow/handoff_timing.tcl > $$name.log 2>&1 \
+	      || { grep -h '^Error' $$name.log; failed=1; }; \
+	  done; \
+	done; \
+	echo; echo "Worst slack from the hand-off views against sign-off (ns)"; echo; \
+	printf "%-6s %-6s %-6s %10s %10s %10s %9s %-6s %s\n" mode corner check sign-off hand-off difference tolerance status "path (start, end)"; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    file=$(HANDOFF_CHECK)/$${mode}_$$corner.txt; \
+	    if ! grep -qx done $$file 2>/dev/null; then echo "$$mode $$corner: no figures"; failed=1; continue; fi; \
+	    awk -v mode=$$mode -v corner=$$corner '$$1 == "setup" || $$1 == "hold" { \
+	      printf "%-6s %-6s %-6s %10s %10s %10s %9s %-6s %s, %s\n", mode, corner, $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $$file; \
+	  done; \
+	done; \
+	echo; grep -h '^seconds' $(HANDOFF_CHECK)/*.txt | awk '{ sum += $$2 } END { printf "%d sessions, %.1f s of timing\n", NR, sum }'; \
+	echo "run time $$(( $$(date +%s) - started )) s"; \
+	if [ $$failed = 1 ]; then echo "HANDOFF CHECK FAIL"; exit 1; fi; \
+	echo "HANDOFF CHECK PASS"
+
+# The check must fail on a hand-off SDC that has lost its derates, since every path then moves by
+# some 5% of its delay
+HANDOFF_CASE = $(HANDOFF_CHECK)/cases/no_derates
+HANDOFF_CASE_SDC = ibe_top/ibe_top_ihp_func_slow.sdc
+handoff-check-cases: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl tests/cases/handoff_no_derates.sed
+	@rm -rf $(HANDOFF_CASE)
+	@mkdir -p $(HANDOFF_CASE)/views/ibe_channel $(HANDOFF_CASE)/views/ibe_top
+	@ln -s $(abspath $(HANDOFF))/manifest.tsv $(HANDOFF_CASE)/views/
+	@ln -s $(abspath $(HANDOFF))/ibe_top/* $(HANDOFF_CASE)/views/ibe_top/
+	@ln -s $(abspath $(HANDOFF))/ibe_channel/* $(HANDOFF_CASE)/views/ibe_channel/
+	@rm $(HANDOFF_CASE)/views/$(HANDOFF_CASE_SDC)
+	sed -f tests/cases/handoff_no_derates.sed $(HANDOFF)/$(HANDOFF_CASE_SDC) > $(HANDOFF_CASE)/views/$(HANDOFF_CASE_SDC)
+	@! cmp -s $(HANDOFF)/$(HANDOFF_CASE_SDC) $(HANDOFF_CASE)/views/$(HANDOFF_CASE_SDC) \
+	  || { echo "handoff check cases: handoff_no_derates.sed changed nothing"; exit 1; }
+	@echo "handoff check cases: func slow with an SDC without derates, which must fail"
+	@if env HANDOFF=$(HANDOFF_CASE)/views IBE_MODE=func CORNER=slow FIGURES=$(HANDOFF_CASE)/func_slow.txt \
+	    $(HANDOFF_TIMING) flow/handoff_timing.tcl > $(HANDOFF_CASE)/func_slow.log 2>&1; then \
+	  echo "handoff check cases: the check passed an SDC without derates"; exit 1; fi
+	grep ' FAIL ' $(HANDOFF_CASE)/func_slow.txt
+	@echo "handoff check cases: the check failed on the bad input as it must"
