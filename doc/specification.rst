@@ -411,21 +411,52 @@ Floorplan
 
 The outlines are set from the synthesized netlist with scan flops: a
 partition's core is its cell area plus 8.5% for the tree and repairs, plus its
-SRAMs, over 0.62. The partition's width is the one at which the two columns,
-the channel and the edge margins fill a 7 mm2 die of 1.6:1, and the spine
-takes the height left between the rows. The spine must be at least 233 um,
-because it is set by the wires that pass the code table, about 550 across
-each cut, and not by its cells.
+SRAMs, over 0.62. The partition is made as narrow as the spine allows and as
+tall as that area then needs, the die follows at 1.6:1, and the spine takes
+the height left between the two rows of partitions.
 
 ==============================  =========================  ==================
 Region                          Size (um)                  Notes
 ==============================  =========================  ==================
-Die                             3,346.08 x 2,091.60        7.00 mm2, 1.6:1
-Partition                       1,632.48 x 900.00          62% utilized
-Spine                           3,295 x 237.42             top logic, 2 SRAMs
+Die                             @DIE@        @DIEAREA@ mm2, 1.6:1
+Partition                       @PARTITION@          62% utilized
+Spine                           @SPINELEN@ x @SPINE@             top logic, 2 SRAMs
 Channel between the columns     29.76                      routing and supply
 Edge margin                     about 25                   supply and pins
 ==============================  =========================  ==================
+
+Spine height
+~~~~~~~~~~~~
+
+For two columns of partitions of width W and area A, the 30 um channel and
+the 25 um margins, the die is 2W + 81 um wide, its core about
+(2W + 81)/1.6 - 53 um high, and the spine about
+
+    S = 1.25 W - 2 A / W - 2 um.
+
+It falls by about 2.3 um for each um that the partition narrows, since
+dS/dW = 1.25 + 2 A / W^2. Two limits bound it from below. The partition must
+hold its two 784.48 um sample SRAMs side by side with a 12 um gap and its core
+margins, 1,590.72 um, where S would be about 139 um. The spine must hold the
+echo FIFO, 136.97 um high, with its keep-outs, 165 um.
+
+The top's cells and SRAMs take about 178,000 um2 and 145,755 um2 when routed.
+Its free area is the spine, S by about 3,240 um, and the two channels beside
+the partition rows, about 54,000 um2 together. Utilization is therefore
+about 55% at the FIFO's 165 um, 48% at 191 um and 39% at 237 um, the first
+spine, where 37.8% was measured. The 62% of the plan would need a spine of about 144 um, below the
+FIFO, so this floorplan cannot reach it with the top's present content, and
+55% is the best that it can give.
+
+The spine is set by its routing, above both limits. The count of wires that
+cross each cut through the spine by bus (``build/pnr/ibe_top/4_place.cuts.txt``,
+written by the layout flow) is largest at the front-end port registers, about
+800 within 300 um of the west edge, and beside the code table, where the
+SRAM leaves only Metal5 and TopMetal2 to the wires that pass it. With the
+result registers sent as beats over a 31-wire port, about 380 wires pass the
+code table, against 500 with the 147-wire parallel port, and the spine routes
+at 191 um (minimum_spine in the layout settings). At 184 um global routing
+overflowed at both places.
 
 The die is a 1.6:1 rectangle, the partitions form a 2x2 array around a
 horizontal spine, and every partition's pins face the spine. ``u_channel0``
@@ -448,10 +479,8 @@ configuration decoder and the link clock domain at the east end. Each spine
 SRAM stands against a stretch of partition edge that has no pins.
 
 The plain channel between the partition columns is at most 30 um. Partitions
-route Metal1 to Metal5 and TopMetal1, and the top also TopMetal2, which holds
-its supply straps. The top's signals stop at TopMetal1, because the straps
-leave 10 um gaps on TopMetal2 and a wire beside a wide line there needs 5 um
-of space (rule TM2.bR). Over an SRAM only Metal5 and above are free, because
+route Metal2 to TopMetal1, and the top Metal2 to TopMetal2, which it shares
+with its supply straps. Over an SRAM only Metal5 and above are free, because
 the macros block Metal1 to Metal4.
 
 Power
@@ -460,12 +489,60 @@ Power
 Each partition has Metal1 rails, Metal5 straps over the SRAMs that cross
 their Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
 Over the logic the rails join the TopMetal1 straps directly, because Metal5
-runs parallel to the rails and could not be tied to them. The top
-has the same in the spine, and TopMetal2 straps over the whole die, joined to
-the partitions' TopMetal1 straps. The top is fed at the ends of its TopMetal2
-straps on the west and east edges. The 3% static drop per rail is split
-evenly, 1.5% inside a partition and 1.5% in the top, because the drops of the
-two levels add.
+runs parallel to the rails and could not be tied to them. The top has the
+same in the spine and in the channel between the partition columns, and
+TopMetal2 straps over the whole die, which join the partitions' TopMetal1
+straps and the spine's. The top is fed at both ends of every TopMetal2 strap
+on the west and east edges. The 3% static drop per rail is split evenly,
+1.5% inside a partition and 1.5% in the top, because the drops of the two
+levels add.
+
+The grids are sized for three times the current that the sustained workload
+draws, to cover data with more activity than the bench's. That workload
+draws 36.8 mW in a partition and 160 mW in the whole die at 1.2 V, which
+gives design currents of 92 mA and 400 mA.
+
+=====================  ==========  ========  =========================  =========
+Grid                   Width (um)  Pitch     Share of TopMetal layer    Set by
+=====================  ==========  ========  =========================  =========
+Partition TopMetal1    4.0         50.4 um   16%                        drop
+Top TopMetal1          4.0         50.4 um   16% of the spine           rows
+Top TopMetal2          4.8         48 um     20%                        drop
+SRAM Metal5            2.2         20 um     22% over the partition's   pins
+                                   or 40 um  and 11% over the top's
+=====================  ==========  ========  =========================  =========
+
+Each pitch holds one VDD and one VSS strap, 8.6 um apart on TopMetal1 and
+24 um apart on TopMetal2.
+
+The top's drop is set by its TopMetal2 straps, each fed at both ends and
+loaded evenly along its length L, so that the drop at its middle is
+I rho L / (8 N w) for N straps of width w on each net, a current I and a
+sheet resistance rho of 0.0145 ohm per square. With L = 3,270 um, a design
+current of 0.4 A and 1.2% of the supply (14.4 mV) for TopMetal2, which
+leaves 0.3% for the vias and the spine's own grid, N w must be at least
+165 um on each net. Straps 4.8 um wide at a 48 um pitch give 42 on each net
+and N w = 202 um, so the sustained workload itself drops about 0.3% there.
+The width stays below 5 um, the width above which a TopMetal2 line needs
+5 um of space over a parallel run of 50 um (rule TM2.bR), so the router's own
+spacing holds beside the straps, and the top's signals route on TopMetal2
+between them. Each strap is centred between two of the layer's tracks and
+takes two of them. TopMetal2 is 20% supply, against two thirds with the
+first grid of 20 um straps at a 60 um pitch.
+
+In a partition the drop comes from the vias and the SRAM supply more than
+from the straps, so the pitch was taken from the flow's drop estimate at
+placement, which assumes about eight times the workload's activity. Scaled
+to the design current, the estimate gives 0.3% at a pitch of 25.2 um, 0.8%
+at 50.4 um and 2.9% at 100.8 um. The partition uses 50.4 um, the widest of
+the three within its 1.5%, which halves the via stacks from the rails to
+TopMetal1 against the first grid. The top's TopMetal1 in the spine uses the
+same pitch, set there by the rows: every row segment must cross a strap of
+each net, and segments too short for that are removed. The top's SRAMs have
+Metal5 straps at twice the partition's pitch, because the wires that pass
+the code table have only Metal5 and TopMetal2 over it. A VDD strap still
+falls on each macro's periphery pins, below 38 um of its pin edge, and on its
+array pins, and every VSS pin is crossed.
 
 Clocks
 ------

@@ -1,4 +1,4 @@
-# Antenna ECO on the routed level
+# Antenna and clock balance ECO on the routed level
 
 source flow/settings.tcl
 source flow/utilization.tcl
@@ -29,7 +29,25 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "antenna eco: [llength $nets] nets to protect"
 
-# Hold every placed cell, so that legalization moves only the new diodes
+# Read the skew of each partition's registers against the spine's on the routed level at the slow
+# corner, and count the buffers that bring an early partition into line. The tree builder's
+# estimates of both latencies are too far off to balance them before routing.
+set delays {}
+if {$design eq "ibe_top"} {
+  set file [open $results/7_route.clock_balance_slow.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(u_channel\d)\s+slow\s+\S+\s+\S+\s+\S+\s+(-?[0-9.]+)$} $line -> name skew]} {
+      set count [expr {int(round(-$skew / $balance_buffer_delay))}]
+      puts [format "clock eco: %s registers %.3f ns off the spine's, %d buffers" $name $skew [expr {max($count, 0)}]]
+      if {$count > 0} {
+        lappend delays $name $count
+      }
+    }
+  }
+  close $file
+}
+
+# Hold every placed cell, so that legalization moves only the new cells
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
@@ -42,6 +60,29 @@ foreach inst [$block getInsts] {
 # Put a second diode against each partition pin of the listed nets, so that the router
 # joins it on the pin's own layer before the wire climbs
 global_route -start_incremental
+
+# Delay the clock pin of each early partition by buffers beside it, and route its clock again
+foreach {name count} $delays {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin [[$inst findITerm sample_clk] getBBox]
+  set south_edge [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+  set x [expr {[$pin xMin] / $dbu}]
+  set y [expr {$south_edge ? [$box yMin] / $dbu - $partition_keepout - 2 * $row_height : [$box yMax] / $dbu + $partition_keepout + $row_height}]
+  set touched [list [[$inst findITerm sample_clk] getNet]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list [get_pins $name/sample_clk]] -location [list $x $y] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    lappend touched [[$inst findITerm sample_clk] getNet]
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Put diodes on the listed nets
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set added 0
 foreach net $nets {
@@ -70,7 +111,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
-puts "antenna eco: $added diodes added"
+puts "antenna eco: $added diodes added, [expr {[llength $delays] / 2}] partition clocks delayed"
 
 # Route the touched nets again and fill the rows
 global_route -end_incremental

@@ -31,21 +31,61 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline: its area follows from the planned utilization, and its width is the one
-# at which two columns of partitions with the channel and the edge margins fill the planned die
+# Size the outline. Its area follows from the planned utilization. Its width starts at the
+# narrowest that holds the two sample banks side by side and grows until the spine that the
+# planned aspect leaves between the rows of partitions is high enough for the top's routing.
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 set core_area [expr {($cell_area * (1.0 + $tree_and_repair_share) + $sram_area) / $target_utilization}]
 set margin_x [snap $edge_margin 0 $site_width up]
-set planned_width [expr {sqrt($planned_die_area * $die_aspect)}]
-set die_width [snap [expr {($planned_width - $channel_width - 2 * $margin_x) / 2}] 0 $site_width down]
+set margin_y [snap $edge_margin 0 $row_height up]
 set sample_w [expr {[[$db findMaster $sample_sram] getWidth] / double($dbu)}]
-if {$die_width < 2 * $sample_w + 2 * $core_margin_x + 2 * $keepout} {
-  error "a partition $die_width um wide cannot hold the two sample banks"
+
+# Find where the east bank can stand: flush with the core's east edge, moved west until neither
+# edge lies under a TopMetal1 strap, where the vias from its Metal5 straps were cut short at the
+# macro edge and the router flagged them
+set core_lx $core_margin_x
+proc under_strap {x} {
+  global core_lx strap_pitch strap_width strap_offset strap_spacing
+  foreach centre [list $strap_offset [expr {$strap_offset + $strap_width + $strap_spacing}]] {
+    set distance [expr {abs(fmod($x - $core_lx - $centre + 1.5 * $strap_pitch, $strap_pitch) - $strap_pitch / 2)}]
+    if {$distance < $strap_width / 2 + 1.0} {
+      return 1
+    }
+  }
+  return 0
 }
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set die_height [expr {ceil($rows * $row_height + 2 * $core_margin_y)}]
+proc east_bank {width} {
+  global core_margin_x sample_w site_width core_lx
+  set x [snap [expr {$width - $core_margin_x - $sample_w}] $core_lx $site_width down]
+  while {[under_strap $x] || [under_strap [expr {$x + $sample_w}]]} {
+    set x [expr {$x - $site_width}]
+  }
+  return $x
+}
+
+proc outline {width} {
+  global core_margin_x core_margin_y core_area row_height margin_x margin_y channel_width site_width die_aspect
+  set rows [expr {int(ceil($core_area / ($width - 2 * $core_margin_x) / $row_height))}]
+  set height [expr {ceil($rows * $row_height + 2 * $core_margin_y)}]
+  set top_width [snap [expr {2 * $width + $channel_width + 2 * $margin_x}] 0 $site_width up]
+  set top_height [snap [expr {$top_width / $die_aspect}] 0 0.42 up]
+  set top_core [expr {floor(($top_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+  return [list $height [expr {$top_core - 2 * $height}] $top_width $top_height]
+}
+set die_width [snap [expr {2 * $sample_w + $bank_gap + 2 * $core_margin_x}] 0 $site_width up]
+set narrowest $die_width
+lassign [outline $die_width] die_height spine top_width top_height
+while {$spine < $minimum_spine || [east_bank $die_width] - $core_lx - $sample_w < $keepout} {
+  set die_width [expr {$die_width + $site_width}]
+  lassign [outline $die_width] die_height spine top_width top_height
+}
+puts [format "outline: narrowest %.2f um for the banks, %.2f um for a spine of %.2f um, top %.2f x %.2f um" \
+  $narrowest $die_width $spine $top_width $top_height]
+if {$top_width * $top_height > $planned_die_area} {
+  error [format "the die would be %.3f mm2, over the planned %.3f mm2" \
+    [expr {$top_width * $top_height / 1e6}] [expr {$planned_die_area / 1e6}]]
+}
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, die %.2f x %.2f um" \
   $cell_area $sram_area $core_area $die_width $die_height]
 
@@ -81,23 +121,8 @@ set sample_master [[lindex $sample_banks 0] getMaster]
 set sample_h [expr {[$sample_master getHeight] / double($dbu)}]
 set sample_y [snap [expr {$core_uy - $sample_h}] $core_ly $row_height down]
 set west_x $core_lx
-set east_x [snap [expr {$core_ux - $sample_w}] $core_lx $site_width down]
+set east_x [east_bank $die_width]
 
-# Move the east bank west until neither edge lies under a TopMetal1 strap, where the vias from
-# its Metal5 straps were cut short at the macro edge and the router flagged them
-proc under_strap {x} {
-  global core_lx strap_pitch strap_width strap_offset
-  foreach centre [list $strap_offset [expr {$strap_offset + $strap_pitch / 2}]] {
-    set distance [expr {abs(fmod($x - $core_lx - $centre + 1.5 * $strap_pitch, $strap_pitch) - $strap_pitch / 2)}]
-    if {$distance < $strap_width / 2 + 1.0} {
-      return 1
-    }
-  }
-  return 0
-}
-while {[under_strap $east_x] || [under_strap [expr {$east_x + $sample_w}]]} {
-  set east_x [expr {$east_x - $site_width}]
-}
 place_macro -macro_name [[lindex $sample_banks 0] getName] -location [list $west_x $sample_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $sample_banks 1] getName] -location [list $east_x $sample_y] -orientation R0 -exact
 
@@ -122,8 +147,10 @@ if {$east_x > $gap_lx && $east_x - $gap_lx < 100.0} {
   create_blockage -region [list $gap_lx [expr {$sample_y - $pin_side_keepout}] $east_x $core_uy]
 }
 
-# Remove rows under the macros
+# Remove rows under the macros, and the short ones between the sample banks, which no strap
+# of each net would cross
 cut_rows -halo_width_x $pin_side_keepout -halo_width_y $pin_side_keepout
+remove_short_rows
 
 # Place the partition pins in one group on the south edge
 set pins {}

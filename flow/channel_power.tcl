@@ -15,11 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid, its TopMetal1 straps being the partition's supply pins. The rails go
 # straight up to TopMetal1, because pdngen cannot close rails under parallel Metal5 straps,
-# so Metal5 is laid over the SRAMs only. The rails then set most of the drop:
-# at a 60 um strap pitch the placed partition dropped 5.3%, at 25.2 um 1.1%.
+# so Metal5 is laid over the SRAMs only.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -spacing $strap_spacing -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Cross the SRAM supply pins on Metal4 with Metal5 straps. At a 20 um pitch one pair falls

@@ -13,7 +13,7 @@ set plan_margin 25.0
 set plan_die_area 7.0
 set plan_aspect 1.6
 set plan_top_layer(ibe_channel) TopMetal1
-set plan_top_layer(ibe_top) TopMetal1
+set plan_top_layer(ibe_top) TopMetal2
 set plan_chain_length 1250
 set plan_chains(ibe_channel) {0 1 2 3}
 set plan_chains(ibe_top) {16 17 18 19}

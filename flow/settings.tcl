@@ -44,20 +44,29 @@ set target_utilization 0.62
 # Size the partition for 8.5% of growth over its scan netlist: placement adds about 6% and the
 # tree with hold repair 2.5%, which leaves it just under 62% when routed.
 set tree_and_repair_share 0.085
-# The die is held to the planned area at the planned aspect, which sets the partition's width,
-# and the spine takes the height left between the rows. The spine is set by the top's routing, not
-# by its cells: at 233 um the top routes and meets timing, and at 221 um it misses setup.
+# The partition is made as narrow as its two sample banks allow and as tall as its area then
+# needs. The die follows at the planned aspect, and the spine takes the height left between the
+# rows, but never less than the top's routing needs across its busiest cut.
 set planned_die_area 7.0e6
 set minimum_spine 233.0
+set bank_gap 12.0
 set channel_width 30.0
 set edge_margin 25.0
 set die_aspect 1.6
 set max_chain_length 1250
 
-# TopMetal1 straps of the core grids, one of each supply net a pitch
-set strap_pitch 25.2
+# TopMetal1 straps of the core grids, in pairs of VDD and VSS. The pitch is the widest that
+# keeps the partition's drop estimate at placement within its share at the design current.
+set strap_pitch 50.4
 set strap_width 4.0
+set strap_spacing 8.6
 set strap_offset 6.3
+
+# TopMetal2 straps of the top, sized from the top's current and its share of the drop. They stay
+# at 4.8 um, below the 5 um at which TopMetal2 needs its wide spacing, so that signals can run
+# beside them on the router's own rules.
+set top_strap_pitch 48.0
+set top_strap_width 4.8
 
 # Keep-outs and placement density
 set keepout 10.0
@@ -71,20 +80,22 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.1
 set sram_clock_levels 3
+# A partition's registers may be clocked at most twice the hold uncertainty off the spine's. The
+# routed top's ECO delays an early partition's clock pin by buffers of 0.14 ns each at the slow corner.
+set boundary_skew_limit 0.1
+set balance_buffer sg13g2_buf_2
+set balance_buffer_delay 0.14
 
-# Routing layers
+# Routing layers. The top's long buses share TopMetal2 with its straps.
 set signal_layers(ibe_channel) Metal2-TopMetal1
-# The top's TopMetal2 is all supply straps, 20 um wide with 10 um gaps, and a signal wire
-# beside such a strap needs 5 um of space over a parallel run of 50 um (rule TM2.bR), which
-# the router's rules leave out. The top's signals therefore stop at TopMetal1.
-set signal_layers(ibe_top) Metal2-TopMetal1
+set signal_layers(ibe_top) Metal2-TopMetal2
 set pin_layer(ibe_channel) Metal2
 set pin_layer(ibe_top) Metal3
 
 # Global routing capacity held back for detailed routing, as IHP needs at the partition's
 # density. The top keeps less back, because its spine carries long wires past few cells.
 set layer_adjustments(ibe_channel) {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
-set layer_adjustments(ibe_top) {Metal2 0.3 Metal3 0.2 Metal4-TopMetal1 0.1}
+set layer_adjustments(ibe_top) {Metal2 0.3 Metal3 0.2 Metal4-TopMetal2 0.1}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -185,6 +196,22 @@ proc snap {value origin pitch direction} {
   set steps [expr {($value - $origin) / $pitch}]
   set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
   return [format %.3f [expr {$origin + $steps * $pitch}]]
+}
+
+# Remove row segments too short to be sure of crossing a TopMetal1 strap of each net
+proc remove_short_rows {} {
+  global strap_pitch strap_width strap_spacing
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set shortest [expr {($strap_pitch + 2 * $strap_width + $strap_spacing) * $dbu}]
+  set removed 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < $shortest} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "rows: $removed segments shorter than [expr {$shortest / $dbu}] um removed"
 }
 
 # Block placement around a macro inside the core, narrower on its pin side

@@ -93,14 +93,14 @@ set channel_lx [expr {$west_x + $partition_w}]
 create_blockage -region [list $channel_lx $spine_uy $east_x $core_uy]
 create_blockage -region [list $channel_lx $core_ly $east_x $spine_ly]
 
-# Place the code table west of the centre against the north spine edge, pins facing south,
-# beside the stretch of u_channel0's edge that has no pins
+# Place the code table against the north spine edge, pins facing south, at the west end of the
+# stretch of u_channel0's edge that has no pins. Fewer wires cross the spine there: about 495
+# over the table's span on average, against 540 when it stood against the centre.
 lassign $partition_pin_span pins_start pins_end
-set centre_x [expr {$die_width / 2}]
 set code_table [lindex [instances_of $code_sram] 0]
 set code_w [expr {[[$code_table getMaster] getWidth] / $dbu}]
 set code_h [expr {[[$code_table getMaster] getHeight] / $dbu}]
-set code_x [snap [expr {$centre_x - $channel_width / 2 - 60.0 - $code_w}] 0 $site_width down]
+set code_x [snap [expr {$west_x + $pins_end + 4 * $keepout}] 0 $site_width up]
 set code_y [snap [expr {$spine_uy - $partition_keepout - $code_h}] $core_ly $row_height down]
 if {$code_x < $west_x + $pins_end + $keepout} {
   error "code table would stand in front of u_channel0's pins"
@@ -128,7 +128,7 @@ source flow/scan_swap.tcl
 # Hold the front-end port registers within 300 um of their pins. The placer keeps other cells
 # out of a guide, so the other units are left to their connections: guides for the merger at the
 # centre and the link end above the FIFO piled cells up at their edges, and global routing
-# overflowed there.
+# overflowed there. A guide of 150 um piled the port registers up at its east edge in the same way.
 proc guide {name units lx ly ux uy} {
   global dbu
   set block [ord::get_db_block]
@@ -155,6 +155,7 @@ guide front_end u_frontend_ports $core_lx $spine_ly [expr {$core_lx + 300.0}] $s
 # Remove rows under the partitions and SRAMs, and those beside a partition edge, where the
 # partition's TopMetal1 leaves the rails no strap to reach
 cut_rows -halo_width_x $partition_keepout -halo_width_y $partition_keepout
+remove_short_rows
 
 # Place the front-end pins on the west edge and the link and test pins on the east edge,
 # both around the spine, with each clock at the middle of its group
