@@ -53,11 +53,12 @@ ir-levels-check-cases:
 ci: function synth-ihp pnr early equivalence netlists
 
 # Whole sign-off of every level, the partition first, then the project's own checks across the
-# levels and the hand-off views
+# levels, and the hand-off views timed against the top's sign-off run
 signoff: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
-	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff
+	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff handoff-check \
+	  handoff-check-cases
 
 clean:
 	rm -rf build/*

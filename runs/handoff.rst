@@ -1,0 +1,139 @@
+Hand-off views and their timing check
+=====================================
+
+``make handoff`` built the views for chip integration in a checkout of commit
+627cdf0, from the layout that both passing sign-off runs judged. The views
+land in ``build/handoff/``, one folder per level, with ``manifest.tsv`` beside
+them. The target took 69 seconds with four threads. The layout and the
+synthesized netlists were held as they were (``make -o``), so the layout was
+not rebuilt for this run.
+
+Views
+-----
+
+=====================  ==================================  ====================
+View                   Files per level                     Corner or mode
+=====================  ==================================  ====================
+GDS                    ``LEVEL.gds``                       none
+IHP netlist            ``LEVEL_ihp.v``                     none
+sky130 netlist         ``LEVEL_sky130.v``                  none
+SPEF                   ``LEVEL_CORNER.spef``               slow, typ, fast
+IHP constraints        ``LEVEL_ihp_MODE_CORNER.sdc``       each mode and corner
+sky130 constraints     ``LEVEL_sky130_MODE.sdc``           each mode
+Partition abstract     ``ibe_channel.lef``                 none
+Partition timing       ``ibe_channel_CORNER.lib``          slow, typ, fast
+=====================  ==================================  ====================
+
+The manifest lists all 40 files with their size, SHA-256, the build file each
+is made from, the commit and ``git describe --dirty`` of the checkout, and the
+sign-off run of the level. That column gives the run's verdict, the time at
+which its ``report.json`` was written (the report holds no date of its own),
+and whether the run read the same ``final.def``. For the sky130 views it says
+``no sign-off run``, because the reference is only synthesized. The target
+fails when a listed view is missing or empty, or when a constraints file
+contains a ``source`` line.
+
+The IHP netlist is written from the routed DEF without the fill cells. It has
+the same cells and nets as the netlist that sign-off exported, and only the
+order of the partition instances' pins differs.
+
+Parasitics
+    Sign-off extracts in OpenROAD with the kit's rules and the technology
+    LEF's via resistances, and then scales the capacitance by 1.12 at the slow
+    corner and 0.88 at the fast. The hand-off extracts the same way, so all six
+    SPEF files are equal to sign-off's, line for line, except the date line.
+    The layout tool's own extraction was tried first and rejected. It gave 2.1%
+    more capacitance in all (276.9 pF against 271.2 pF on the top), and about
+    15% more on 1% of the nets. Timed in the layout tool, it moved the top's
+    worst setup at the slow corner by -44 ps and its worst hold by +18 ps. The flow's database also carries a
+    via resistance of 2 ohm where the LEF gives 20, from the wire estimates,
+    so the hand-off reads the DEF with the LEFs instead.
+
+Constraints
+    An IHP SDC is written by ``write_sdc`` from the linked layout, one session
+    per mode and corner, after the corner's SPEF is read. It sources nothing.
+    The port budgets count from the register nearest the mean clock arrival,
+    and that register changes with the corner (``sample[25]`` at slow,
+    ``sample[32]`` at fast in sign-off), so one file per corner keeps the
+    budgets that sign-off judged. Library names are left out of cell
+    references. The sky130 SDCs are written from the reference netlists with
+    the ``ss_100C_1v60`` cells and the SRAMs' typical views, the corner of
+    their synthesis, with ideal clocks.
+
+Checking the views
+------------------
+
+``make handoff-check`` starts one session for each mode and corner (func,
+shift and bist at slow and fast). Each reads only the top's netlist, SPEF and
+SDC and the partition's LEF and Liberty from ``build/handoff``, with the cell
+and SRAM views that sign-off reads (the flow platform's copy of the cell
+Liberty, the kit's SRAM views, -55 C for the fast SRAMs). It times with
+on-chip variation, the SDC's 5% derates and recovery, removal and gating
+checks, and compares the worst setup and hold with the figures of
+``build/signoff/ibe_top/report.json``. It fails when the manifest does not
+name a sign-off run of the same layout, when a loaded net has no parasitics,
+or when a figure differs by more than the tolerance.
+
+The check times in OpenROAD, the timer that sign-off runs. The layout tool's
+timer was compared with it on the same views at func, slow, over all 9,345
+endpoints. Half of them agreed within 0.2 ps, but outputs whose delay counts
+from a reference register differed by up to 166 ps, because the layout tool
+takes that register's early arrival with pessimism removed where sign-off
+takes its late arrival. Elsewhere 46 setup and 200 hold endpoints differed by
+more than 5 ps, up to 35 ps for setup and 55 ps for hold. The two that were
+read came from single cell arcs (an ``a221oi_1`` at 137 ps against 187 ps, a
+``buf_2`` at 371 ps against 405 ps). No tolerance derived from the views would
+cover that.
+
+Tolerance
+    The netlist, SPEF and Liberty are those that sign-off timed, and the
+    timer is the same, so only two things can differ. Figures and constraint
+    values are rounded to 1e-6 ns on both sides, for which the check allows
+    1 ps. The reference registers of the port budgets can differ where two
+    registers lie within a fraction of a picosecond of the mean, because the
+    hand-off SDC is written by the layout tool. At typ and fast they did
+    (``sample[10]`` against ``sample[32]``, 0.3 ps apart at fast). A port path
+    moves by the difference in clock arrival between the two registers, so the
+    check measures it at each corner, early and late, for each clock, and adds
+    the largest to the 1 ps.
+
+Results
+-------
+
+The six sessions took 45 seconds, and the target 47 seconds, on four threads.
+
+======  ======  ======  ==========  ==========  ==========  =========
+Mode    Corner  Check   Sign-off    Hand-off    Difference  Tolerance
+======  ======  ======  ==========  ==========  ==========  =========
+func    slow    setup   0.550952    0.550952    +0.000000   0.001000
+func    slow    hold    0.210944    0.210944    +0.000000   0.001000
+func    fast    setup   1.959158    1.959493    +0.000335   0.001335
+func    fast    hold    0.057700    0.057700    -0.000000   0.001335
+shift   slow    setup   15.080344   15.080345   +0.000001   0.001000
+shift   slow    hold    0.210859    0.210859    -0.000000   0.001000
+shift   fast    setup   17.322689   17.322682   -0.000007   0.001335
+shift   fast    hold    0.057713    0.057713    -0.000000   0.001335
+bist    slow    setup   0.550952    0.550952    +0.000000   0.001000
+bist    slow    hold    0.210944    0.210944    +0.000000   0.001000
+bist    fast    setup   1.959158    1.959493    +0.000335   0.001335
+bist    fast    hold    0.057700    0.057700    -0.000000   0.001335
+======  ======  ======  ==========  ==========  ==========  =========
+
+All slacks are in ns. Each worst path is the one that sign-off reports
+(``scan_in[0]`` into ``u_channel0`` for setup at slow and ``fe_sample0[44]``
+at fast, ``echo_ready`` in shift, and the echo FIFO's write data for hold). The +0.335 ps at fast is the
+shift between the two reference registers.
+
+``make handoff-check-cases`` times func at slow with the SDC stripped of its
+``set_timing_derate`` lines, and requires the check to fail. It did, with
+setup +0.257 ns and hold +0.065 ns away from sign-off. A top SPEF cut short
+by hand gave 6,166 loaded nets without parasitics and failed too, but that
+case is not kept.
+
+Not checked
+-----------
+
+The partition's views are not timed by a target. Timed once by hand against
+the partition's sign-off run, func at slow agreed exactly and at fast setup
+differed by 0.4 ps. The sky130 SDCs were read back with the reference
+netlists without errors or warnings, and their slack was not judged.
