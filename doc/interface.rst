@@ -154,6 +154,13 @@ Packet word during either reset                       Not taken: ``cfg_ready`` i
 Register write waiting to cross when a reset comes    Dropped. The packet's framing is kept,
                                                       so the next words are still decoded
 Fewer than 32 FIFO words free when a shot is ready    The whole shot is dropped and counted
+Results of several partitions in one cycle            Each partition's beats go to its own part
+                                                      of the merger's buffer, and none is lost
+A newer shot's result before an older shot is whole   The older shot is left out and not counted,
+                                                      unless the newer beats fall in the span
+                                                      given under Result beats
+Sample reset during a partition's result beats        The cut result is never written, and the
+                                                      partition's next result arrives whole
 FIFO reset (either reset) during a shot's writes      That shot is abandoned and counted; the
                                                       next beat is a whole record
 ``echo_ready`` low for many shots                     The FIFO holds eight shots, later shots
@@ -204,14 +211,8 @@ Port                    Dir    Width      Function
 ``cfg_data``            in     18         Register data
 ``gain``                out    6          ``GAIN`` of this channel
 ``blank``               out    1          Low during the window
-``result_valid``        out    1          One-cycle strobe: a new result is held
-``result_shot``         out    8          Shot number of the result
-``result_passes``       out    2          Passes run
-``result_pass_extra``   out    7          PASS_EXTRA of the records
-``result_pass_gap``     out    5          PASS_GAP of the records
-``result_entry_valid``  out    4          Entry i holds an echo
-``result_score``        out    72         Entry i in bits 18i+17 to 18i
-``result_lag``          out    48         Entry i in bits 12i+11 to 12i
+``result_valid``        out    1          High in each of the five beats of a result
+``result_data``         out    30         One beat of the result, as given below
 ``bist_enable``         in     1          Drives the macros' ``BIST_EN``
 ``bist_write``          in     1          BIST write
 ``bist_read``           in     1          BIST read
@@ -233,5 +234,75 @@ registers add one cycle in each direction, so ``fe_blank[n]`` is low at the
 pin in the same cycles as the window's samples are at ``fe_sample<n>``.
 
 The top strobes ``cfg_write`` of every partition for addresses 0x01 to 0x07,
-and only that of partition n, with address 0x8, for ``GAIN<n>``. The result
-outputs hold their values until the next ``result_valid``.
+and only that of partition n, with address 0x8, for ``GAIN<n>``.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The pins stand in one group on the partition's south edge, in this order from
+west to east, each bus from bit 0 up. The layout takes the order from
+``partition_pin_order`` in the flow settings.
+
+=====  ==========================================================================
+Place  Ports
+=====  ==========================================================================
+1      ``in_sample``, ``shot_start``, ``shot_number``, ``shot_code``
+2      ``sample_clk``
+3      ``cfg_write``, ``cfg_address``, ``cfg_data``, ``rst_n``
+4      ``result_valid``, ``result_data``
+5      ``gain``, ``blank``
+6      ``bist_rst_n``, ``bist_enable``, ``bist_write``, ``bist_read``,
+       ``bist_address``, ``bist_data``, ``bist_wide``, ``bist_clear``,
+       ``bist_fail``
+7      ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+=====  ==========================================================================
+
+Result beats
+~~~~~~~~~~~~
+
+A partition sends each shot's result once, in five beats on ``result_data`` in
+five consecutive cycles, with ``result_valid`` high in all five and low in
+every other cycle. Beat 0 is the header and beats 1 to 4 carry entries 0 to 3
+of the list, the strongest first. ``result_data`` has a meaning only while
+``result_valid`` is high. The top never makes a partition wait: it takes every
+beat in the cycle in which it comes.
+
+====  =====  =================  ===========================================
+Beat  Bits   Field              Meaning
+====  =====  =================  ===========================================
+0     29:26  \-                 0
+0     25:22  VALID              Entry i holds an echo, entry i in bit 22 + i
+0     21:14  SHOT               Shot number of the result
+0     13:12  PASSES             Passes run, 1 to 3
+0     11:5   PASS_EXTRA         PASS_EXTRA of the records
+0     4:0    PASS_GAP           PASS_GAP of the records
+1-4   29:18  LAG                Lag of entry (beat - 1)
+1-4   17:0   SCORE              Score of entry (beat - 1)
+====  =====  =================  ===========================================
+
+The top uses the lag and score of an entry only when its VALID bit is set, so
+a record whose VALID is 0 has LAG and SCORE 0 whatever the beat carries.
+
+The last pass's list is final in some cycle f, and the beats are on the pins
+in cycles f + 1 to f + 5. Verification can check these rules at the ports and
+the FIFO:
+
+- ``result_valid`` is high in runs of exactly five cycles, one run per shot
+  and partition, and two runs are at least as far apart as the pass budgets
+  allow (specification, Result beats).
+- When a result's last beat completes a shot, and the merger is idle with 32
+  FIFO words free, the shot's first FIFO write is 5 cycles after that beat and
+  its 32nd write 36 cycles after it.
+- No beat of any partition comes between the last beat that completes a shot
+  and that shot's 32nd FIFO write, so the merger's buffer never holds beats of
+  two shots while it is read. The merger does not enforce this. A beat in
+  that span gives corrupt records of the shot being written, or leaves it
+  out, depending on the data. It cannot happen in operation, because one
+  shot's results are at least 784 cycles apart at K = 8 and 1,024 at K = 4,
+  against the 36 cycles of the span.
+- ``result_valid`` of each partition drives the enable of the clock gate of
+  that partition's part of the merger's buffer directly, without a register
+  at the top's edge. That path is timed as a clock-gating check at the gate,
+  not as the register-to-register hop of the other partition ports.
+- A sample reset drops ``result_valid`` at once. A result that it cuts short
+  is never written, and the next result of that partition arrives whole.

@@ -21,15 +21,9 @@ module ibe_channel
   output logic [5:0]                  gain,
   output logic                        blank,
 
-  // result register
+  // result beats
   output logic                        result_valid,
-  output logic [SHOT_BITS-1:0]        result_shot,
-  output logic [1:0]                  result_passes,
-  output logic [6:0]                  result_pass_extra,
-  output logic [4:0]                  result_pass_gap,
-  output logic [ENTRIES-1:0]          result_entry_valid,
-  output logic [ENTRIES*SCORE_BITS-1:0] result_score,
-  output logic [ENTRIES*LAG_BITS-1:0] result_lag,
+  output logic [RESULT_BITS-1:0]      result_data,
 
   // memory BIST bus
   input  logic                        bist_enable,
@@ -266,13 +260,7 @@ module ibe_channel
     .list_lag                 (list_lag),
     .new_erasure              (new_erasure),
     .result_valid             (result_valid),
-    .result_shot              (result_shot),
-    .result_passes            (result_passes),
-    .result_pass_extra        (result_pass_extra),
-    .result_pass_gap          (result_pass_gap),
-    .result_entry_valid       (result_entry_valid),
-    .result_score             (result_score),
-    .result_lag               (result_lag)
+    .result_data              (result_data)
   );
 
   ibe_residual u_residual (

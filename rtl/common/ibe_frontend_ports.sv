@@ -15,8 +15,8 @@ module ibe_frontend_ports (
   end
 
   // These copy the partitions' gain and blanking registers, which are reset,
-  // and have no reset of their own. The kit has no set flop, so a reset to 1
-  // would put an inverter between the flop and a 2.8 ns port.
+  // and have no reset of their own. Synthesis builds a reset to 1 as a reset
+  // flop with an inverter, which would stand between the flop and a 2.8 ns port.
   always_ff @(posedge clk) begin
     pin_gain <= gain;
     pin_blank <= blank;

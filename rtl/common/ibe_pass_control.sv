@@ -39,15 +39,9 @@ module ibe_pass_control
   input  logic [ENTRIES*LAG_BITS-1:0]     list_lag,
   input  logic                            new_erasure,
 
-  // result register
+  // result beats
   output logic                            result_valid,
-  output logic [SHOT_BITS-1:0]            result_shot,
-  output logic [1:0]                      result_passes,
-  output logic [6:0]                      result_pass_extra,
-  output logic [4:0]                      result_pass_gap,
-  output logic [ENTRIES-1:0]              result_entry_valid,
-  output logic [ENTRIES*SCORE_BITS-1:0]   result_score,
-  output logic [ENTRIES*LAG_BITS-1:0]     result_lag
+  output logic [RESULT_BITS-1:0]          result_data
 );
 
   // At K = 4 a word is read every second cycle, so the read counter has
@@ -55,6 +49,8 @@ module ibe_pass_control
   localparam int STEP_BITS = (LANES == 8) ? 0 : 1;
   localparam int READ_CYCLES = WINDOW_SAMPLES / LANES;
   localparam logic [8+STEP_BITS:0] READ_ONE = 1;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam logic [ENTRY_BITS-1:0] ENTRY_LAST = ENTRY_BITS'(ENTRIES - 1);
 
   logic                     busy;
   logic                     reading;
@@ -67,6 +63,8 @@ module ibe_pass_control
   logic [4:0]               gap_count;
   logic [6:0]               longest_extra;
   logic [4:0]               longest_gap;
+  logic                     sending;
+  logic [ENTRY_BITS-1:0]    send_entry;
 
   logic                     read_final;
   logic                     start_first;
@@ -76,7 +74,10 @@ module ibe_pass_control
   logic                     start_next;
   logic                     finish;
   logic [6:0]               extra_now;
+  logic                     send_last;
   logic                     result_clk;
+  logic [RESULT_BITS-1:0]   header_beat;
+  logic [RESULT_BITS-1:0]   entry_beat;
 
   // Decide the pass sequence
   assign start_first = (window_done || start_pending) && !busy;
@@ -119,10 +120,8 @@ module ibe_pass_control
       pass_number <= '0;
       pass_start <= 1'b0;
       read_count <= '0;
-      result_valid <= 1'b0;
     end else begin
       pass_start <= start_first || start_next;
-      result_valid <= finish;
 
       if (start_first) begin
         busy <= 1'b1;
@@ -157,7 +156,9 @@ module ibe_pass_control
         pass_number <= pass_number + 2'd1;
       end
 
-      if (finish) begin
+      // Stay busy until the last result beat, so that no pass start clears the
+      // peak list while its entries are still being sent.
+      if (send_last) begin
         busy <= 1'b0;
       end
     end
@@ -215,32 +216,41 @@ module ibe_pass_control
   assign erase_enable = pass_number[1];
   assign code = bank_code[pass_bank];
 
-  // Load the result register after the last pass
+  // Count the result beats, the header in the finish cycle and then one entry a cycle
+  assign send_last = sending && send_entry == ENTRY_LAST;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sending <= 1'b0;
+      send_entry <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= finish || sending;
+      if (finish) begin
+        sending <= 1'b1;
+      end else if (send_last) begin
+        sending <= 1'b0;
+      end
+      if (sending) begin
+        send_entry <= send_entry + 1'b1;
+      end
+    end
+  end
+
+  // Form the beats from the pass state and the final list
+  assign header_beat = RESULT_BITS'({list_valid, bank_number[pass_bank], pass_number, longest_extra, longest_gap});
+  assign entry_beat = {list_lag[send_entry*LAG_BITS +: LAG_BITS], list_score[send_entry*SCORE_BITS +: SCORE_BITS]};
+
+  // Register the beats at the partition pins
   ibe_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish || sending),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      result_shot <= '0;
-      result_passes <= '0;
-      result_pass_extra <= '0;
-      result_pass_gap <= '0;
-      result_entry_valid <= '0;
-      result_score <= '0;
-      result_lag <= '0;
-    end else begin
-      result_shot <= bank_number[pass_bank];
-      result_passes <= pass_number;
-      result_pass_extra <= longest_extra;
-      result_pass_gap <= longest_gap;
-      result_entry_valid <= list_valid;
-      result_score <= list_score;
-      result_lag <= list_lag;
-    end
+  always_ff @(posedge result_clk) begin
+    result_data <= sending ? entry_beat : header_beat;
   end
 
 endmodule

@@ -26,6 +26,10 @@ package ibe_pkg;
   localparam int SHOT_BITS = 8;
   localparam int ENTRIES = 4;
 
+  // result beats, a header and then one entry a beat
+  localparam int RESULT_BITS = LAG_BITS + SCORE_BITS;
+  localparam int RESULT_HEADER_BITS = ENTRIES + SHOT_BITS + 2 + 7 + 5;
+
   // scan chains
   localparam int CHANNEL_CHAINS = 4;
   localparam int TOP_CHAINS = 4;

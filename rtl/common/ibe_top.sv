@@ -71,15 +71,9 @@ module ibe_top
   logic [3:0]  cfg_address;
   logic [17:0] cfg_register_data;
 
-  // partition results
-  logic [3:0]                         result_valid;
-  logic [3:0][SHOT_BITS-1:0]          result_shot;
-  logic [3:0][1:0]                    result_passes;
-  logic [3:0][6:0]                    result_pass_extra;
-  logic [3:0][4:0]                    result_pass_gap;
-  logic [3:0][ENTRIES-1:0]            result_entry_valid;
-  logic [3:0][ENTRIES*SCORE_BITS-1:0] result_score;
-  logic [3:0][ENTRIES*LAG_BITS-1:0]   result_lag;
+  // partition result beats
+  logic [3:0]                  result_valid;
+  logic [3:0][RESULT_BITS-1:0] result_data;
 
   // echo path
   logic        push;
@@ -212,13 +206,7 @@ module ibe_top
     .gain               (channel_gain[0]),
     .blank              (channel_blank[0]),
     .result_valid       (result_valid[0]),
-    .result_shot        (result_shot[0]),
-    .result_passes      (result_passes[0]),
-    .result_pass_extra  (result_pass_extra[0]),
-    .result_pass_gap    (result_pass_gap[0]),
-    .result_entry_valid (result_entry_valid[0]),
-    .result_score       (result_score[0]),
-    .result_lag         (result_lag[0]),
+    .result_data        (result_data[0]),
     .bist_enable        (bus_enable),
     .bist_write         (bus_write),
     .bist_read          (bus_read),
@@ -247,13 +235,7 @@ module ibe_top
     .gain               (channel_gain[1]),
     .blank              (channel_blank[1]),
     .result_valid       (result_valid[1]),
-    .result_shot        (result_shot[1]),
-    .result_passes      (result_passes[1]),
-    .result_pass_extra  (result_pass_extra[1]),
-    .result_pass_gap    (result_pass_gap[1]),
-    .result_entry_valid (result_entry_valid[1]),
-    .result_score       (result_score[1]),
-    .result_lag         (result_lag[1]),
+    .result_data        (result_data[1]),
     .bist_enable        (bus_enable),
     .bist_write         (bus_write),
     .bist_read          (bus_read),
@@ -282,13 +264,7 @@ module ibe_top
     .gain               (channel_gain[2]),
     .blank              (channel_blank[2]),
     .result_valid       (result_valid[2]),
-    .result_shot        (result_shot[2]),
-    .result_passes      (result_passes[2]),
-    .result_pass_extra  (result_pass_extra[2]),
-    .result_pass_gap    (result_pass_gap[2]),
-    .result_entry_valid (result_entry_valid[2]),
-    .result_score       (result_score[2]),
-    .result_lag         (result_lag[2]),
+    .result_data        (result_data[2]),
     .bist_enable        (bus_enable),
     .bist_write         (bus_write),
     .bist_read          (bus_read),
@@ -317,13 +293,7 @@ module ibe_top
     .gain               (channel_gain[3]),
     .blank              (channel_blank[3]),
     .result_valid       (result_valid[3]),
-    .result_shot        (result_shot[3]),
-    .result_passes      (result_passes[3]),
-    .result_pass_extra  (result_pass_extra[3]),
-    .result_pass_gap    (result_pass_gap[3]),
-    .result_entry_valid (result_entry_valid[3]),
-    .result_score       (result_score[3]),
-    .result_lag         (result_lag[3]),
+    .result_data        (result_data[3]),
     .bist_enable        (bus_enable),
     .bist_write         (bus_write),
     .bist_read          (bus_read),
@@ -349,13 +319,7 @@ module ibe_top
     .fifo_reset         (link_reset_in_sample),
     .fifo_room          (fifo_room),
     .result_valid       (result_valid),
-    .result_shot        (result_shot),
-    .result_passes      (result_passes),
-    .result_pass_extra  (result_pass_extra),
-    .result_pass_gap    (result_pass_gap),
-    .result_entry_valid (result_entry_valid),
-    .result_score       (result_score),
-    .result_lag         (result_lag),
+    .result_data        (result_data),
     .push               (push),
     .push_word          (push_word)
   );
