@@ -1,0 +1,6 @@
+# Unit testbenches in poppy
+
+.PHONY: units
+
+units:
+	bash tools/units.sh
