@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench function early equivalence netlists ir-levels ir-levels-check-cases signoff clean
+.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff clean
 
 all: synth pnr
 
@@ -14,6 +14,7 @@ include tools/pnr.mk
 -include tools/netsim.mk
 -include tools/reference.mk
 -include tools/flat.mk
+-include tools/units.mk
 
 # Bench, design and lock checks of both levels
 function:
@@ -50,7 +51,7 @@ ir-levels-check-cases:
 	echo "ir levels: failed on the bad input as it must"
 
 # Every check of CI, in order
-ci: function synth-ihp pnr early equivalence netlists
+ci: function units synth-ihp pnr early equivalence netlists
 
 # Whole sign-off of every level, the partition first, then the project's own checks across the
 # levels, and the hand-off views timed against the top's sign-off run

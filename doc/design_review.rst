@@ -5,7 +5,10 @@ The plan was reviewed by reading it against the requirements before any
 design work, in three parts: ordinary operation, limits and mode changes, and
 the budgets. A second reading of the plan added four cases (R2-1 to R2-4).
 R4-1 changed the plan's routing layers after the top's first sign-off run
-found it.
+found it, and R4-2 to R4-6 came from a review of the closed layout of both
+levels against the specification's targets. R4-7 to R4-11 came from the review
+of the result beats (R4-2), made on the specification and the change alone
+before the change landed.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -28,7 +31,8 @@ of the commit that last changed this table.
        the next shot's pass 1 starts
      - High
      - The residual stage keeps its own copy of the previous pass's echoes,
-       and each channel has a result register written after the last pass
+       and each channel sends its list after the last pass as beats into the
+       merger's own buffer (R4-2)
      - ``test=edges`` (pass-1 echoes subtracted through pass 2, pass 3 run),
        ``test=workload``
      - passed
@@ -64,7 +68,7 @@ of the commit that last changed this table.
      - Medium
      - Budget restated at about 1,690 cycles
      - ``FIGURE echo_latency_cycles`` in ``test=workload``
-     - passed (1,626 cycles)
+     - passed (1,631 cycles)
    * - DR-06
      - The shot number on the records came from the sequencer, which has
        moved on to the next shot when the list leaves
@@ -85,7 +89,7 @@ of the commit that last changed this table.
      - ``echo_ready`` low for eight shots fills the FIFO, and a waiting merger
        would let a bank with an unprocessed shot be overwritten
      - Medium
-     - The merger copies the results into its own buffer and writes a shot
+     - The merger takes the result beats into its own buffer and writes a shot
        only when 32 words are free, else drops and counts it
      - ``test=backpressure``
      - passed
@@ -206,4 +210,103 @@ of the commit that last changed this table.
        supply straps
      - Sign-off DRC at the top; the floorplan check holds the top's signal
        layers
-     - passed
+     - passed; superseded by R4-4, whose straps are narrow enough for
+       signals beside them
+   * - R4-2
+     - The spine's height had been tried at one parameter only, five heights
+       of one floorplan, while about 550 wires crossed each cut through its
+       middle. The largest group was the result registers, 147 wires from
+       each partition held for a whole shot
+     - Medium
+     - The flow counts the wires across each cut by bus. Three attempts
+       followed: TopMetal2 for the top's signals with grids from the budget,
+       the partition narrowed to the spine with the code table placed from
+       the count, and the result sent as beats over a 31-wire port
+     - ``runs/spine_attempts.rst``; ``4_place.cuts.txt`` of every top run
+     - done; the spine went from 237.42 to 203.40 um
+   * - R4-3
+     - No document derived the bound that the geometry puts on the top's
+       utilization. At 1.6:1 the spine cannot fall below the echo FIFO with
+       its keep-outs, 165 um, where the top reaches about 52%, and 62% would
+       need about 136 um
+     - Medium
+     - The specification derives the spine from the partition's width and
+       area and gives the best reachable figure. The target stays listed
+     - Floorplan section of the specification; the top's sign-off
+       utilization
+     - open, 43.1% against 62%
+   * - R4-4
+     - The grids were built far beyond their budget (0.018% drop in the
+       partition and 0.054% at the top against 1.5% each), and TopMetal2,
+       the top's own routing layer, was two thirds supply
+     - Medium
+     - Each grid is sized from three times its level's workload current and
+       its share of the drop: TopMetal2 straps of 4.8 um at 48 um, below the
+       width that needs wide spacing, partition TopMetal1 pairs at 50.4 um
+     - Power section of the specification; sign-off ``ir`` and ``drc`` at
+       both levels, ``make ir-levels``
+     - @IRSTATUS@
+   * - R4-5
+     - The top's tree clocked the partitions' registers about 0.22 ns before
+       the spine's at the slow corner, and flat hold stood at +0.058 ns
+     - Medium
+     - The routed top is judged against each partition's view, whose
+       max_clock_tree_path gives its registers' latency, and its ECO delays
+       the clock pin of an early partition by buffers. Estimates before
+       routing put the same partitions 0.2 ns late and 0.15 ns early
+     - ``make pnr-clock-balance`` (limit 0.1 ns at slow and fast); the clocks
+       section of ``make flat-timing`` in every mode
+     - @SKEWSTATUS@
+   * - R4-6
+     - Equivalence ran with the control rule off at both levels, for a
+       reason that was wrong: the kit has a set flop, the scan flop
+       ``sg13g2_sdfbbp_1``
+     - Low
+     - A second proof runs the rule with ``test_mode`` held at 0. It passes
+       at the partition. At the top the checker counts the scan inputs that
+       read 29 synchronizer first stages as readers that the RTL lacks,
+       although ``scan_en`` is held at 0
+     - ``make equivalence``
+     - partition passed; top open (checker limit, listed)
+   * - R4-7
+     - The latency table counted 7 cycles from the list's last insertion to
+       the merger's decision, but the first FIFO write comes 10 cycles after
+       it, as the interface's own rule gives
+     - Low
+     - The table counts 10 cycles to the first write, about 1,693 in all
+     - Bench figure ``echo_latency_cycles``; merger unit bench
+     - passed (1,631 cycles)
+   * - R4-8
+     - ``result_valid`` drives the enable of the merger's clock gate
+       directly, so that boundary path ends on a clock-gating check and not
+       on a register like the other partition ports
+     - Low
+     - Kept, and named in the interface as the one exception
+     - Sign-off ``slack`` at the top, which times gating checks; flat timing
+     - @R48@
+   * - R4-9
+     - A newer shot's beats in the 36 cycles between the beat that completes
+       an older shot and its 32nd FIFO write give corrupt records of the older
+       shot, or leave it out, depending on the data; the interface gave no
+       outcome for that case
+     - Low
+     - The interface states the span and its outcome. The pass budgets keep
+       one shot's results at least 784 cycles apart, so it cannot happen
+     - Merger unit bench, next result at the rule's limit
+     - passed; the corrupt case itself is not tested
+   * - R4-10
+     - The review table and the records still described the result register
+       and the merger's copy, and gave the old latency
+     - Low
+     - DR-01, DR-05 and DR-08 and the README follow the beats. Records of
+       earlier runs keep the figures of their own run
+     - This table
+     - done
+   * - R4-11
+     - No test reset the merger after a result's fifth beat and before it
+       was counted, and the top bench puts no reset inside the beats
+     - Low
+     - The merger unit bench now resets after every beat and in the two
+       cycles after the last. The top bench is unchanged
+     - Merger unit bench, resets in mid-transfer
+     - passed at unit level; the top-level case is not tested

@@ -1,71 +1,441 @@
-Integration notes
-=================
+Chip integration
+================
 
-numbat-ibe is delivered as the hardened top ``ibe_top``, which holds four
-copies of the hardened partition ``ibe_channel``. You place it as one macro
-with its front-end pins on the west edge and its link, test and BIST pins on
-the east edge. The ports, registers and record format are in the interface
-description, and the function in the specification.
+numbat-ibe is delivered as one hard block, ``ibe_top``, for IHP SG13G2. It
+holds four copies of the hardened channel partition ``ibe_channel`` in a 2x2
+array around a horizontal spine, which carries the top's logic, the code
+table and the echo FIFO. The front end of the four receiver channels connects
+on the west edge, and the link, configuration and test ports are on the east
+edge. The block holds 133,980 cells and 18 SRAMs as placed (sign-off run of
+the top, commit 56e3137). Its function is given in the specification, and its
+ports, registers and records in the interface description. Figures that
+depend on the layout name the run that gave them, and they will change with
+the layout now being rebuilt (see What was checked).
 
-Views
------
+What you receive
+----------------
 
-``make`` builds every view from the repository. The build folder is
-``build/``, and nothing in it is committed.
+``make handoff`` writes the views into ``build/handoff``, one folder per
+level, with ``manifest.tsv`` beside them. Build them from the checkout of the
+release after both levels have passed sign-off.
 
-===================  ===========================================================
-View                 Where it is built
-===================  ===========================================================
-RTL                  ``rtl/common`` with the wrappers of ``rtl/ihp`` or
-                     ``rtl/sky130``
-Netlists             ``build/synth/<kit>/<level>/synth.v`` after synthesis, and
-                     ``build/pnr/<level>/`` for each layout stage
-Constraints          ``constraints/``, one file per level with the mode chosen
-                     by ``IBE_MODE`` (``func``, ``shift``, ``bist``) and the kit
-                     by ``IBE_KIT`` (``ihp``, ``sky130``)
-Partition abstract   ``build/pnr/ibe_channel/ibe_channel.lef`` and one Liberty
-                     view per corner
-Layout               ``build/pnr/<level>/``, DEF and database of each stage
-===================  ===========================================================
+===================  ================================  ====================
+View                 Files per level                   Corner or mode
+===================  ================================  ====================
+GDS                  ``LEVEL.gds``                     none
+IHP netlist          ``LEVEL_ihp.v``                   none
+sky130 netlist       ``LEVEL_sky130.v``                none
+SPEF                 ``LEVEL_CORNER.spef``             slow, typ, fast
+IHP constraints      ``LEVEL_ihp_MODE_CORNER.sdc``     each mode and corner
+sky130 constraints   ``LEVEL_sky130_MODE.sdc``         each mode
+Partition abstract   ``ibe_channel.lef``               none
+Partition timing     ``ibe_channel_CORNER.lib``        slow, typ, fast
+===================  ================================  ====================
+
+The manifest lists all 40 files with their size, SHA-256 and source file, the
+commit of the checkout and the sign-off run of the level. Before you use an
+IHP view, check that its sign-off column gives ``PASS`` for this layout. The
+sky130 views have no sign-off run, because that build is only the
+synthesized reference.
+
+The top's GDS contains the partitions, the SRAMs and the cells. The IHP
+netlist is written from the routed layout without the fill cells, and it
+instantiates ``ibe_channel`` four times. Each SPEF comes from one nominal
+extraction with the kit's rules, with the capacitance scaled by 1.12 for the
+slow corner and 0.88 for the fast, as sign-off extracts.
+
+No LEF or Liberty view of ``ibe_top`` itself is delivered, and no scan
+description file. You take the outline, pins and supply straps from the
+top's GDS. You time the block from its netlist and SPEF with the partition's
+Liberty views, as the views check does, or flat with the partition's netlist
+and SPEF.
+
+Outline, orientation and pin sides
+----------------------------------
+
+============================  ====================================================
+Region                        Size (run ``pnr-die-7mm2-top``)
+============================  ====================================================
+Die                           3,346.08 x 2,091.60 um, 6.999 mm2
+Core                          from (25.44, 26.46) to (3,320.64, 2,063.88) um
+Partition                     1,632.48 x 900.00 um (run ``pnr-die-7mm2-channel``)
+============================  ====================================================
+
+The die is a 1.6:1 rectangle within 7 mm2. The rebuilt layout narrows the
+partition, so every row of this table will change.
+
+All 434 signal pins are on Metal3 at the die edge, each 0.72 um by 0.20 um
+and at least two tracks from the next. The north and south edges have none.
+
+=====  ======================================================================  ====
+Edge   Ports                                                                   Pins
+=====  ======================================================================  ====
+West   ``sample_clk``, ``sample_rst_n``, ``fe_sample0-3``, ``fe_gain0-3``,     286
+       ``fe_blank``
+East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            148
+       ``echo_ready``, ``cfg_data``, ``cfg_valid``, ``cfg_ready``,
+       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``bist_mode``,
+       ``bist_start``, ``bist_done``, ``bist_fail``
+=====  ======================================================================  ====
+
+The pins of each edge lie in a band that reaches 200 um beyond the spine on
+either side. The west pins span 892.92 to 1,196.16 um above the south edge
+and the east pins 726.60 to 1,363.32 um, with ``sample_clk`` at (0.36,
+1,042.44) um and ``link_clk`` at (3,345.72, 1,077.72) um (run
+``pnr-die-7mm2-top``). The pin placer orders the pins within a band for wire
+length, and the order can change with every layout, so take the positions
+from the GDS of the release that you integrate.
+
+Place the block in orientation R0, as delivered. Every check was made in that
+orientation only, and a mirror about the vertical axis would put the front
+end on the east edge.
+
+The block uses every routing layer. The cells' rails are on Metal1, the
+partitions route signals on Metal2 to TopMetal1, and the top routes Metal2 to
+TopMetal2, which it shares with its supply straps. The SRAMs block Metal1 to
+Metal4. Route none of the chip's wires over the block on any layer, and give
+your router a blockage of the whole outline on every layer, because no LEF of
+the top carries one. Your only connections to the block are its Metal3 pins
+and the ends of its TopMetal2 straps.
+
+Supply hook-up
+--------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal, and it is
+signed off from 1.08 V at 125 C to 1.32 V at -40 C. The top's supply pins
+are its TopMetal2 straps, which run west to east across the whole die.
+
+============================  ==================================
+Strap                         Value
+============================  ==================================
+Layer                         TopMetal2
+Width                         4.8 um
+Pitch of a VDD and VSS pair   48 um
+VDD to VSS, centre to centre  24 um
+Straps on each net            42 (specification, section Power)
+============================  ==================================
+
+Connect both ends of every strap to your grid, on TopMetal2 at the block's
+west and east edges. The grid was sized and analysed with that feed, and a
+strap fed at one end only drops four times as much at its far end.
+
+Your grid must carry the design current of 400 mA. That is three times the
+133 mA of the sustained workload, which draws 160.0 mW at 1.2 V at the
+typical corner (sign-off run of the top, commit 56e3137), to cover data with
+more activity than the bench's.
+
+The 3% static drop per rail is shared by the block's two levels and counted
+from the strap ends, with ideal supplies there. Whatever your grid drops
+before the strap ends adds to it and must come from the chip's own budget.
+
+===========================  ==============  ===========================  =======================
+Part of the path             Budget          Analysed with                Measured
+===========================  ==============  ===========================  =======================
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.018%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.054%, VSS 0.0525%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.071%, VSS 0.070%
+Chip grid to the strap ends  the chip's own  not analysed                 none
+===========================  ==============  ===========================  =======================
+
+The measured figures come from the sign-off runs of both levels at commit
+56e3137 and their sum by ``make ir-levels``, at the workload's current, on
+20 um straps at a 60 um pitch. For the present straps the specification
+calculates about 0.3% at the workload.
 
 Clocks and resets
 -----------------
 
-Drive ``sample_clk`` at 125 MHz from the west and ``link_clk`` at 100 MHz from
-the east. The two clocks need no phase relation. In scan shift both clock
-ports run at 25 MHz.
+==============  ====  =================  ==============
+Clock           Edge  func and bist      Scan shift
+==============  ====  =================  ==============
+``sample_clk``  West  125 MHz (8.0 ns)   25 MHz (40 ns)
+``link_clk``    East  100 MHz (10.0 ns)  25 MHz (40 ns)
+==============  ====  =================  ==============
 
-Both resets are active low and may be asserted at any time. Hold each one low
-for at least 80 ns. A reset of one domain alone also clears the crossings into
-the other domain, so you can reset the link alone without losing the
-receiver's configuration, but the FIFO is emptied and the shot being written
-is counted as dropped.
+Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
+two clocks need no phase or frequency relation, and every path between them
+passes a synchronizer. The block builds its own clock trees. The mean
+clock arrival at its registers is 2.47 ns on ``sample_clk`` and 0.76 ns on
+``link_clk`` at the slow corner, and 0.997 ns and 0.372 ns at the fast
+(sign-off run of the top, commit 56e3137). Your tree must allow for these
+latencies, because the port budgets count from them.
 
-Configuration
--------------
+Both resets are active low. They are asserted asynchronously and released
+through two-flop synchronizers, and each one is also synchronized into the
+other domain, so that every crossing is cleared on both sides.
 
-After reset, write the registers and the code table through ``cfg_data``, and
-then set ``CTRL.RUN``. Write the code of every shot number that will be used
-before the shot starts, or write all 256 entries once. A register write
-reaches the sample domain within a few link cycles, and takes effect at the
-next window or shot, as the interface description says.
+====================  ================================================================
+Event                 Effect
+====================  ================================================================
+``sample_rst_n`` low  The sample domain and the four partitions are reset. Two to
+                      three link cycles later the FIFO read side, the link output and
+                      the link side of the configuration handshake are reset, which
+                      empties the FIFO and drops a register write still waiting to
+                      cross. ``cfg_ready`` falls on the third or fourth ``link_clk``
+                      edge
+``link_rst_n`` low    The link domain is reset, and ``cfg_ready`` and ``echo_valid``
+                      fall at once. Two to three sample cycles later the FIFO write
+                      side and the sample side of the handshake are reset, and the
+                      shot being written is counted as dropped
+Both low              Every register of the block is reset
+====================  ================================================================
 
-Test
-----
+Hold each reset low for at least 80 ns, which is eight link cycles and ten
+sample cycles. Both clocks must run while a reset is low, because each reset
+reaches the other domain through that domain's synchronizer. A shorter pulse
+can leave the other domain's side of a crossing uncleared.
 
-``test_mode`` is static and high only on the tester. In scan shift, hold
-``scan_en`` high and ``bist_mode`` low, and shift ``scan_in`` to ``scan_out``
-at 25 MHz. The 20 chains are listed in the specification's Test section.
+No port accepts a transfer while the logic behind it is in reset.
+``cfg_ready`` is low while the link domain is in reset and while the sample
+domain's reset is seen in the link domain, and no record leaves while the
+sample domain is in reset. Once ``cfg_ready`` is high again, the first
+access is handled as any other, and the first beat after any reset is a
+whole record. A reset of the link alone keeps the registers, which sit in the
+sample domain. A reset of the sample domain returns them to their reset
+values, ``CTRL.RUN`` among them, so write them again.
 
-For memory BIST, raise ``bist_mode``, give ``bist_start`` a rising edge, and
-wait for ``bist_done``. ``bist_fail`` is then valid. The functional logic is
-held in reset while ``bist_mode`` is high, so the shot in progress is lost, and
-after ``bist_mode`` falls the design restarts as after a reset.
+Port budgets
+------------
 
-Power
------
+Every budget is an external delay, counted from the mean clock arrival at the
+block's registers on that clock. Each input is driven by an ``sg13g2_buf_4``
+and each output drives 20 fF. Hold is checked with an external delay of 0.
 
-The top's supply pins are its TopMetal2 straps. Feed them at their west and
-east ends. The static IR budget of 3% per rail is shared equally by the top
-and the partitions, so the chip's own grid must stay within its own share at
-the feed points.
+==========================================================  ==========  ================  ==============
+Ports                                                       Clock       func and bist     Scan shift
+==========================================================  ==========  ================  ==============
+``fe_sample0-3`` in, ``fe_gain0-3`` and ``fe_blank`` out    sample_clk  65%, 5.2 ns       50%, 20 ns
+``echo_ready``, ``cfg_data``, ``cfg_valid`` in              link_clk    45%, 4.5 ns       50%, 20 ns
+``echo_data``, ``echo_valid``, ``cfg_ready`` out            link_clk    45%, 4.5 ns       50%, 20 ns
+``bist_done``, ``bist_fail`` out                            sample_clk  50%, 4.0 ns       50%, 20 ns
+``scan_in[18:0]``, ``scan_out[18:0]``                       sample_clk  50%, 4.0 ns       50%, 20 ns
+``scan_in[19]``, ``scan_out[19]``                           link_clk    50%, 5.0 ns       50%, 20 ns
+``sample_rst_n``, ``link_rst_n``, ``bist_start`` in         none        bound to 8 ns     bound to 40 ns
+``bist_mode`` in                                            none        bound to 8 ns in  held at 0
+                                                                        func, held at 1
+                                                                        in bist
+``scan_en``, ``test_mode`` in                               none        held at 0         held at 1
+==========================================================  ==========  ================  ==============
+
+The west ports leave 2.8 ns inside the block, and their flops in the analog
+front end must not be retimed. The asynchronous inputs are bounded only to
+their synchronizers and have no hold check. ``scan_en`` and ``test_mode`` are
+constant in each mode, so a change of either one is not timed.
+
+The port delays count from the clock at one reference register, the one
+nearest the mean arrival. That register differs by corner (``sample[25]`` at
+the slow corner and ``sample[32]`` at the fast in sign-off), so the hand-off
+gives one IHP SDC per mode and corner, each written from the layout with that
+corner's SPEF. Each file sources nothing, holds the 5% derates, drivers and
+loads, and names cells without their library. The sky130 SDCs have ideal
+clocks.
+
+Scan and memory BIST
+--------------------
+
+``test_mode`` is static and high only on the tester. It bypasses the reset
+synchronizers and holds inactive the reset that each domain carries into the
+other, so each domain is reset from its own pin alone. For scan shift, set
+``test_mode`` and ``scan_en`` high, hold ``bist_mode`` low and both resets
+high, and run both clock ports at 25 MHz. The 20 chains run from ``scan_in``
+to ``scan_out``, and no chain crosses a clock domain.
+
+==========  ============================  ==========  ====================
+Bits        Owner                         Clock       Flops in each chain
+==========  ============================  ==========  ====================
+4n to 4n+3  ``u_channel<n>``, n = 0 to 3  sample_clk  784, 784, 784, 782
+16 to 18    top                           sample_clk  420, 420, 420
+19          top                           link_clk    424
+==========  ============================  ==========  ====================
+
+The lengths come from the scan flush of the routed netlists (record Netlist
+simulations, commit 56e3137). The longest chain takes 784 shift cycles,
+31.4 us at 25 MHz. Each chain ends on a flop without a reset, so
+``scan_out`` is unknown in functional mode, and you must not use it there.
+The constraints have no capture mode, and no test patterns or fault coverage
+are delivered.
+
+For memory BIST, keep ``test_mode`` and ``scan_en`` low and run both clocks at
+their functional rates.
+
+#. Raise ``bist_mode``. The functional logic of both domains is then held in
+   reset, the shot in progress is lost and the FIFO is emptied.
+#. Give ``bist_start`` a rising edge. A March C- test runs over all 18 SRAMs
+   with a background of zeros and then of ones. A start edge while it runs is
+   ignored.
+#. Wait for ``bist_done``. The test took 9,235 sample cycles, 73.9 us (bench
+   run ``test=bist`` in the sign-off run of the top, commit 56e3137).
+   ``bist_fail`` is then valid and high if any compare failed. ``bist_done``
+   stays high until ``bist_mode`` falls or a new test starts.
+#. Lower ``bist_mode``. The block runs as after a reset, with the FIFO empty.
+
+The test writes every SRAM, the code table among them, and the registers are
+reset with the functional logic. Write the registers and the code table
+again before you set ``CTRL.RUN``.
+
+Rules at the ports
+------------------
+
+The block relies on its environment for the rules below, which the interface
+description gives in full.
+
+- The front end must present window sample word t in the t-th cycle in which
+  ``fe_blank[n]`` is low at the pin, byte 0 being the earliest sample. The
+  block holds ``fe_blank[n]`` low for exactly the 512 cycles of channel n's
+  window.
+- A transfer on ``cfg`` or ``echo`` takes place on a rising ``link_clk`` edge
+  at which valid and ready are both high. The sender must hold ``cfg_data``
+  and ``cfg_valid`` until ``cfg_ready`` takes the word. ``echo_valid`` does
+  not wait for ``echo_ready``, and once high it stays high with
+  ``echo_data`` unchanged until the transfer.
+- A configuration packet is a header word followed by ``COUNT`` data words,
+  which the decoder counts, so send every packet whole. A link reset also
+  resets the decoder, so send a packet that it cut short again from its
+  header. Writes are performed in the order in which they were taken.
+- After reset, write the registers and the code table, and then set
+  ``CTRL.RUN``. Write the code of every shot number before that shot starts.
+- A register write takes effect at the next window or shot, and one taken
+  within 40 sample cycles of a window's start or a pass 1 start may take
+  effect at either shot.
+- Once ``CTRL.RUN`` has been cleared, keep it clear for at least two shot
+  periods, 4,096 sample cycles (32.8 us) at K = 8, before you set it again. A
+  restart after one period gave the last shot wrong records, and one at
+  exactly two periods was exact at K = 8 and K = 4 (record Run-bit restart).
+- The receiver may hold ``echo_ready`` low. The FIFO holds eight shots, and
+  later shots are dropped and counted in the next records sent.
+
+Memory and clock cells
+----------------------
+
+The 18 SRAMs and the clock gates sit behind wrappers. The memory and
+clock-cell map gives the sky130 cell that each one replaces and its read
+timing.
+
+===================  =========================  ===================================
+Function             Count and place            IHP cell
+===================  =========================  ===================================
+Sample bank, 512x64  8, two per partition       ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+Mask bank, 256x16    8, two per partition       ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+Code table, 256x32   1, in the spine            ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+Echo FIFO, 256x32    1, in the spine            ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+Clock gate           1 in the top, and one per  ``sg13g2_slgcp_1``
+                     enable group in each
+                     partition
+===================  =========================  ===================================
+
+The IHP Liberty marks ``sg13g2_slgcp_1`` as ``dont_use``, so a tool that you
+run on the netlist must keep those instances.
+
+What was checked
+----------------
+
+The figures below come from the layout of commit 56e3137, which had TopMetal2
+straps 20 um wide at a 60 um pitch and no signals on TopMetal2. The layout
+with the present straps and TopMetal2 routing has not yet been signed off,
+and its runs will replace every figure here.
+
+The whole sign-off run passed at both levels, 28 checks for the partition and
+30 for the top (sign-off runs of the partition and the top, commit 56e3137).
+
+=========  ===================================  =================================
+Group      Checks                               Result at the top
+=========  ===================================  =================================
+Function   lock, design, bench, coverage,       lines 99.1%, branches 98.0%,
+           mutants, gatesim                     mutants 93.3%
+Netlist    size, equiv, rtl, structure,         133,980 cells in both levels
+           crossings
+Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
+           antenna, drc, lvs                    0 antenna nets
+Power      power, ir                            160.0 mW, drop 0.054%
+Timing     corners, parasitics, slack, clocks,  setup +0.551 ns, hold +0.058 ns,
+           electrical, sdc, constrained,        clock skew 0.216 ns, port skew
+           exceptions                           0.129 ns
+Targets    levels, goals                        passed
+=========  ===================================  =================================
+
+The project's own scripts cover what sign-off does not measure.
+
+==============================  =================================  ===============================
+Check                           Result                             Record
+==============================  =================================  ===============================
+Flat timing across the levels   setup +0.638 ns at slow, hold      Flat timing across the levels
+                                +0.058 ns at fast, every mode met
+Static drop of both levels      VDD 0.071%, VSS 0.070% of 3%       Top-level sign-off
+Scan flush                      20 of 20 chains                    Netlist simulations
+Reset from an unknown state     every control output known from    Netlist simulations
+                                the second to fourth clock edge
+sky130 echo output against IHP  10 of 10 runs bit-identical        Netlist simulations
+Hand-off views timed            within 0.34 ps of sign-off         Hand-off views and their timing
+                                                                   check (commit 627cdf0)
+Clock balance                   no recorded run yet                none
+==============================  =================================  ===============================
+
+Every record read the layout of commit 56e3137, the hand-off's from a checkout
+of commit 627cdf0. The clock balance check holds a partition's registers
+within 0.1 ns of the spine's. Before it existed, flat timing found them
+0.22 ns early at the slow corner, with every flat path met.
+
+These figures are estimates:
+
+- Power, taken at the typical corner from activity without cell delays, so
+  that glitch power is left out. Each partition counts with the 36.8 mW of
+  its own run.
+- The top's sign-off slack, which rests on the partition's Liberty abstract.
+  Flat timing confirms it, with boundary pins 25 to 90 ps apart between the
+  two models.
+- The fast corner's SRAM timing, from the kit's views at -55 C, which stand in
+  for -40 C.
+- The design current, three times the bench's workload, and the drop of the
+  present straps, which is calculated.
+- Every sky130 timing figure, from the SRAMs' typical-only views.
+
+These were not checked:
+
+- Density rules, TopMetal density among them, which the sign-off DRC does not
+  run by default, and metal fill, which the block does not contain. Your fill
+  will change the parasitics.
+- The chip's grid, pads, ESD protection and seal ring, and the antenna rules
+  of the chip's own wires to the block's pins.
+- Crosstalk delay and noise, and electromigration.
+- Scan capture, a change of ``scan_en``, and test patterns.
+- Glitches on clocks and resets, because equivalence ran with its control
+  rule off.
+- The partition's hand-off views, which no target times, and the slack of the
+  sky130 SDCs.
+
+Checking the views
+------------------
+
+``make handoff-check`` times the top from the hand-off views alone, in each
+mode at the slow and fast corners, and compares the worst setup and hold with
+the top's sign-off run. It reads the top's netlist, SPEF and SDC and the
+partition's LEF and Liberty, with the cell and SRAM views that sign-off
+reads, and it times with on-chip variation and the SDC's derates. It fails
+when the manifest names no sign-off run of the same layout, when a loaded net
+has no parasitics, or when a figure differs by more than the tolerance. It
+runs in sign-off's timer, because the layout tool's timer read port paths up
+to 166 ps apart on the same views.
+
+With the same netlist, SPEF, Liberty and timer, only two things can differ.
+Figures are rounded to 1e-6 ns on both sides, for which the check allows
+1 ps. The reference register of a port budget can also differ where two
+registers lie within a fraction of a picosecond of the mean arrival, which
+moves a port path by the difference in their clock arrival. The check
+measures that difference at each corner, early and late, for each clock, and
+adds the largest to the 1 ps.
+
+======  ======  ================  ================  ===============  =========
+Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
+======  ======  ================  ================  ===============  =========
+func    slow    +0.550952         0                 0                1.000 ps
+func    fast    +1.959493         +0.335 ps         0                1.335 ps
+shift   slow    +15.080345        +0.001 ps         0                1.000 ps
+shift   fast    +17.322682        -0.007 ps         0                1.335 ps
+======  ======  ================  ================  ===============  =========
+
+These are the figures of the hand-off record, made at commit 627cdf0 from the
+layout of commit 56e3137, and bist gave the same figures as func. The
++0.335 ps at the fast corner is the shift between two reference registers.
+``make handoff-check-cases`` times func at the slow corner with an SDC
+stripped of its derates, and the check failed on it as it must, with setup
+0.257 ns and hold 0.065 ns away from sign-off.

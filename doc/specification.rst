@@ -202,7 +202,7 @@ Window writer       Writes one 64-bit sample word a cycle and one 16-bit mask
 Sample banks        Two 512x64 SRAMs, ping-pong by shot
 Mask banks          Two 256x16 SRAMs, ping-pong by shot
 Pass control        Read and write-back addresses, pass sequence, early end,
-                    result register, pass timing counters
+                    pass timing counters, result beats to the merger
 Residual stage      Subtracts the previous pass's echoes from a copy of the read
                     samples and erases samples over the threshold
 Tap line            Shift register of 64 + K - 1 samples with their mask bits,
@@ -270,6 +270,37 @@ Pass 1 starts when the shot's last sample is in its bank. Three passes end
 about 1,600 cycles later, well before the next window is complete, so one bank
 is always free to be written.
 
+Result beats
+~~~~~~~~~~~~
+
+A partition sends its shot's result to the echo merger in five beats on the
+30-bit ``result_data``, with ``result_valid`` high in each of them, and keeps
+no copy of it. Let f be the cycle in which the last pass's list is final.
+Beat 0, the header, is taken from the pass state in cycle f, and beats 1 to 4
+carry the four entries of the peak list in list order, one a cycle. The beat
+format is in the interface description.
+
+The peak list must not change until its last entry has left, so the pass
+control stays busy through the beats. A window that is complete in cycles f to
+f + 4 therefore starts its pass 1 with the pass start in cycle f + 6. That can
+only happen when the passes of a shot reach past the end of the next window,
+which the budgets exclude at K = 8 (3 x 592 of 2,048 cycles) and the measured
+pass length of 1,036 cycles excludes at K = 4.
+
+The merger registers the strobe at the partition edge and shifts the data
+straight into that partition's part of its buffer. It counts the result in
+cycle f + 7, once the strobe has fallen. The burst then reads the buffer
+itself, with no further copy, so no beat of a partition's next result may
+arrive before the shot's burst has ended. The pass budgets leave far more than
+that. A partition's next result begins at least SHOT_CYCLES + 4,096/K -
+3 x (4,096/K + 80) cycles after the last result of the previous shot, which is
+784 cycles at K = 8 and 1,024 at K = 4.
+
+A sample reset clears the beat counter of every partition and the strobe
+registers of the merger at once. A result that the reset cuts short is never
+counted, and the partition's next result arrives whole. The rules that
+verification checks at the partition ports are in the interface description.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
@@ -281,13 +312,13 @@ Step                                              Sample cycles
 ================================================  ===============
 Front-end and partition input registers, writer   3
 Three passes, including the last pass's tail      at most 1,600
-Result register and merger copy                   2
+Result beats up to the merger's first FIFO write  10
 32 FIFO words, written one a cycle                32
 Gray pointer synchronizers (two link cycles)      about 6
 16 beats on the link, one FIFO word a link cycle  40
 ================================================  ===============
 
-That totals about 1,690 cycles against the 1,900-cycle limit. The detector's
+That totals about 1,693 cycles against the 1,900-cycle limit. The detector's
 32-cycle hold adds nothing, because pass 1 reads the last mask words about 500
 cycles after it starts.
 
@@ -305,10 +336,10 @@ Shot sequencer and code table   Times shots, reads the shot's code from the
 Configuration decoder           Parses packets on ``link_clk`` and passes
                                 register and code writes into the sample domain
                                 through a toggle handshake with held data
-Echo merger                     Copies the four result registers of a shot into
-                                its own buffer and writes the shot's 32 words to
-                                the FIFO, or drops the shot when 32 words are not
-                                free
+Echo merger                     Takes each partition's result beats into its own
+                                buffer and writes a shot's 32 words to the FIFO
+                                once all four have reported it, or drops the shot
+                                when 32 words are not free
 Echo FIFO                       Two-port 256x32 SRAM, port A written on
                                 ``sample_clk``, port B read on ``link_clk``, Gray
                                 pointers through two-stage synchronizers
@@ -330,15 +361,20 @@ old code.
 Echo merger and FIFO
 ~~~~~~~~~~~~~~~~~~~~
 
-The merger waits until all four channels have a new result for the same shot,
-copies them into its buffer, and then writes the 32 words in one burst if at
-least 32 words of the FIFO are free. Otherwise it drops the whole shot, counts
-it in a 6-bit saturating counter, and carries the count in every record of the
-next shot that it writes. The count then starts again from 0.
+The merger's buffer has one part for each partition, and each partition's
+result beats are shifted into its own part as they arrive, so no partition
+ever waits and results that arrive in the same cycle are all taken. The
+merger waits until all four channels have a new result for the same shot, and
+then writes the 32 words from its buffer in one burst if at least 32 words of
+the FIFO are free. Otherwise it drops the whole shot, counts it in a 6-bit
+saturating counter, and carries the count in every record of the next shot
+that it writes. The count then starts again from 0.
 
 The merger takes the results of the newest shot for which all four channels
-have reported. Shots that complete while a FIFO reset holds the write pointer
-are dropped and counted like any other.
+have reported. A shot that only some partitions have reported when a result
+of a newer shot arrives is left out, and is not counted as dropped. Shots that
+complete while a FIFO reset holds the write pointer are dropped and counted
+like any other.
 
 The FIFO holds 256 words, eight shots. An echo record is two words, the upper
 half of the beat first. The link output presents a beat when it holds both
@@ -410,7 +446,7 @@ Floorplan
 ---------
 
 The outlines are set from the synthesized netlist with scan flops: a
-partition's core is its cell area plus 8.5% for the tree and repairs, plus its
+partition's core is its cell area plus 7.8% for the tree and repairs, plus its
 SRAMs, over 0.62. The partition is made as narrow as the spine allows and as
 tall as that area then needs, the die follows at 1.6:1, and the spine takes
 the height left between the two rows of partitions.
@@ -418,9 +454,9 @@ the height left between the two rows of partitions.
 ==============================  =========================  ==================
 Region                          Size (um)                  Notes
 ==============================  =========================  ==================
-Die                             @DIE@        @DIEAREA@ mm2, 1.6:1
-Partition                       @PARTITION@          62% utilized
-Spine                           @SPINELEN@ x @SPINE@             top logic, 2 SRAMs
+Die                             3,292.32 x 2,058.00        6.78 mm2, 1.6:1
+Partition                       1,605.60 x 900.00          62% utilized
+Spine                           3,241 x 203.40             top logic, 2 SRAMs
 Channel between the columns     29.76                      routing and supply
 Edge margin                     about 25                   supply and pins
 ==============================  =========================  ==================
@@ -440,13 +476,13 @@ hold its two 784.48 um sample SRAMs side by side with a 12 um gap and its core
 margins, 1,590.72 um, where S would be about 139 um. The spine must hold the
 echo FIFO, 136.97 um high, with its keep-outs, 165 um.
 
-The top's cells and SRAMs take about 178,000 um2 and 145,755 um2 when routed.
-Its free area is the spine, S by about 3,240 um, and the two channels beside
-the partition rows, about 54,000 um2 together. Utilization is therefore
-about 55% at the FIFO's 165 um, 48% at 191 um and 39% at 237 um, the first
-spine, where 37.8% was measured. The 62% of the plan would need a spine of about 144 um, below the
-FIFO, so this floorplan cannot reach it with the top's present content, and
-55% is the best that it can give.
+The top's cells and SRAMs take 161,571 um2 and 145,755 um2 when routed. Its
+free area is the spine, S by about 3,240 um, and the two channels beside the
+partition rows, about 54,000 um2 together. Utilization is therefore about 52%
+at the FIFO's 165 um and 43% at the 203.40 um of the present layout. The 62%
+of the plan would need a spine of about 136 um, below the FIFO, so this
+floorplan cannot reach it with the top's present content, and about 52% is
+the best that it can give.
 
 The spine is set by its routing, above both limits. The count of wires that
 cross each cut through the spine by bus (``build/pnr/ibe_top/4_place.cuts.txt``,
@@ -454,9 +490,11 @@ written by the layout flow) is largest at the front-end port registers, about
 800 within 300 um of the west edge, and beside the code table, where the
 SRAM leaves only Metal5 and TopMetal2 to the wires that pass it. With the
 result registers sent as beats over a 31-wire port, about 380 wires pass the
-code table, against 500 with the 147-wire parallel port, and the spine routes
-at 191 um (minimum_spine in the layout settings). At 184 um global routing
-overflowed at both places.
+code table, against 500 with the 147-wire parallel port. The spine then
+routed at 191 um with one partition outline and overflowed at 195 um with the
+next, so it is held at 200 um or more (``minimum_spine`` in the layout
+settings), which gives 203.40 um. At 184 um global routing overflowed at both
+places.
 
 The die is a 1.6:1 rectangle, the partitions form a 2x2 array around a
 horizontal spine, and every partition's pins face the spine. ``u_channel0``
@@ -469,8 +507,9 @@ and the read-data flops run in a band just below their pin edge, and the K
 lanes fill the band below that, so the tap line never crosses an SRAM. The two
 256x16 mask SRAMs sit in the south corners, flipped so their pins face north.
 The partition pins are on the south edge, in one group from about x = 260 to
-760 um: sample inputs at its west end, then code, configuration, BIST and scan,
-with the clock in the middle of the group.
+760 um: sample inputs at its west end, then the code, the clock near the
+middle of the group, configuration, the result beats, gain and blanking, BIST
+and scan.
 
 In the spine, from west to east: the front-end port registers and the sample
 clock entry, the code table and shot sequencer west of the centre, the BIST

@@ -1,12 +1,30 @@
 # Utilization of the core
 
+# Find the core that the floorplan made, from the die and the margins of the level. A DEF
+# carries no core, and the rows that stand for it leave out the SRAM bands.
+proc planned_core_area {} {
+  global design site_width row_height edge_margin
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  if {$design eq "ibe_channel"} {
+    set margin_x [expr {10 * $site_width}]
+    set margin_y $row_height
+  } else {
+    set margin_x [snap $edge_margin 0 $site_width up]
+    set margin_y [snap $edge_margin 0 $row_height up]
+  }
+  set width [expr {[$die dx] / $dbu - 2 * $margin_x}]
+  set height [expr {floor(([$die dy] / $dbu - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+  return [expr {$width * $height}]
+}
+
 # Measure cells and SRAMs over the core less the partition footprints. Sign-off's own
 # figure takes the bounding box and counts the partitions, so it cannot stand in here.
 proc design_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set core_area [planned_core_area]
   set cell_area 0.0
   set sram_area 0.0
   set partition_area 0.0

@@ -23,79 +23,180 @@ name = "bist"
 sdc = ["constraints/ibe_top.sdc"]
 vars = { IBE_KIT = "ihp", IBE_MODE = "bist" }
 
-# Feed points: the west and east ends of every TopMetal2 strap, 2 um inside the die edge
+# Feed points: the west and east ends of every TopMetal2 strap, 2 um inside the die edge.
+# Written by flow/power_sources.py from the placed top.
 [power]
 sources.VDD = [
-  ["TopMetal2", 2.00, 76.46], ["TopMetal2", 3344.08, 76.46],
-  ["TopMetal2", 2.00, 136.46], ["TopMetal2", 3344.08, 136.46],
-  ["TopMetal2", 2.00, 196.46], ["TopMetal2", 3344.08, 196.46],
-  ["TopMetal2", 2.00, 256.46], ["TopMetal2", 3344.08, 256.46],
-  ["TopMetal2", 2.00, 316.46], ["TopMetal2", 3344.08, 316.46],
-  ["TopMetal2", 2.00, 376.46], ["TopMetal2", 3344.08, 376.46],
-  ["TopMetal2", 2.00, 436.46], ["TopMetal2", 3344.08, 436.46],
-  ["TopMetal2", 2.00, 496.46], ["TopMetal2", 3344.08, 496.46],
-  ["TopMetal2", 2.00, 556.46], ["TopMetal2", 3344.08, 556.46],
-  ["TopMetal2", 2.00, 616.46], ["TopMetal2", 3344.08, 616.46],
-  ["TopMetal2", 2.00, 676.46], ["TopMetal2", 3344.08, 676.46],
-  ["TopMetal2", 2.00, 736.46], ["TopMetal2", 3344.08, 736.46],
-  ["TopMetal2", 2.00, 796.46], ["TopMetal2", 3344.08, 796.46],
-  ["TopMetal2", 2.00, 856.46], ["TopMetal2", 3344.08, 856.46],
-  ["TopMetal2", 2.00, 916.46], ["TopMetal2", 3344.08, 916.46],
-  ["TopMetal2", 2.00, 976.46], ["TopMetal2", 3344.08, 976.46],
-  ["TopMetal2", 2.00, 1036.46], ["TopMetal2", 3344.08, 1036.46],
-  ["TopMetal2", 2.00, 1096.46], ["TopMetal2", 3344.08, 1096.46],
-  ["TopMetal2", 2.00, 1156.46], ["TopMetal2", 3344.08, 1156.46],
-  ["TopMetal2", 2.00, 1216.46], ["TopMetal2", 3344.08, 1216.46],
-  ["TopMetal2", 2.00, 1276.46], ["TopMetal2", 3344.08, 1276.46],
-  ["TopMetal2", 2.00, 1336.46], ["TopMetal2", 3344.08, 1336.46],
-  ["TopMetal2", 2.00, 1396.46], ["TopMetal2", 3344.08, 1396.46],
-  ["TopMetal2", 2.00, 1456.46], ["TopMetal2", 3344.08, 1456.46],
-  ["TopMetal2", 2.00, 1516.46], ["TopMetal2", 3344.08, 1516.46],
-  ["TopMetal2", 2.00, 1576.46], ["TopMetal2", 3344.08, 1576.46],
-  ["TopMetal2", 2.00, 1636.46], ["TopMetal2", 3344.08, 1636.46],
-  ["TopMetal2", 2.00, 1696.46], ["TopMetal2", 3344.08, 1696.46],
-  ["TopMetal2", 2.00, 1756.46], ["TopMetal2", 3344.08, 1756.46],
-  ["TopMetal2", 2.00, 1816.46], ["TopMetal2", 3344.08, 1816.46],
-  ["TopMetal2", 2.00, 1876.46], ["TopMetal2", 3344.08, 1876.46],
-  ["TopMetal2", 2.00, 1936.46], ["TopMetal2", 3344.08, 1936.46],
-  ["TopMetal2", 2.00, 1996.46], ["TopMetal2", 3344.08, 1996.46],
-  ["TopMetal2", 2.00, 2056.46], ["TopMetal2", 3344.08, 2056.46],
+  ["TopMetal2", 2.00, 56.00],
+  ["TopMetal2", 3290.32, 56.00],
+  ["TopMetal2", 2.00, 104.00],
+  ["TopMetal2", 3290.32, 104.00],
+  ["TopMetal2", 2.00, 152.00],
+  ["TopMetal2", 3290.32, 152.00],
+  ["TopMetal2", 2.00, 200.00],
+  ["TopMetal2", 3290.32, 200.00],
+  ["TopMetal2", 2.00, 248.00],
+  ["TopMetal2", 3290.32, 248.00],
+  ["TopMetal2", 2.00, 296.00],
+  ["TopMetal2", 3290.32, 296.00],
+  ["TopMetal2", 2.00, 344.00],
+  ["TopMetal2", 3290.32, 344.00],
+  ["TopMetal2", 2.00, 392.00],
+  ["TopMetal2", 3290.32, 392.00],
+  ["TopMetal2", 2.00, 440.00],
+  ["TopMetal2", 3290.32, 440.00],
+  ["TopMetal2", 2.00, 488.00],
+  ["TopMetal2", 3290.32, 488.00],
+  ["TopMetal2", 2.00, 536.00],
+  ["TopMetal2", 3290.32, 536.00],
+  ["TopMetal2", 2.00, 584.00],
+  ["TopMetal2", 3290.32, 584.00],
+  ["TopMetal2", 2.00, 632.00],
+  ["TopMetal2", 3290.32, 632.00],
+  ["TopMetal2", 2.00, 680.00],
+  ["TopMetal2", 3290.32, 680.00],
+  ["TopMetal2", 2.00, 728.00],
+  ["TopMetal2", 3290.32, 728.00],
+  ["TopMetal2", 2.00, 776.00],
+  ["TopMetal2", 3290.32, 776.00],
+  ["TopMetal2", 2.00, 824.00],
+  ["TopMetal2", 3290.32, 824.00],
+  ["TopMetal2", 2.00, 872.00],
+  ["TopMetal2", 3290.32, 872.00],
+  ["TopMetal2", 2.00, 920.00],
+  ["TopMetal2", 3290.32, 920.00],
+  ["TopMetal2", 2.00, 968.00],
+  ["TopMetal2", 3290.32, 968.00],
+  ["TopMetal2", 2.00, 1016.00],
+  ["TopMetal2", 3290.32, 1016.00],
+  ["TopMetal2", 2.00, 1064.00],
+  ["TopMetal2", 3290.32, 1064.00],
+  ["TopMetal2", 2.00, 1112.00],
+  ["TopMetal2", 3290.32, 1112.00],
+  ["TopMetal2", 2.00, 1160.00],
+  ["TopMetal2", 3290.32, 1160.00],
+  ["TopMetal2", 2.00, 1208.00],
+  ["TopMetal2", 3290.32, 1208.00],
+  ["TopMetal2", 2.00, 1256.00],
+  ["TopMetal2", 3290.32, 1256.00],
+  ["TopMetal2", 2.00, 1304.00],
+  ["TopMetal2", 3290.32, 1304.00],
+  ["TopMetal2", 2.00, 1352.00],
+  ["TopMetal2", 3290.32, 1352.00],
+  ["TopMetal2", 2.00, 1400.00],
+  ["TopMetal2", 3290.32, 1400.00],
+  ["TopMetal2", 2.00, 1448.00],
+  ["TopMetal2", 3290.32, 1448.00],
+  ["TopMetal2", 2.00, 1496.00],
+  ["TopMetal2", 3290.32, 1496.00],
+  ["TopMetal2", 2.00, 1544.00],
+  ["TopMetal2", 3290.32, 1544.00],
+  ["TopMetal2", 2.00, 1592.00],
+  ["TopMetal2", 3290.32, 1592.00],
+  ["TopMetal2", 2.00, 1640.00],
+  ["TopMetal2", 3290.32, 1640.00],
+  ["TopMetal2", 2.00, 1688.00],
+  ["TopMetal2", 3290.32, 1688.00],
+  ["TopMetal2", 2.00, 1736.00],
+  ["TopMetal2", 3290.32, 1736.00],
+  ["TopMetal2", 2.00, 1784.00],
+  ["TopMetal2", 3290.32, 1784.00],
+  ["TopMetal2", 2.00, 1832.00],
+  ["TopMetal2", 3290.32, 1832.00],
+  ["TopMetal2", 2.00, 1880.00],
+  ["TopMetal2", 3290.32, 1880.00],
+  ["TopMetal2", 2.00, 1928.00],
+  ["TopMetal2", 3290.32, 1928.00],
+  ["TopMetal2", 2.00, 1976.00],
+  ["TopMetal2", 3290.32, 1976.00],
+  ["TopMetal2", 2.00, 2024.00],
+  ["TopMetal2", 3290.32, 2024.00],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.00, 46.46], ["TopMetal2", 3344.08, 46.46],
-  ["TopMetal2", 2.00, 106.46], ["TopMetal2", 3344.08, 106.46],
-  ["TopMetal2", 2.00, 166.46], ["TopMetal2", 3344.08, 166.46],
-  ["TopMetal2", 2.00, 226.46], ["TopMetal2", 3344.08, 226.46],
-  ["TopMetal2", 2.00, 286.46], ["TopMetal2", 3344.08, 286.46],
-  ["TopMetal2", 2.00, 346.46], ["TopMetal2", 3344.08, 346.46],
-  ["TopMetal2", 2.00, 406.46], ["TopMetal2", 3344.08, 406.46],
-  ["TopMetal2", 2.00, 466.46], ["TopMetal2", 3344.08, 466.46],
-  ["TopMetal2", 2.00, 526.46], ["TopMetal2", 3344.08, 526.46],
-  ["TopMetal2", 2.00, 586.46], ["TopMetal2", 3344.08, 586.46],
-  ["TopMetal2", 2.00, 646.46], ["TopMetal2", 3344.08, 646.46],
-  ["TopMetal2", 2.00, 706.46], ["TopMetal2", 3344.08, 706.46],
-  ["TopMetal2", 2.00, 766.46], ["TopMetal2", 3344.08, 766.46],
-  ["TopMetal2", 2.00, 826.46], ["TopMetal2", 3344.08, 826.46],
-  ["TopMetal2", 2.00, 886.46], ["TopMetal2", 3344.08, 886.46],
-  ["TopMetal2", 2.00, 946.46], ["TopMetal2", 3344.08, 946.46],
-  ["TopMetal2", 2.00, 1006.46], ["TopMetal2", 3344.08, 1006.46],
-  ["TopMetal2", 2.00, 1066.46], ["TopMetal2", 3344.08, 1066.46],
-  ["TopMetal2", 2.00, 1126.46], ["TopMetal2", 3344.08, 1126.46],
-  ["TopMetal2", 2.00, 1186.46], ["TopMetal2", 3344.08, 1186.46],
-  ["TopMetal2", 2.00, 1246.46], ["TopMetal2", 3344.08, 1246.46],
-  ["TopMetal2", 2.00, 1306.46], ["TopMetal2", 3344.08, 1306.46],
-  ["TopMetal2", 2.00, 1366.46], ["TopMetal2", 3344.08, 1366.46],
-  ["TopMetal2", 2.00, 1426.46], ["TopMetal2", 3344.08, 1426.46],
-  ["TopMetal2", 2.00, 1486.46], ["TopMetal2", 3344.08, 1486.46],
-  ["TopMetal2", 2.00, 1546.46], ["TopMetal2", 3344.08, 1546.46],
-  ["TopMetal2", 2.00, 1606.46], ["TopMetal2", 3344.08, 1606.46],
-  ["TopMetal2", 2.00, 1666.46], ["TopMetal2", 3344.08, 1666.46],
-  ["TopMetal2", 2.00, 1726.46], ["TopMetal2", 3344.08, 1726.46],
-  ["TopMetal2", 2.00, 1786.46], ["TopMetal2", 3344.08, 1786.46],
-  ["TopMetal2", 2.00, 1846.46], ["TopMetal2", 3344.08, 1846.46],
-  ["TopMetal2", 2.00, 1906.46], ["TopMetal2", 3344.08, 1906.46],
-  ["TopMetal2", 2.00, 1966.46], ["TopMetal2", 3344.08, 1966.46],
-  ["TopMetal2", 2.00, 2026.46], ["TopMetal2", 3344.08, 2026.46],
+  ["TopMetal2", 2.00, 32.00],
+  ["TopMetal2", 3290.32, 32.00],
+  ["TopMetal2", 2.00, 80.00],
+  ["TopMetal2", 3290.32, 80.00],
+  ["TopMetal2", 2.00, 128.00],
+  ["TopMetal2", 3290.32, 128.00],
+  ["TopMetal2", 2.00, 176.00],
+  ["TopMetal2", 3290.32, 176.00],
+  ["TopMetal2", 2.00, 224.00],
+  ["TopMetal2", 3290.32, 224.00],
+  ["TopMetal2", 2.00, 272.00],
+  ["TopMetal2", 3290.32, 272.00],
+  ["TopMetal2", 2.00, 320.00],
+  ["TopMetal2", 3290.32, 320.00],
+  ["TopMetal2", 2.00, 368.00],
+  ["TopMetal2", 3290.32, 368.00],
+  ["TopMetal2", 2.00, 416.00],
+  ["TopMetal2", 3290.32, 416.00],
+  ["TopMetal2", 2.00, 464.00],
+  ["TopMetal2", 3290.32, 464.00],
+  ["TopMetal2", 2.00, 512.00],
+  ["TopMetal2", 3290.32, 512.00],
+  ["TopMetal2", 2.00, 560.00],
+  ["TopMetal2", 3290.32, 560.00],
+  ["TopMetal2", 2.00, 608.00],
+  ["TopMetal2", 3290.32, 608.00],
+  ["TopMetal2", 2.00, 656.00],
+  ["TopMetal2", 3290.32, 656.00],
+  ["TopMetal2", 2.00, 704.00],
+  ["TopMetal2", 3290.32, 704.00],
+  ["TopMetal2", 2.00, 752.00],
+  ["TopMetal2", 3290.32, 752.00],
+  ["TopMetal2", 2.00, 800.00],
+  ["TopMetal2", 3290.32, 800.00],
+  ["TopMetal2", 2.00, 848.00],
+  ["TopMetal2", 3290.32, 848.00],
+  ["TopMetal2", 2.00, 896.00],
+  ["TopMetal2", 3290.32, 896.00],
+  ["TopMetal2", 2.00, 944.00],
+  ["TopMetal2", 3290.32, 944.00],
+  ["TopMetal2", 2.00, 992.00],
+  ["TopMetal2", 3290.32, 992.00],
+  ["TopMetal2", 2.00, 1040.00],
+  ["TopMetal2", 3290.32, 1040.00],
+  ["TopMetal2", 2.00, 1088.00],
+  ["TopMetal2", 3290.32, 1088.00],
+  ["TopMetal2", 2.00, 1136.00],
+  ["TopMetal2", 3290.32, 1136.00],
+  ["TopMetal2", 2.00, 1184.00],
+  ["TopMetal2", 3290.32, 1184.00],
+  ["TopMetal2", 2.00, 1232.00],
+  ["TopMetal2", 3290.32, 1232.00],
+  ["TopMetal2", 2.00, 1280.00],
+  ["TopMetal2", 3290.32, 1280.00],
+  ["TopMetal2", 2.00, 1328.00],
+  ["TopMetal2", 3290.32, 1328.00],
+  ["TopMetal2", 2.00, 1376.00],
+  ["TopMetal2", 3290.32, 1376.00],
+  ["TopMetal2", 2.00, 1424.00],
+  ["TopMetal2", 3290.32, 1424.00],
+  ["TopMetal2", 2.00, 1472.00],
+  ["TopMetal2", 3290.32, 1472.00],
+  ["TopMetal2", 2.00, 1520.00],
+  ["TopMetal2", 3290.32, 1520.00],
+  ["TopMetal2", 2.00, 1568.00],
+  ["TopMetal2", 3290.32, 1568.00],
+  ["TopMetal2", 2.00, 1616.00],
+  ["TopMetal2", 3290.32, 1616.00],
+  ["TopMetal2", 2.00, 1664.00],
+  ["TopMetal2", 3290.32, 1664.00],
+  ["TopMetal2", 2.00, 1712.00],
+  ["TopMetal2", 3290.32, 1712.00],
+  ["TopMetal2", 2.00, 1760.00],
+  ["TopMetal2", 3290.32, 1760.00],
+  ["TopMetal2", 2.00, 1808.00],
+  ["TopMetal2", 3290.32, 1808.00],
+  ["TopMetal2", 2.00, 1856.00],
+  ["TopMetal2", 3290.32, 1856.00],
+  ["TopMetal2", 2.00, 1904.00],
+  ["TopMetal2", 3290.32, 1904.00],
+  ["TopMetal2", 2.00, 1952.00],
+  ["TopMetal2", 3290.32, 1952.00],
+  ["TopMetal2", 2.00, 2000.00],
+  ["TopMetal2", 3290.32, 2000.00],
 ]
 
 # Code table and echo FIFO
