@@ -2,11 +2,11 @@ Chip integration
 ================
 
 numbat-ibe is delivered as one hard block, ``ibe_top``, for IHP SG13G2. It
-holds four copies of the hardened channel partition ``ibe_channel`` in a 2x2
+contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block holds 133,980 cells and 18 SRAMs as placed (sign-off run of
+edge. The block contains 133,980 cells and 18 SRAMs as placed (sign-off run of
 the top, commit 56e3137). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
 depend on the layout name the run that gave them, and they will change with
@@ -120,13 +120,13 @@ west and east edges. The grid was sized and analysed with that feed, and a
 strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
-133 mA of the sustained workload, which draws 160.0 mW at 1.2 V at the
-typical corner (sign-off run of the top, commit 56e3137), to cover data with
-more activity than the bench's.
+133 mA of the sustained workload, to cover data with more activity than the
+testbench's. The workload draws 160.0 mW at 1.2 V at the typical corner
+(sign-off run of the top, commit 56e3137).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
-before the strap ends adds to it and must come from the chip's own budget.
+before the strap ends adds to it and must come from the chip's budget.
 
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
@@ -263,10 +263,10 @@ their functional rates.
 #. Give ``bist_start`` a rising edge. A March C- test runs over all 18 SRAMs
    with a background of zeros and then of ones. A start edge while it runs is
    ignored.
-#. Wait for ``bist_done``. The test took 9,235 sample cycles, 73.9 us (bench
-   run ``test=bist`` in the sign-off run of the top, commit 56e3137).
-   ``bist_fail`` is then valid and high if any compare failed. ``bist_done``
-   stays high until ``bist_mode`` falls or a new test starts.
+#. Wait for ``bist_done``. The test took 9,235 sample cycles, 73.9 us
+   (testbench run ``test=bist`` in the sign-off run of the top, commit
+   56e3137). ``bist_fail`` is then valid and high if any compare failed.
+   ``bist_done`` stays high until ``bist_mode`` falls or a new test starts.
 #. Lower ``bist_mode``. The block runs as after a reset, with the FIFO empty.
 
 The test writes every SRAM, the code table among them, and the registers are
@@ -300,7 +300,8 @@ description gives in full.
 - Once ``CTRL.RUN`` has been cleared, keep it clear for at least two shot
   periods, 4,096 sample cycles (32.8 us) at K = 8, before you set it again. A
   restart after one period gave the last shot wrong records, and one at
-  exactly two periods was exact at K = 8 and K = 4 (record Run-bit restart).
+  exactly two periods gave correct records at K = 8 and K = 4 (record Run-bit
+  restart).
 - The receiver may hold ``echo_ready`` low. The FIFO holds eight shots, and
   later shots are dropped and counted in the next records sent.
 
@@ -370,22 +371,22 @@ Hand-off views timed            within 0.34 ps of sign-off         Hand-off view
 Clock balance                   no recorded run yet                none
 ==============================  =================================  ===============================
 
-Every record read the layout of commit 56e3137, the hand-off's from a checkout
-of commit 627cdf0. The clock balance check holds a partition's registers
-within 0.1 ns of the spine's. Before it existed, flat timing found them
-0.22 ns early at the slow corner, with every flat path met.
+Every record read the layout of commit 56e3137. The hand-off record read it
+from a checkout of commit 627cdf0. The clock balance check holds a partition's
+registers within 0.1 ns of the spine's. Before it existed, flat timing found
+them 0.22 ns early at the slow corner, with every flat path met.
 
 These figures are estimates:
 
 - Power, taken at the typical corner from activity without cell delays, so
   that glitch power is left out. Each partition counts with the 36.8 mW of
-  its own run.
+  its sign-off run.
 - The top's sign-off slack, which rests on the partition's Liberty abstract.
   Flat timing confirms it, with boundary pins 25 to 90 ps apart between the
   two models.
 - The fast corner's SRAM timing, from the kit's views at -55 C, which stand in
   for -40 C.
-- The design current, three times the bench's workload, and the drop of the
+- The design current, three times the testbench's workload, and the drop of the
   present straps, which is calculated.
 - Every sky130 timing figure, from the SRAMs' typical-only views.
 

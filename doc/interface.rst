@@ -1,9 +1,11 @@
 numbat-ibe interface
 ====================
 
-This is what you see at the ports of ``ibe_top`` and of the partition
-``ibe_channel``, and in the configuration registers. The function behind them
-is in the specification.
+``ibe_top`` connects to the front end of the four receiver channels on its
+west edge and to the link on its east edge. Configuration packets on the link
+write its registers, and its echo records leave on the link. The top drives
+four copies of the partition ``ibe_channel``, whose ports are given at the
+end. The specification gives the function behind them.
 
 Top-level ports
 ---------------
@@ -37,8 +39,8 @@ Port               Dir    Width  Clock         Edge    Function
 A transfer on ``echo`` and on ``cfg`` takes place on a rising edge of
 ``link_clk`` at which both valid and ready are high. ``echo_valid`` does not
 wait for ``echo_ready``, and once high it stays high, with ``echo_data``
-unchanged, until the transfer. ``cfg_ready`` is a registered output, so the
-sender and the decoder always agree on which words were taken.
+unchanged, until the transfer. Because ``cfg_ready`` is a registered output,
+the sender and the decoder always agree on which words were taken.
 
 ``scan_out`` is 0 in the RTL. The chains are inserted after the floorplan.
 
@@ -99,9 +101,9 @@ When a write takes effect:
   has been cleared, keep it clear for at least two shot periods before you set
   it again. The restart begins at shot 0 in bank 0, and its first shot start
   writes that bank's code and shot number, which the last shot's third pass
-  may still be reading. One shot period is not enough: a restart up to about
+  may still be reading. One shot period is not enough. A restart up to about
   40 cycles past it gave the last shot the number 0 and wrong echoes at
-  K = 8.
+  K = 8 (record Run-bit restart).
 
 Because a write crosses from ``link_clk`` to ``sample_clk``, you cannot tell to
 the cycle when it reaches the sample domain. A write taken on the link within
@@ -126,11 +128,11 @@ Bits        Field         Meaning
 47:36       LAG           Lag of the echo, 0 to 4,032
 35:18       SCORE         Normalized score of the echo
 17:11       PASS_EXTRA    Longest pass of the shot on this channel, first read to
-                          the next pass's first read, less 4,096/K cycles; 0 for
-                          a single pass
+                          the next pass's first read, less 4,096/K cycles, or 0
+                          for a single pass
 10:6        PASS_GAP      Longest gap of the shot on this channel from a pass's
-                          last read to the next pass's first read; 0 for a single
-                          pass
+                          last read to the next pass's first read, or 0 for a
+                          single pass
 5:0         DROP_COUNT    Shots dropped since the previous shot that was sent,
                           saturating at 63
 ==========  ============  ======================================================
@@ -139,18 +141,18 @@ A shot gives 16 records, channel 0 first, and within a channel in rank order.
 Records whose VALID is 0 have LAG and SCORE 0. DROPPED is set in every record
 of a shot when DROP_COUNT is not 0.
 
-Requests that meet
+Colliding requests
 ------------------
 
 ====================================================  =========================================
 Case                                                  Outcome
 ====================================================  =========================================
 Code table write in the cycle of the shot's read      The read goes first and returns the old
-                                                      code, the write follows one cycle later
+                                                      code, and the write follows one cycle later
 Register write during a window or a pass              Takes effect at the next window or shot,
                                                       as given under Registers
 Two writes to one address                             The later word wins
-Packet word during either reset                       Not taken: ``cfg_ready`` is low
+Packet word during either reset                       Not taken, because ``cfg_ready`` is low
 Register write waiting to cross when a reset comes    Dropped. The packet's framing is kept,
                                                       so the next words are still decoded
 Fewer than 32 FIFO words free when a shot is ready    The whole shot is dropped and counted
@@ -161,10 +163,10 @@ A newer shot's result before an older shot is whole   The older shot is left out
                                                       given under Result beats
 Sample reset during a partition's result beats        The cut result is never written, and the
                                                       partition's next result arrives whole
-FIFO reset (either reset) during a shot's writes      That shot is abandoned and counted; the
-                                                      next beat is a whole record
-``echo_ready`` low for many shots                     The FIFO holds eight shots, later shots
-                                                      are dropped and counted
+FIFO reset (either reset) during a shot's writes      That shot is abandoned and counted, and
+                                                      the next beat is a whole record
+``echo_ready`` low for many shots                     The FIFO holds eight shots, and later
+                                                      shots are dropped and counted
 ``bist_mode`` rising during a shot                    The shot is lost. Both domains are reset,
                                                       and the FIFO is empty after ``bist_mode``
                                                       falls
@@ -183,17 +185,17 @@ after ``sample_rst_n`` falls, since the reset crosses into the link domain
 through a two-flop synchronizer and ``cfg_ready`` is a registered output. It
 stays 0 until the sample domain's release has crossed back the same way. A
 word taken in those first edges is handled by the decoder as usual, and a
-register write in it is dropped as the Requests table says. No record leaves
-while the sample domain is in reset. The first access after a reset ends is handled as any other,
-once ``cfg_ready`` is high again.
+register write in it is dropped as given under Colliding requests. No record
+leaves while the sample domain is in reset. The first access after a reset
+ends is handled as any other, once ``cfg_ready`` is high again.
 
 Partition ports
 ---------------
 
 The partition is clocked by ``sample_clk`` alone. Every input is registered at
-the partition's edge, and every output comes from a register, so each boundary
-path is one register to register hop with 60% of the period outside the
-partition.
+the partition's edge, and every output comes from a register. Each boundary
+path is therefore one register-to-register hop, with 60% of the period outside
+the partition.
 
 ======================  =====  =========  ==========================================
 Port                    Dir    Width      Function
@@ -239,8 +241,8 @@ and only that of partition n, with address 0x8, for ``GAIN<n>``.
 Partition pins
 ~~~~~~~~~~~~~~
 
-The pins stand in one group on the partition's south edge, in this order from
-west to east, each bus from bit 0 up. The layout takes the order from
+The pins are placed in one group on the partition's south edge, in this order
+from west to east, each bus from bit 0 up. The layout takes the order from
 ``partition_pin_order`` in the flow settings.
 
 =====  ==========================================================================
@@ -264,8 +266,8 @@ A partition sends each shot's result once, in five beats on ``result_data`` in
 five consecutive cycles, with ``result_valid`` high in all five and low in
 every other cycle. Beat 0 is the header and beats 1 to 4 carry entries 0 to 3
 of the list, the strongest first. ``result_data`` has a meaning only while
-``result_valid`` is high. The top never makes a partition wait: it takes every
-beat in the cycle in which it comes.
+``result_valid`` is high. The top takes every beat in the cycle in which it
+arrives, with no back-pressure on the partition.
 
 ====  =====  =================  ===========================================
 Beat  Bits   Field              Meaning
@@ -289,7 +291,7 @@ the FIFO:
 
 - ``result_valid`` is high in runs of exactly five cycles, one run per shot
   and partition, and two runs are at least as far apart as the pass budgets
-  allow (specification, Result beats).
+  allow (specification, section Result beats).
 - When a result's last beat completes a shot, and the merger is idle with 32
   FIFO words free, the shot's first FIFO write is 5 cycles after that beat and
   its 32nd write 36 cycles after it.

@@ -24,17 +24,17 @@ Cell map
      - two ``sky130_sram_2kbyte_1rw1r_32x512_8``, one for each 32-bit half
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - IHP data follows the rising edge by 6.48 ns at the slow corner. The
-       sky130 read port 1 is unused
+       sky130 read port 1 is unused.
    * - Mask bank (``ibe_sram_256x16``)
      - 8
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, upper 16 bits unused
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - IHP data after 5.06 ns. The sky130 read port 1 is unused
+     - IHP data after 5.06 ns. The sky130 read port 1 is unused.
    * - Code table (``ibe_sram_256x32``)
      - 1
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - IHP data after 5.19 ns. The sky130 read port 1 is unused
+     - IHP data after 5.19 ns. The sky130 read port 1 is unused.
    * - Echo FIFO (``ibe_fifo_ram_256x32``)
      - 1
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, written on port 0, read on
@@ -42,13 +42,13 @@ Cell map
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, written on port A, read on
        port B
      - IHP data after 5.32 ns. Port B runs on ``read_clk``, or on
-       ``bist_clk`` in BIST
+       ``bist_clk`` in BIST.
    * - Clock gate (``ibe_clock_gate``)
      - 1 at the top, plus one per enable group in each partition
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
      - Both are latch-based gates with a scan enable, which takes
-       ``scan_en``
+       ``scan_en``.
 
 The IHP delays are the clock-to-output figures at ``wc_1d08V_125C`` in the
 Timing Characteristics of each macro's datasheet in the PDK.

@@ -41,15 +41,14 @@ set wire_rc $platform/setRC.tcl
 
 # Plan figures
 set target_utilization 0.62
-# Size the partition for 7.8% of growth over its scan netlist, as much as placement, the tree and
-# hold repair added to the routed partition with the result beats, which leaves it at 62%.
+# Size the partition for 7.4% of growth over its scan netlist, about what placement, the tree and
+# hold repair add to it, which leaves it at 62% when routed.
 set tree_and_repair_share 0.074
 # The partition is made as narrow as its two sample banks allow and as tall as its area then
 # needs. The die follows at the planned aspect, and the spine takes the height left between the
 # rows, but never less than the top's routing needs across its busiest cuts, at the front-end
-# port registers and beside the code table. At 203 um the top routes and meets timing, and at
-# 195 um global routing overflowed at both. A spine of 191 um routed with a partition 4 um taller
-# and overflowed with the present one, so that margin is kept.
+# port registers and beside the code table. The margin over the 191 um that once routed is kept,
+# because 195 um overflowed with another partition outline.
 set planned_die_area 7.0e6
 set minimum_spine 200.0
 set bank_gap 12.0

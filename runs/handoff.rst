@@ -2,9 +2,9 @@ Hand-off views and their timing check
 =====================================
 
 ``make handoff`` built the views for chip integration in a checkout of commit
-627cdf0, from the layout that both passing sign-off runs judged. The views
-land in ``build/handoff/``, one folder per level, with ``manifest.tsv`` beside
-them. The target took 69 seconds with four threads. The layout and the
+627cdf0, from the layout that both passing sign-off runs judged. The views are
+written to ``build/handoff/``, one folder per level, with ``manifest.tsv``
+beside them. The target took 69 seconds with four threads. The layout and the
 synthesized netlists were held as they were (``make -o``), so the layout was
 not rebuilt for this run.
 
@@ -45,9 +45,10 @@ Parasitics
     The layout tool's own extraction was tried first and rejected. It gave 2.1%
     more capacitance in all (276.9 pF against 271.2 pF on the top), and about
     15% more on 1% of the nets. Timed in the layout tool, it moved the top's
-    worst setup at the slow corner by -44 ps and its worst hold by +18 ps. The flow's database also carries a
-    via resistance of 2 ohm where the LEF gives 20, from the wire estimates,
-    so the hand-off reads the DEF with the LEFs instead.
+    worst setup at the slow corner by -44 ps and its worst hold by +18 ps.
+    The flow's database also carries a via resistance of 2 ohm where the LEF
+    gives 20, from the wire estimates, so the hand-off reads the DEF with the
+    LEFs instead.
 
 Constraints
     An IHP SDC is written by ``write_sdc`` from the linked layout, one session
@@ -121,8 +122,8 @@ bist    fast    hold    0.057700    0.057700    -0.000000   0.001335
 
 All slacks are in ns. Each worst path is the one that sign-off reports
 (``scan_in[0]`` into ``u_channel0`` for setup at slow and ``fe_sample0[44]``
-at fast, ``echo_ready`` in shift, and the echo FIFO's write data for hold). The +0.335 ps at fast is the
-shift between the two reference registers.
+at fast, ``echo_ready`` in shift, and the echo FIFO's write data for hold).
+The +0.335 ps at fast is the shift between the two reference registers.
 
 ``make handoff-check-cases`` times func at slow with the SDC stripped of its
 ``set_timing_derate`` lines, and requires the check to fail. It did, with

@@ -2,12 +2,13 @@ Mutants
 =======
 
 The sign-off mutant check ran at both levels on the RTL of commit b35a46a,
-through the top-level bench. The first runs showed survivors at both levels,
-and the partition missed the bar over all modules. Directed shots were then
-added to the bench's edges and reset runs, and the checks were run again.
+through the top-level testbench. The first runs showed survivors at both
+levels, and the partition missed the bar over all modules. Directed shots were
+then added to the testbench's edges and reset runs, and the checks were run
+again.
 
 =====================  ==================  ==================  ===========
-Level, draw            First run           After the tests     Bar
+Level, sample          First run           After the tests     Bar
 =====================  ==================  ==================  ===========
 Top, all modules       26 of 30            28 of 30            85%
 Top, control logic     17 of 20            17 of 20            70%
@@ -29,13 +30,13 @@ Tests added
   ``sample_rst_n`` falls, which catches a lost reset of the blanking register.
 
 Each test was checked by making its mutation by hand in a scratch copy of the
-RTL and seeing the bench fail.
+RTL and seeing the testbench fail.
 
 Survivors that no legal input shows
 -----------------------------------
 
 These were read in the RTL and reasoned about. No test was found for them,
-and each stays listed here as a weakness of the bench.
+and each stays listed here as a weakness of the testbench.
 
 =================================  ==========================================
 Mutant                             Why no port shows it
@@ -47,7 +48,7 @@ Mask bank read enable stuck on     Write data reaches the macro's output, but
 writes                             the collar captures only in the cycle after
                                    a read, and the next read overwrites it
 Collar BIST capture stuck at 1,    The macro output changes only on a read,
-and not reset                      and every read is captured; the capture
+and not reset                      and every read is captured. The capture
                                    flop loads 0 in the first reset edge
 Pass control ``pending_bank`` and  Used only when a window ends while passes
 ``busy`` terms                     still run, which the 2,048-cycle shot

@@ -35,15 +35,15 @@ then held low for 80 ns, the specification's minimum. Every control output of
 both levels was known from the second to fourth clock edge on, and stayed
 known for the 64 cycles checked:
 
-==========================  ==============  =================
-Output                      Value           Known from edge
-==========================  ==============  =================
-``echo_valid``              0               2
-``cfg_ready``               1               2
-``bist_done``, ``bist_fail``  0             2, 3
-``fe_blank``                1111            4
-``fe_gain0`` to ``fe_gain3``  32            4
-==========================  ==============  =================
+============================  ==============  =================
+Output                        Value           Known from edge
+============================  ==============  =================
+``echo_valid``                0               2
+``cfg_ready``                 1               2
+``bist_done``, ``bist_fail``  0               2, 3
+``fe_blank``                  1111            4
+``fe_gain0`` to ``fe_gain3``  32              4
+============================  ==============  =================
 
 The partition's data outputs, read by the top only with ``result_valid``, and
 ``scan_out``, which stays unknown in functional mode because each chain ends
@@ -53,21 +53,21 @@ it must, when the reset was never asserted.
 sky130 netlist against the IHP netlist
 --------------------------------------
 
-Each of the ten bench runs ran on the RTL, on the routed IHP netlists and on
-the synthesized sky130 netlists, and the echo beats of each run were compared
-beat by beat with the IHP netlist's. All 30 runs passed the bench's own checks,
-and all ten comparisons were bit-identical (1,340 beats in all; the reset sweep
-gives none). A sky130 log with one flipped bit made the comparison fail at that
-beat and bit.
+Each of the ten testbench runs ran on the RTL, on the routed IHP netlists and
+on the synthesized sky130 netlists, and the echo beats of each run were
+compared beat by beat with the IHP netlist's. All 30 runs passed the
+testbench's own checks, and all ten comparisons were bit-identical (1,340 beats
+in all, none of them from the reset sweep). A sky130 log with one flipped bit
+made the comparison fail at that beat and bit.
 
 Verilator was tried on the sky130 netlist first. It compiled the netlist, but
-in the workload run no window ever started and the bench's watchdog fired; that
-was not diagnosed, and the simulator above was used instead.
+in the workload run no window ever started and the testbench's watchdog fired.
+That was not diagnosed, and the four-state simulator was used instead.
 
-Bench at K = 4
---------------
+Testbench at K = 4
+------------------
 
-The bench was also built with the package at ``LANES = 4`` (``LANES=4
+The testbench was also built with the package at ``LANES = 4`` (``LANES=4
 tb/run_bench.sh``) and all ten runs passed, with the same shots and records
 checked as at K = 8. The workload gave 37.74 kHz, passes of 1,036 cycles
 against the limit of 1,104, gaps of 14 cycles and an echo latency of 3,165

@@ -49,9 +49,9 @@ Floorplan check                PASS, and FAIL on both bad inputs
 Early sign-off                 PARTIAL: sdc, constrained and exceptions pass
 =============================  ==============================================
 
-The repair removed 868 buffers, inserted 459 and resized 1,978 cells. The
-read path is the one that the plan expects to bind. The read flops sit in the
-2 um strip under the sample banks' pin edge.
+The repair removed 868 buffers, inserted 459 and resized 1,978 cells. The read
+path is the one that the specification expects to bind. The read flops sit in
+the 2 um strip under the sample banks' pin edge.
 
 Power grid
 ----------
@@ -75,9 +75,9 @@ of its TopMetal1 pins, at 1.08 V.
 What was not checked
 --------------------
 
-- No clock tree and no routing: slack uses estimated wires and ideal clocks,
-  and the abstract was written from the placed partition.
-- The drop uses vectorless activity, not the bench's workload, so it is an
+- There was no clock tree and no routing. Slack uses estimated wires and
+  ideal clocks, and the abstract was written from the placed partition.
+- The drop uses vectorless activity, not the testbench's workload, so it is an
   estimate.
 - Metal5 straps stand over the SRAMs only, not over the whole partition as
   the specification's power plan describes.

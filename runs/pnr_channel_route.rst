@@ -7,16 +7,16 @@ Channel partition routed
 The partition now runs on from placement through the clock tree, global
 routing with antenna repair, fill and detailed routing, and its abstract is
 written from the routed database. The run used ``make pnr`` on 6 threads
-with the 20:42 UTC netlist, in the outline of the size record. The clock
-nets show in the picture, the signal wires are hidden.
+with the 20:42 UTC netlist, in the outline of the record Die size. The
+picture shows the clock nets, with the signal wires hidden.
 
 Ports
 -----
 
 Sign-off's electrical check first failed on 19 outputs that a register drove
 with no buffer between. Placement now puts a buffer on every port (148 inputs
-and 155 outputs) before repair. The ``scan_out`` buffers already stand at
-their pins and are kept.
+and 155 outputs) before repair. The ``scan_out`` buffers are already placed
+at their pins and are kept.
 
 Clock tree
 ----------
@@ -33,9 +33,9 @@ no new one is added.
   Latency 1007.2 - 1129.2 ps, skew 122.0 ps, largest slew at a register 93.2 ps
 
 Each SRAM clock pin is then moved up its tree to the highest buffer within
-three levels that has room under the fanout limit. The banks are clocked
-0.4 to 0.5 ns before the mean register arrival of 1.09 ns. The sample banks'
-read path, which the plan expects to bind, keeps 0.51 ns after routing, and
+three levels that has room under the fanout limit. The banks are clocked 0.4 to
+0.5 ns before the mean register arrival of 1.09 ns. The sample banks' read
+path, which the specification expects to bind, keeps 0.51 ns after routing, and
 the tightest SRAM address path 1.74 ns.
 
 ::
@@ -46,8 +46,8 @@ the tightest SRAM address path 1.74 ns.
 The SDC is then read again with the tree in place, so that the port budgets
 count from the mean register arrival, and setup and hold are repaired with
 the slow and fast views loaded together. Hold is repaired to 0.1 ns, which
-IHP's SRAM inputs need: 179 hold buffers after the tree and 15 at global
-routing.
+IHP's SRAM inputs need. Repair added 179 hold buffers after the tree and 15
+at global routing.
 
 Routing
 -------
@@ -98,8 +98,8 @@ these checks fails only on its pending row, which no longer covers a miss.
 
 The abstract (LEF and one view per corner, each written in a session of its
 own from the SDC without ``set_driving_cell``) now carries the insertion
-delay as ``max_clock_tree_path``: 1.12 to 1.61 ns at the slow corner and 0.47
-to 0.73 ns at the fast corner, by input slew.
+delay as ``max_clock_tree_path``. By input slew it is 1.12 to 1.61 ns at the
+slow corner and 0.47 to 0.73 ns at the fast corner.
 
 What failed or was not checked
 ------------------------------

@@ -8,12 +8,12 @@ The RTL of commit ``b35a46a`` gates the tap line and the peak unit with
 ``ibe_clock_gate`` and drops 48 constant lane registers. Synthesis was run
 again (32,494 cells in the partition, 4,029 at the top) and both levels went
 through the whole flow with ``make pnr pnr-gds`` on 6 threads, in 5 minutes,
-with the settings of the size record.
+with the settings of the record Die size.
 
 Outline
 -------
 
-The smaller partition gives a partition of 1,641.12 x 904.00 um and a die of
+The smaller netlist gives a partition of 1,641.12 x 904.00 um and a die of
 3,363.36 x 2,102.10 um (7.07 mm2, 1.6:1) with a spine of 240.76 um. Two
 lower spines were routed to find the 7 mm2 die:
 
@@ -71,4 +71,4 @@ What failed or was not checked
 ------------------------------
 
 - The top is timed through the partition's views, not flat.
-- No DRC, LVS, drop or power analysis on this layout.
+- No DRC, LVS, drop or power analysis was run on this layout.

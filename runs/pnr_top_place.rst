@@ -25,21 +25,22 @@ Spine height (um)           248                   237.94
 Channel between columns     at most 30 um         29.76 um
 ==========================  ====================  ======================
 
-The die is over the 7 mm2 of the plan, because the partition outline is over
-its plan (see the channel partition's record). The code table stands at x = 1,284 to 1,701 um
-against the north spine edge, and the echo FIFO at x = 2,591 to 3,294 um
-against the south edge, both clear of the partition pin groups.
+The die is over the specification's 7 mm2, because the partition outline is
+over its planned size (record Channel partition placed). The code table is
+placed at x = 1,284 to 1,701 um against the north spine edge, and the echo FIFO
+at x = 2,591 to 3,294 um against the south edge, both clear of the partition
+pin groups.
 
 Placement guides
 ----------------
 
 The first placement left the front-end port registers between x = 227 and
-1,385 um, pulled east by the partition pins, against the 300 um that the plan
-allows them from their pins. The configuration decoder sat at x = 1,950 um,
-far from the east end. Inclusive regions in the spine now hold the front-end
-port registers within 300 um of the west edge, the BIST controller and echo
-merger within 400 um of the centre, and the configuration decoder and link
-output east of x = 2,591 um.
+1,385 um, pulled east by the partition pins, against the 300 um that the
+specification allows them from their pins. The configuration decoder sat at
+x = 1,950 um, far from the east end. Inclusive regions in the spine now hold
+the front-end port registers within 300 um of the west edge, the BIST
+controller and echo merger within 400 um of the centre, and the configuration
+decoder and link output east of x = 2,591 um.
 
 ==========================  =====================  =====================
 Unit                        Without guides (um)    With guides (um)
@@ -80,7 +81,8 @@ partition's ``scan_out``:
 
 These are test paths timed at the functional period in the flow mode, and
 they reach across the die to the partitions. Paths that start at a register
-meet, the worst with 1.20 ns to spare, the link clock with 1.29 ns.
+meet timing, the worst with 1.20 ns to spare and the worst on the link clock
+with 1.29 ns.
 
 The drop was too high with 8 um TopMetal2 straps at a 60 um pitch, with each
 partition drawing the 340 mW of its own vectorless estimate:

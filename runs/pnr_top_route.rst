@@ -7,8 +7,8 @@ Top level routed
 The top now runs on from placement through the clock trees, global routing
 with antenna protection, fill and detailed routing, around four copies of
 the routed partition's abstract. The run used ``make pnr`` on 6 threads with
-the 20:42 UTC netlist, in the outline of the size record. The clock nets show
-in the picture, the signal wires are hidden.
+the 20:42 UTC netlist, in the outline of the record Die size. The picture
+shows the clock nets, with the signal wires hidden.
 
 Clock trees
 -----------
@@ -33,8 +33,8 @@ flops then see the clock together. The same limits hold as in the partition:
 The spread of 1.23 ns is that between the partition pins and the registers.
 The registers alone lie 0.12 ns apart. ``link_clk`` gets a small tree of 74
 buffers. 354 of its 425 sinks lie east of x = 2,400 um. The other 70 are the
-configuration decoder's, which placement keeps near the centre (see the size
-record).
+configuration decoder's, which placement keeps near the centre (record Die
+size).
 
 The spine SRAMs' clock pins are moved up the tree as in the partition:
 ``sample_clk`` reaches them at 1.40 to 1.48 ns against 1.84 ns at the
@@ -50,7 +50,7 @@ Antennas and routing
 
 The partition abstract carries no antenna areas, so the router cannot see the
 gates inside a partition that a long top net ends on. An ``sg13g2_antennanp``
-now stands beside every partition input and beside every gate that a
+is now placed beside every partition input and beside every gate that a
 partition output drives, 1,240 in all. Global routing uses lighter
 adjustments than the partition (0.3 on Metal2, 0.2 on Metal3, 0.1 above),
 because the spine carries long wires past few cells. 1,083 gcell edges end

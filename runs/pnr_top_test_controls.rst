@@ -41,7 +41,7 @@ Fix
 - The top builds a ``scan_en`` trunk of nine ``sg13g2_buf_16`` 400 um apart
   from the east pin along the spine. Each drives the next and an
   ``sg13g2_buf_8`` tap, and every partition pin has a tap buffer of its own.
-  The trunk stands beside the spine SRAMs where they block the middle, joins
+  The trunk is placed beside the spine SRAMs where they block the middle, joins
   the placement guide at its place, and is fixed before repair.
 
 Results
@@ -79,4 +79,4 @@ What failed or was not checked
   counts from their clock pins, which the top taps early by the same
   insertion delay, so the margin should hold.
 - The RTL was newer than the netlist at the time of the run. Synthesis was
-  not run again, because its owner was changing the RTL.
+  not run again, because the RTL was being changed at the time.

@@ -1,13 +1,14 @@
 Run-bit restart
 ===============
 
-The design review's row R3-1 had no test: the interface asked for ``CTRL.RUN``
-to stay clear for one shot period before it is set again, and the bench only
-restarted after longer pauses. The config run now clears ``CTRL.RUN`` at the
-first link edge after the window of shot 10 starts (an even shot, so its
-passes use bank 0, with late echoes that need a third pass on every channel)
-and sets it again at the earliest moment the interface allows. Every record of
-shot 10 and of the first shots after the restart is checked against the model.
+The design review's row R3-1 had no test. The interface description asked for
+``CTRL.RUN`` to stay clear for one shot period before it is set again, and the
+testbench only restarted after longer pauses. The config run now clears
+``CTRL.RUN`` at the first link edge after the window of shot 10 starts (an even
+shot, so its passes use bank 0, with late echoes that need a third pass on
+every channel) and sets it again at the earliest moment the interface
+description allows. Every record of shot 10 and of the first shots after the
+restart is checked against the model.
 
 At one shot period the test failed at both K::
 
@@ -26,9 +27,9 @@ and 2,088 or later every record exact. The restart's first shot start writes
 bank 0's code and shot number while the last shot's third pass still reads
 them.
 
-The RTL is frozen, so the interface now asks for two shot periods, and the
-test restarts exactly there. Shot 0 of the restart followed 4,110 cycles
-after shot 10 at K = 8 and 6,638 cycles at K = 4, and every run passed at both
-K. The review's
-own fix, a bank chosen by a toggle of its own, would remove the rule and is
-not made. The sweep at K = 4 was not run.
+The RTL is frozen, so the interface description now asks for two shot
+periods, and the test restarts exactly there. Shot 0 of the restart followed
+4,110 cycles after shot 10 at K = 8 and 6,638 cycles at K = 4, and every run
+passed at both K. The fix that the design review gives, a bank chosen by a
+toggle of its own, would remove the rule and is not made. The sweep at K = 4
+was not run.

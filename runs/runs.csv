@@ -34,3 +34,22 @@ pnr-die-7mm2-hold-before-place,2026-12-23,ibe_channel,ihp,detailed route,0.051,0
 pnr-die-7mm2-channel,2026-12-23,ibe_channel,ihp,detailed route,0.248,0.000,0.092,0,0,37958,897163,"kept (3784c96): partition 1632.48 x 900.00 um, utilization 62.0% routed; 305 port buffers held after placement; sign-off slack +0.652 / +0.113; area includes 356459 um2 of SRAM"
 pnr-die-7mm2-top,2026-12-23,ibe_top,ihp,antenna eco,0.036,0.000,0.066,0,0,9402,315926,"kept (56e3137): die 3346.08 x 2091.60 um (6.999 mm2); 427 port buffers held; 0 antenna nets after routing, so 8_antenna adds none; sign-off slack +0.551 / +0.058; area includes 145755 um2 of SRAM"
 antenna-eco-trial,2026-12-23,ibe_top,ihp,antenna eco,0.359,0.000,0.095,0,0,,,"8_antenna on the pnr-top-metal1-signals layout: 1 net listed by the OpenROAD check, 1 diode, 0 nets after; scratch run"
+spine-a1-210,2026-12-23,ibe_top,ihp,antenna eco,0.429,0.000,0.075,0,0,,,"attempt 1: TopMetal2 straps 4.8 um at 48 um, signals on TopMetal2; spine 210.08 um, partition 1622.40 um wide; code table west; utilization 42.6%; scratch run"
+spine-a1-203,2026-12-23,ibe_top,ihp,global route,,,,1614,,,,"attempt 1 grid; spine 202.52 um, code table beside the centre; overflow at the front end and beside the code table; scratch run"
+spine-a1-193,2026-12-23,ibe_top,ihp,global route,,,,1525,,,,"attempt 1 grid; spine 192.74 um, code table west; scratch run"
+spine-a1-177,2026-12-23,ibe_top,ihp,global route,,,,4001,,,,"attempt 1 grid; spine 177.18 um; scratch run"
+spine-a2-203-guide150,2026-12-23,ibe_top,ihp,global route,,,,1242,,,,"attempt 2: front-end guide 150 um; spine 202.52 um; overflow after repair; scratch run"
+spine-a2-189-guide150,2026-12-23,ibe_top,ihp,global route,,,,3372,,,,"attempt 2: front-end guide 150 um; spine 188.96 um; scratch run"
+spine-a2-203-sram40,2026-12-23,ibe_top,ihp,global route,-0.488,-94.739,0.083,0,,,,"attempt 2: spine SRAM Metal5 straps at 40 um, code table beside the centre; spine 202.52 um; scan_en budget missed; scratch run"
+spine-a2-203-west,2026-12-23,ibe_top,ihp,global route,,,,1260,,,,"attempt 2: code table west, SRAM Metal5 at 40 um; spine 202.52 um; scratch run"
+spine-a2-199-west,2026-12-23,ibe_top,ihp,global route,-1.864,-1.864,0.055,0,,,,"attempt 2: code table west, SRAM Metal5 at 40 um; spine 198.74 um; one detoured merger path; scratch run"
+spine-a3-203,2026-12-23,ibe_top,ihp,global route,-0.212,-23.197,0.083,0,,,,"attempt 3: result beats over 31 wires; spine 202.96 um; scratch run"
+spine-a3-191,2026-12-23,ibe_top,ihp,antenna eco,0.276,0.000,0.111,0,0,,,"attempt 3; spine 191.18 um, partition 1607.52 x 908.00 um at 61.6%; utilization 45.4%; clock eco trial with sg13g2_buf_2 moved the skew from -0.098 to +0.047 ns; scratch run"
+spine-a3-184,2026-12-23,ibe_top,ihp,global route,,,,845,,,,"attempt 3; spine 183.62 um; overflow at the front end and beside the code table; scratch run"
+spine-a3-170,2026-12-23,ibe_top,ihp,global route,,,,2303,,,,"attempt 3; spine 170.06 um; scratch run"
+spine-a3-192-share78,2026-12-23,ibe_top,ihp,global route,,,,,,,,"attempt 3, partition sized for 7.8% growth, 1602.24 x 904.00 um at 62.0%; spine 191.62 um overflowed after repair; scratch run"
+spine-a3-195-share74,2026-12-23,ibe_top,ihp,global route,,,,456,,,,"attempt 3, partition sized for 7.4% growth; spine 195.40 um overflowed after antenna repair; scratch run"
+spine-a3-199-share78,2026-12-23,ibe_top,ihp,global route,-0.554,-101.675,0.014,0,,,,"attempt 3, 7.8% growth; spine 199.18 um; scratch run"
+spine-a3-207-share78,2026-12-23,ibe_top,ihp,antenna eco,0.234,0.000,0.070,0,0,,,"attempt 3, 7.8% growth; spine 207.18 um, partition 61.8%; utilization 42.1%; scratch run"
+pnr-spine-203-channel,2026-12-23,ibe_channel,ihp,detailed route,0.231,0.000,0.072,0,0,37246,886325,"kept (ab055e3): partition 1605.60 x 900.00 um, sized for 7.4% growth, 62.2% routed; result beats"
+pnr-spine-203-top,2026-12-23,ibe_top,ihp,antenna eco,0.202,0.000,0.084,0,0,7256,304192,"kept (ab055e3): die 3292.32 x 2058.00 um (6.776 mm2), spine 203.40 um; utilization 43.1%; clock eco with one sg13g2_buf_8 a partition, skew -0.011 ns slow, +0.003 ns fast (-0.140 ns at the slow corner before it)"

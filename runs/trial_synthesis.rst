@@ -13,15 +13,14 @@ What was run
 ------------
 
 Each level was synthesized with ``tools/synth.tcl`` at the slow corner under
-the functional constraints, first flat (the netlist that layout reads) and
-then with the units kept apart to count their cells. The K = 4 runs read a
-copy of the package with ``LANES = 4`` from outside the repository. The K = 8
-builds are ``make synth``, and the K = 4 builds run the synthesis script with
-the arguments ``ihp channel out=K4 package=K4/ibe_pkg.sv`` (and ``units``
-for the count),
-and the same two runs for sky130. Cell counts leave out buffers and tie
-cells. Slack is the synthesis tool's timing with ideal clocks and wire loads
-by fan-out, before any repair.
+the functional constraints, first flat (the netlist that layout reads) and then
+with the units kept apart to count their cells. The K = 4 runs read a copy of
+the package with ``LANES = 4`` from outside the repository. The K = 8 builds
+are ``make synth``, and the K = 4 builds run the synthesis script with the
+arguments ``ihp channel out=K4 package=K4/ibe_pkg.sv`` (and ``units`` for the
+count), and the same two runs for sky130. Cell counts leave out buffers and tie
+cells. Slack is the synthesis tool's timing with ideal clocks and wire loads by
+fan-out, before any repair.
 
 Partition
 ---------
@@ -107,15 +106,16 @@ partition. That margin is within what a change of synthesis settings moves
 (``-effort high`` took 26 cells off the K = 8 build), and on sky130 the order
 is the other way (5,686 above against 6,380 below).
 
-K = 8 is kept. The specification's goals are stated at K = 8: at K = 4 the
+K = 8 is kept. The specification's goals are stated at K = 8. At K = 4 the
 shot period is 3,312 cycles, a shot rate of 38 kHz against the goal of
 61.0 kHz, and a pass takes up to 1,104 cycles against the goal of 592. Those
 goals are never relaxed, and the size rule was meant only to choose between
 two values that both meet them. At K = 8 the partition stays well within the
 planned size of the sign-off limits (56,000 cells, with synthesis allowed 1.5
-times that). The cost is area: the partition is about 22% over the 28,000-cell
-estimate, which makes the die larger than the 7 mm2 plan unless the outline is
-packed nearer its utilization target (see the placement records).
+times that). The cost is area. The partition is about 22% over the 28,000-cell
+estimate, which makes the die larger than the specification's 7 mm2 unless the
+outline is packed nearer its utilization target (records Channel partition
+placed and Die size).
 
 First run against this one
 --------------------------
