@@ -81,9 +81,9 @@ passed every check::
   PASS  drc          3 of 3 items passed, 1860 s
   SIGNOFF PASS ibe_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-=========================================  ==============
+==========================================  ==============
 Figure (final run)                          Value
-=========================================  ==============
+==========================================  ==============
 Setup slack, func, slow corner              +0.652 ns
 Hold slack, func, fast corner               +0.113 ns
 Hold slack, func, slow corner               +0.345 ns
@@ -95,4 +95,4 @@ Cell area, utilization (sign-off's figure)  540,704 um2, 62.0%
 Router violations, DRC markers              0, 0
 Power of the workload, typical corner       36.8 mW
 Static IR drop (fed at the TopMetal1 pins)  0.018%
-=========================================  ==============
+==========================================  ==============
