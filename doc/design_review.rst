@@ -245,7 +245,7 @@ of the commit that last changed this table.
        width that needs wide spacing, partition TopMetal1 pairs at 50.4 um
      - Power section of the specification; sign-off ``ir`` and ``drc`` at
        both levels, ``make ir-levels``
-     - @IRSTATUS@
+     - passed: partition 0.038%, top 0.206% and 0.233%, both levels 0.244% and 0.270%
    * - R4-5
      - The top's tree clocked the partitions' registers about 0.22 ns before
        the spine's at the slow corner, and flat hold stood at +0.058 ns
@@ -256,7 +256,7 @@ of the commit that last changed this table.
        routing put the same partitions 0.2 ns late and 0.15 ns early
      - ``make pnr-clock-balance`` (limit 0.1 ns at slow and fast); the clocks
        section of ``make flat-timing`` in every mode
-     - @SKEWSTATUS@
+     - open: the flow passes it (-0.011 ns slow, +0.003 ns fast), but flat timing with sign-off's parasitics shows 0.17 ns at slow, against 0.22 ns before
    * - R4-6
      - Equivalence ran with the control rule off at both levels, for a
        reason that was wrong: the kit has a set flop, the scan flop
@@ -283,7 +283,7 @@ of the commit that last changed this table.
      - Low
      - Kept, and named in the interface as the one exception
      - Sign-off ``slack`` at the top, which times gating checks; flat timing
-     - @R48@
+     - passed (top setup +0.865 ns)
    * - R4-9
      - A newer shot's beats in the 36 cycles between the beat that completes
        an older shot and its 32nd FIFO write give corrupt records of the older

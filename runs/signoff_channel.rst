@@ -96,3 +96,44 @@ Router violations, DRC markers              0, 0
 Power of the workload, typical corner       36.8 mW
 Static IR drop (fed at the TopMetal1 pins)  0.018%
 ==========================================  ==============
+
+Run on the layout with the result beats
+---------------------------------------
+
+``make signoff`` on a clean clone of commit b85ca50 (layout of commit
+ab055e3, partition 1,605.60 x 900.00 um, TopMetal1 pairs at 50.4 um, result
+sent as beats) ran the partition's whole sign-off in 37 minutes. An earlier
+run on commit ab055e3 had passed every check but ``record``, because the new
+RTL and layout had moved the recorded figures (cell area by 2%, wire length by
+4%, timed endpoints by 6%). They were renewed with ``--record`` and the run
+was repeated::
+
+  PASS  slack        63 of 63 items passed, 120 s
+  PASS  coverage     3 of 3 items passed, 224 s
+  PASS  mutants      2 of 2 items passed, 586 s
+  PASS  ir           2 of 2 items passed, 673 s
+  PASS  lvs          11 of 11 items passed, 695 s
+  PASS  drc          3 of 3 items passed, 1487 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+==========================================  ==============  ==============
+Figure                                      Before          This run
+==========================================  ==============  ==============
+Setup slack, func, slow corner              +0.652 ns       +0.628 ns
+Hold slack, func, fast corner               +0.113 ns       +0.101 ns
+Setup slack, shift, slow corner             +10.467 ns      +12.621 ns
+Port skew, sample_clk, slow corner          not recorded    0.068 ns
+Lines and branches covered                  98.9%, 97.8%    98.9%, 97.9%
+Mutants caught, all and control             93.3%, 70.0%    93.3%, 70.0%
+Synthesized cells, placed cells             33,072, 37,958  32,943, 37,288
+Utilization, the project's own figure       62.0%           62.2%
+Router violations, DRC markers              0, 0            0, 0
+Power of the workload, typical corner       36.8 mW         36.7 mW
+Static IR drop (fed at the TopMetal1 pins)  0.018%          0.038%
+==========================================  ==============  ==============
+
+The drop doubled with the TopMetal1 pitch and stays at a fortieth of the
+partition's 1.5%. Sign-off's own utilization figure, 79.8%, divides by the
+rows, which no longer cover the band of the sample SRAMs. The project's
+figure divides by the core of the floorplan. Density was not checked.

@@ -136,3 +136,69 @@ The project's own checks then ran on the outputs of both final runs
 (``runs/flat_timing.rst``, ``runs/netlists.rst``): flat timing passed in every
 mode at both corners, and the static drop of both levels summed to 0.071% on
 VDD and 0.070% on VSS against 3%.
+
+Run on the layout with the 203.40 um spine
+------------------------------------------
+
+``make signoff`` on a clean clone of commit b85ca50 (layout of commit
+ab055e3) rebuilt both levels, ran the partition and then the top, and then
+the project's own checks across the levels, in 52 minutes. The top's run
+took about 17 minutes::
+
+  PASS  slack        69 of 69 items passed, 100 s
+  PASS  crossings    13 of 13 items passed, 100 s
+  PASS  clocks       24 of 24 items passed, 155 s
+  PASS  coverage     3 of 3 items passed, 541 s
+  PASS  ir           2 of 2 items passed, 562 s
+  PASS  lvs          12 of 12 items passed, 620 s
+  PASS  mutants      2 of 2 items passed, 888 s
+  PASS  drc          3 of 3 items passed, 992 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ibe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+=========================================  ===============  ===============
+Figure                                     Before           This run
+=========================================  ===============  ===============
+Die                                        3,346.08 x       3,292.32 x
+                                           2,091.60 um      2,058.00 um
+Setup slack, func, slow corner             +0.551 ns        +0.865 ns
+Hold slack, func, fast corner              +0.058 ns        +0.077 ns
+Setup slack, shift, slow corner            +15.08 ns        +14.64 ns
+Port skew, sample_clk, slow corner         not recorded     0.197 ns
+Lines and branches covered                 99.1%, 98.0%     99.1%, 98.1%
+Mutants caught, all and control            93.3%, 85.0%     93.3%, 85.0%
+Cells of both levels                       133,980          133,189
+Signal wire on TopMetal2                   0                24,195 um
+Router violations, DRC markers             0, 0             0, 0
+Power of the workload, typical corner      160.0 mW         159.0 mW
+Static IR drop, VDD and VSS                0.054%, 0.053%   0.206%, 0.233%
+=========================================  ===============  ===============
+
+The drop rose with the narrower TopMetal2 straps, as the specification's
+sizing expects (about 0.3% at the workload's current), and stays within the
+top's 1.5%. No TM2.bR marker was found beside the 4.8 um straps.
+
+The project's own checks of that run all passed:
+
+=================================  =========================================
+Check                              Result
+=================================  =========================================
+``make ir-levels``                 VDD 0.244%, VSS 0.270% of the 3% a rail
+``make flat-timing``               setup +0.615 ns, hold +0.073 ns, every mode
+``make netlists``                  20 of 20 chains flushed, every control
+                                   output known after reset, sky130 echo
+                                   output the same as the IHP netlist's in
+                                   all ten runs
+``make handoff-check``             every mode at slow and fast within
+                                   0.6 ps of sign-off
+=================================  =========================================
+
+Flat timing shows the partitions' registers clocked 0.17 ns before the
+spine's at the slow corner (2.055 against 2.228 ns) and 0.06 ns before at the
+fast corner, against 0.22 ns on the first layout. The flow's own check of the
+routed top gave -0.011 and +0.003 ns after its ECO buffer, because its
+extraction uses the platform's via resistances, a tenth of the kit's, and no
+corner scaling of capacitance, where sign-off uses both. The ECO therefore
+added one buffer a partition where sign-off's parasitics would call for two.
+Every flat path meets timing.

@@ -141,7 +141,40 @@ small changes of the outline, so the kept spine is 203.40 um
 Results
 -------
 
-@RESULTS@
+The kept layout is that of commit ab055e3. The counts of wires across the
+same cuts on its placed top were these.
+
+=============  =====  ==========================================================
+Cut x (um)     Nets   Largest groups
+=============  =====  ==========================================================
+300            841    the four sample buses in and out of the port registers
+850            331    east partitions' samples 128, result beats 60, code 32
+1,250          385    samples 128, result beats 60, code 32, code table data 32
+1,850          444    samples 128, merger 67, result beats 46, configuration 32
+2,450          221    configuration port 32, FIFO data 32, link output 29
+=============  =====  ==========================================================
+
+The whole sign-off runs of both levels (record Top-level sign-off) gave
+these figures, against those of the first spine (commit 56e3137).
+
+=====================================  ==================  ==================
+Figure                                 Before              After
+=====================================  ==================  ==================
+Spine                                  237.42 um           203.40 um
+Die                                    6.999 mm2           6.776 mm2
+Partition, routed utilization          1,632.48 x 900.00,  1,605.60 x 900.00,
+                                       62.0%               62.2%
+Top's utilization, own script          37.8%               43.1%
+Wires across the cut at x = 1,250 um   467                 385
+TopMetal2 signal wire                  0                   24,195 um
+Top setup and hold (sign-off)          +0.551 / +0.058 ns  +0.865 / +0.077 ns
+Partition setup and hold (sign-off)    +0.652 / +0.113 ns  +0.628 / +0.101 ns
+Static drop, top VDD and VSS           0.054%, 0.053%      0.206%, 0.233%
+=====================================  ==================  ==================
+
+The target of 62% stays open. The three attempts together took the top from
+37.8% to 43.1%, and the specification shows that this floorplan cannot give
+more than about 52%.
 
 What was not tried
 ------------------
