@@ -6,11 +6,10 @@ contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block contains 133,980 cells and 18 SRAMs as placed (sign-off run of
-the top, commit 56e3137). Its function is given in the specification, and its
+edge. The block contains 133,189 cells and 18 SRAMs as placed (sign-off run of
+the top, commit b85ca50). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
-depend on the layout name the run that gave them, and they will change with
-the layout now being rebuilt (see What was checked).
+depend on the layout name the run that gave them.
 
 What you receive
 ----------------
@@ -54,15 +53,14 @@ Outline, orientation and pin sides
 ----------------------------------
 
 ============================  ====================================================
-Region                        Size (run ``pnr-die-7mm2-top``)
+Region                        Size (run ``pnr-spine-203-top``)
 ============================  ====================================================
-Die                           3,346.08 x 2,091.60 um, 6.999 mm2
-Core                          from (25.44, 26.46) to (3,320.64, 2,063.88) um
-Partition                     1,632.48 x 900.00 um (run ``pnr-die-7mm2-channel``)
+Die                           3,292.32 x 2,058.00 um, 6.776 mm2
+Core                          from (25.44, 26.46) to (3,266.88, 2,029.86) um
+Partition                     1,605.60 x 900.00 um (run ``pnr-spine-203-channel``)
 ============================  ====================================================
 
-The die is a 1.6:1 rectangle within 7 mm2. The rebuilt layout narrows the
-partition, so every row of this table will change.
+The die is a 1.6:1 rectangle within 7 mm2.
 
 All 434 signal pins are on Metal3 at the die edge, each 0.72 um by 0.20 um
 and at least two tracks from the next. The north and south edges have none.
@@ -79,10 +77,10 @@ East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            1
 =====  ======================================================================  ====
 
 The pins of each edge lie in a band that reaches 200 um beyond the spine on
-either side. The west pins span 892.92 to 1,196.16 um above the south edge
-and the east pins 726.60 to 1,363.32 um, with ``sample_clk`` at (0.36,
-1,042.44) um and ``link_clk`` at (3,345.72, 1,077.72) um (run
-``pnr-die-7mm2-top``). The pin placer orders the pins within a band for wire
+either side. The west pins span 887.04 to 1,169.28 um above the south edge
+and the east pins 726.60 to 1,329.72 um, with ``sample_clk`` at (0.36,
+1,017.24) um and ``link_clk`` at (3,291.96, 1,067.64) um (run
+``pnr-spine-203-top``). The pin placer orders the pins within a band for wire
 length, and the order can change with every layout, so take the positions
 from the GDS of the release that you integrate.
 
@@ -121,8 +119,8 @@ strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
 133 mA of the sustained workload, to cover data with more activity than the
-testbench's. The workload draws 160.0 mW at 1.2 V at the typical corner
-(sign-off run of the top, commit 56e3137).
+testbench's. The workload draws 159.0 mW at 1.2 V at the typical corner
+(sign-off run of the top, commit b85ca50).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
@@ -131,16 +129,15 @@ before the strap ends adds to it and must come from the chip's budget.
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
 ===========================  ==============  ===========================  =======================
-Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.018%
-Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.054%, VSS 0.0525%
-Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.071%, VSS 0.070%
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.038%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.206%, VSS 0.233%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.244%, VSS 0.270%
 Chip grid to the strap ends  the chip's own  not analysed                 none
 ===========================  ==============  ===========================  =======================
 
 The measured figures come from the sign-off runs of both levels at commit
-56e3137 and their sum by ``make ir-levels``, at the workload's current, on
-20 um straps at a 60 um pitch. For the present straps the specification
-calculates about 0.3% at the workload.
+b85ca50 and their sum by ``make ir-levels``, at the workload's current. The
+specification calculates about 0.3% for the top's straps at that current.
 
 Clocks and resets
 -----------------
@@ -155,9 +152,9 @@ Clock           Edge  func and bist      Scan shift
 Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
 two clocks need no phase or frequency relation, and every path between them
 passes a synchronizer. The block builds its own clock trees. The mean
-clock arrival at its registers is 2.47 ns on ``sample_clk`` and 0.76 ns on
-``link_clk`` at the slow corner, and 0.997 ns and 0.372 ns at the fast
-(sign-off run of the top, commit 56e3137). Your tree must allow for these
+clock arrival at its port registers is 2.228 ns on ``sample_clk`` and
+0.928 ns on ``link_clk`` at the slow corner, and 0.929 ns and 0.394 ns at the
+fast (sign-off run of the top, commit b85ca50). Your tree must allow for these
 latencies, because the port budgets count from them.
 
 Both resets are active low. They are asserted asynchronously and released
@@ -243,14 +240,14 @@ to ``scan_out``, and no chain crosses a clock domain.
 ==========  ============================  ==========  ====================
 Bits        Owner                         Clock       Flops in each chain
 ==========  ============================  ==========  ====================
-4n to 4n+3  ``u_channel<n>``, n = 0 to 3  sample_clk  784, 784, 784, 782
-16 to 18    top                           sample_clk  420, 420, 420
+4n to 4n+3  ``u_channel<n>``, n = 0 to 3  sample_clk  756, 756, 756, 753
+16 to 18    top                           sample_clk  419, 419, 418
 19          top                           link_clk    424
 ==========  ============================  ==========  ====================
 
-The lengths come from the scan flush of the routed netlists (record Netlist
-simulations, commit 56e3137). The longest chain takes 784 shift cycles,
-31.4 us at 25 MHz. Each chain ends on a flop without a reset, so
+The lengths come from the scan flush of the routed netlists in ``make
+signoff`` of commit b85ca50. The longest chain takes 756 shift cycles,
+30.2 us at 25 MHz. Each chain ends on a flop without a reset, so
 ``scan_out`` is unknown in functional mode, and you must not use it there.
 The constraints have no capture mode, and no test patterns or fault coverage
 are delivered.
@@ -330,56 +327,54 @@ run on the netlist must keep those instances.
 What was checked
 ----------------
 
-The figures below come from the layout of commit 56e3137, which had TopMetal2
-straps 20 um wide at a 60 um pitch and no signals on TopMetal2. The layout
-with the present straps and TopMetal2 routing has not yet been signed off,
-and its runs will replace every figure here.
-
-The whole sign-off run passed at both levels, 28 checks for the partition and
-30 for the top (sign-off runs of the partition and the top, commit 56e3137).
+The whole sign-off run passed at both levels, 30 checks for the partition and
+31 for the top (sign-off runs of the partition and the top in ``make signoff``
+of commit b85ca50, layout of commit ab055e3).
 
 =========  ===================================  =================================
 Group      Checks                               Result at the top
 =========  ===================================  =================================
-Function   lock, design, bench, coverage,       lines 99.1%, branches 98.0%,
+Function   lock, design, bench, coverage,       lines 99.1%, branches 98.1%,
            mutants, gatesim                     mutants 93.3%
-Netlist    size, equiv, rtl, structure,         133,980 cells in both levels
+Netlist    size, equiv, rtl, structure,         133,189 cells in both levels
            crossings
 Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
            antenna, drc, lvs                    0 antenna nets
-Power      power, ir                            160.0 mW, drop 0.054%
-Timing     corners, parasitics, slack, clocks,  setup +0.551 ns, hold +0.058 ns,
-           electrical, sdc, constrained,        clock skew 0.216 ns, port skew
-           exceptions                           0.129 ns
+Power      power, ir                            159.0 mW, drop 0.233%
+Timing     corners, parasitics, slack, clocks,  setup +0.865 ns, hold +0.077 ns,
+           electrical, sdc, constrained,        port skew 0.197 ns
+           exceptions
 Targets    levels, goals                        passed
 =========  ===================================  =================================
 
-The project's own scripts cover what sign-off does not measure.
+The project's own scripts cover what sign-off does not measure. All of them
+ran in the same ``make signoff``.
 
-==============================  =================================  ===============================
-Check                           Result                             Record
-==============================  =================================  ===============================
-Flat timing across the levels   setup +0.638 ns at slow, hold      Flat timing across the levels
-                                +0.058 ns at fast, every mode met
-Static drop of both levels      VDD 0.071%, VSS 0.070% of 3%       Top-level sign-off
-Scan flush                      20 of 20 chains                    Netlist simulations
-Reset from an unknown state     every control output known from    Netlist simulations
-                                the second to fourth clock edge
-sky130 echo output against IHP  10 of 10 runs bit-identical        Netlist simulations
-Hand-off views timed            within 0.34 ps of sign-off         Hand-off views and their timing
-                                                                   check (commit 627cdf0)
-Clock balance                   no recorded run yet                none
-==============================  =================================  ===============================
+==============================  =================================
+Check                           Result
+==============================  =================================
+Flat timing across the levels   setup +0.615 ns at slow, hold
+                                +0.073 ns at fast, every mode met
+Static drop of both levels      VDD 0.244%, VSS 0.270% of 3%
+Scan flush                      20 of 20 chains
+Reset from an unknown state     every control output known after
+                                reset
+sky130 echo output against IHP  10 of 10 runs bit-identical
+Hand-off views timed            within 0.6 ps of sign-off in every
+                                mode at slow and fast
+Clock balance of the routed     -0.011 ns slow, +0.003 ns fast
+top, flow extraction            after the ECO buffer
+==============================  =================================
 
-Every record read the layout of commit 56e3137. The hand-off record read it
-from a checkout of commit 627cdf0. The clock balance check holds a partition's
-registers within 0.1 ns of the spine's. Before it existed, flat timing found
-them 0.22 ns early at the slow corner, with every flat path met.
+Flat timing with sign-off's parasitics still shows the partitions' registers
+0.17 ns before the spine's at the slow corner and 0.06 ns at the fast corner,
+because the flow's extraction behind the clock balance check uses lower via
+resistances. Every flat path meets timing.
 
 These figures are estimates:
 
 - Power, taken at the typical corner from activity without cell delays, so
-  that glitch power is left out. Each partition counts with the 36.8 mW of
+  that glitch power is left out. Each partition counts with the 36.7 mW of
   its sign-off run.
 - The top's sign-off slack, which rests on the partition's Liberty abstract.
   Flat timing confirms it, with boundary pins 25 to 90 ps apart between the
@@ -399,8 +394,9 @@ These were not checked:
   of the chip's own wires to the block's pins.
 - Crosstalk delay and noise, and electromigration.
 - Scan capture, a change of ``scan_en``, and test patterns.
-- Glitches on clocks and resets, because equivalence ran with its control
-  rule off.
+- Glitches on clocks and resets at the top, because the top's equivalence
+  proof runs with its control rule off. The partition's proof with the rule
+  passes with ``test_mode`` held at 0.
 - The partition's hand-off views, which no target times, and the slack of the
   sky130 SDCs.
 
@@ -428,15 +424,15 @@ adds the largest to the 1 ps.
 ======  ======  ================  ================  ===============  =========
 Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
 ======  ======  ================  ================  ===============  =========
-func    slow    +0.550952         0                 0                1.000 ps
-func    fast    +1.959493         +0.335 ps         0                1.335 ps
-shift   slow    +15.080345        +0.001 ps         0                1.000 ps
-shift   fast    +17.322682        -0.007 ps         0                1.335 ps
+func    slow    +0.865381         +0.573 ps         0                1.573 ps
+func    fast    +1.991731         +0.514 ps         0                1.514 ps
+shift   slow    +14.643341        -0.071 ps         0                1.573 ps
+shift   fast    +17.167586        +0.010 ps         0                1.514 ps
 ======  ======  ================  ================  ===============  =========
 
-These are the figures of the hand-off record, made at commit 627cdf0 from the
-layout of commit 56e3137, and bist gave the same figures as func. The
-+0.335 ps at the fast corner is the shift between two reference registers.
+These are the figures of ``make signoff`` of commit b85ca50, and bist gave
+the same figures as func. The setup differences are the shift between two
+reference registers.
 ``make handoff-check-cases`` times func at the slow corner with an SDC
 stripped of its derates, and the check failed on it as it must, with setup
-0.257 ns and hold 0.065 ns away from sign-off.
+0.229 ns and hold 0.068 ns away from sign-off.
