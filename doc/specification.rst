@@ -589,7 +589,12 @@ Clocks
 ``sample_clk`` enters at the west end of the spine and is carried east by a
 balanced trunk, with taps to each partition's clock pin and to the spine
 logic. Each partition builds its own tree, and the top taps a partition's
-clock pin earlier by that partition's insertion delay. The SRAM clock pins
+clock pin earlier by that partition's insertion delay, as the partition's
+timing view gives it (its max_clock_tree_path). The estimates before routing
+are too far off to balance the two levels, so the routed top is judged: a
+partition whose registers are clocked more than about 0.06 ns before the
+spine's gets a buffer in front of its clock pin in the top's ECO stage, and
+the layout gate allows 0.1 ns at the slow and fast corners. The SRAM clock pins
 are taken early from the tree, and their address and write paths absorb that
 skew. ``link_clk`` has a small tree at the east end. Every net, clock nets
 included, has a fanout of at most 8.

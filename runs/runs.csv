@@ -53,3 +53,5 @@ spine-a3-199-share78,2026-12-23,ibe_top,ihp,global route,-0.554,-101.675,0.014,0
 spine-a3-207-share78,2026-12-23,ibe_top,ihp,antenna eco,0.234,0.000,0.070,0,0,,,"attempt 3, 7.8% growth; spine 207.18 um, partition 61.8%; utilization 42.1%; scratch run"
 pnr-spine-203-channel,2026-12-23,ibe_channel,ihp,detailed route,0.231,0.000,0.072,0,0,37246,886325,"kept (ab055e3): partition 1605.60 x 900.00 um, sized for 7.4% growth, 62.2% routed; result beats"
 pnr-spine-203-top,2026-12-23,ibe_top,ihp,antenna eco,0.202,0.000,0.084,0,0,7256,304192,"kept (ab055e3): die 3292.32 x 2058.00 um (6.776 mm2), spine 203.40 um; utilization 43.1%; clock eco with one sg13g2_buf_8 a partition, skew -0.011 ns slow, +0.003 ns fast (-0.140 ns at the slow corner before it)"
+signoff-spine-203-channel,2026-12-23,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37288,885696,"make signoff on a clean clone of b85ca50 (layout of ab055e3): SIGNOFF PASS, 30 checks; drop 0.038%; 36.7 mW"
+signoff-spine-203-top,2026-12-23,ibe_top,ihp,sign-off,0.865,0.000,0.077,0,0,133189,311920,"same run: SIGNOFF PASS, 31 checks; drop 0.206% / 0.233%; 159.0 mW; flat +0.615 / +0.073 ns; cells of both levels; area is the top's cells and SRAMs"
