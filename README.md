@@ -51,6 +51,19 @@ of the project's checks named in the row.
 | Power of the workload, typical corner | | 36.7 mW | 159.0 mW with the partitions | sign-off `power` |
 | Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,943 synthesized, 37,288 placed | 4,250 synthesized, 133,189 in both levels | sign-off `size` |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit
+ab055e3, and `make signoff` on a clean clone of commit b85ca50 gave
+`SIGNOFF PASS` at both levels with every project check passing. The
+release runs of the sign-off command (`signoff run --release`) then gave
+`SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31
+checks) on the same build (runs/release_1_0.rst). Signed off are both levels
+at 125 MHz and 100 MHz in every mode at the slow, typical and fast corners,
+with DRC, LVS, antennas, the grid and IR drop, the hand-off views and the
+sky130 reference. The top's utilization stays open at 43.1% against 62%,
+limited by the routing of the spine and, below 165 um, by the echo FIFO.
+
 ## RTL
 
 The RTL was frozen at commit 58143f7. It has changed once since, at commit
