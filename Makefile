@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff clean
+.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff signoff-1.0 clean
 
 all: synth pnr
 
@@ -15,6 +15,7 @@ include tools/pnr.mk
 -include tools/reference.mk
 -include tools/flat.mk
 -include tools/units.mk
+-include tools/eco.mk
 
 # Bench, design and lock checks of both levels
 function:
@@ -50,16 +51,25 @@ ir-levels-check-cases:
 	if python3 flow/ir_levels.py $(IR_CASE) build/signoff/ibe_channel; then echo "ir levels passed a bad input"; exit 1; fi
 	echo "ir levels: failed on the bad input as it must"
 
-# Every check of CI, in order
-ci: function units synth-ihp pnr early equivalence netlists
+# Every check of CI, in order, then the ECO of release 1.1 and its checks
+ci: function units synth-ihp pnr early equivalence netlists eco-ci
 
-# Whole sign-off of every level, the partition first, then the project's own checks across the
-# levels, and the hand-off views timed against the top's sign-off run
+# Release 1.1: the release 1.0 layouts are rebuilt and shown to be that release's, the ECO is
+# applied, both levels are signed off with the ECO's configurations, and the project's own checks
+# and the hand-off views run on the ECO's layout. The release runs follow.
 signoff: pnr pnr-gds
+	$(MAKE) eco-start-check
+	$(MAKE) eco-signoff
+	$(MAKE) eco-project-checks handoff handoff-check handoff-check-cases
+	$(MAKE) eco-release
+
+# Release 1.0: whole sign-off of every level, the partition first, then the project's own checks
+# across the levels, and the hand-off views timed against the top's sign-off run
+signoff-1.0: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
-	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff handoff-check \
-	  handoff-check-cases
+	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff-views \
+	  handoff-views-check handoff-views-check-cases
 
 clean:
 	rm -rf build/*
