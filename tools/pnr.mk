@@ -185,9 +185,9 @@ HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl $(PNR_COMMON) constr
 # hold 18 ps higher than with sign-off's parasitics.
 HANDOFF_EXTRACT = openroad -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: handoff handoff-check handoff-check-cases
+.PHONY: handoff-views handoff-views-check handoff-views-check-cases
 
-handoff: $(HANDOFF)/manifest.tsv
+handoff-views: $(HANDOFF)/manifest.tsv
 
 # One session for the netlist, one for the parasitics, one for each mode and corner of IHP, and one
 # for each mode of the sky130 reference
@@ -239,7 +239,7 @@ HANDOFF_SIGNOFF_RUN ?= build/signoff/ibe_top
 HANDOFF_TIMING = env SIGNOFF_RUN=$(HANDOFF_SIGNOFF_RUN) CELL_LIBRARY_DIR=$(HANDOFF_CELL_LIBRARY_DIR) \
   openroad -threads $(PNR_THREADS) -no_splash -exit
 
-handoff-check: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl
+handoff-views-check: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl
 	@rm -rf $(HANDOFF_CHECK)/*.txt $(HANDOFF_CHECK)/*.log
 	@mkdir -p $(HANDOFF_CHECK)
 	@started=$$(date +%s); failed=0; \
@@ -271,7 +271,7 @@ handoff-check: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl
 # some 5% of its delay
 HANDOFF_CASE = $(HANDOFF_CHECK)/cases/no_derates
 HANDOFF_CASE_SDC = ibe_top/ibe_top_ihp_func_slow.sdc
-handoff-check-cases: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl tests/cases/handoff_no_derates.sed
+handoff-views-check-cases: $(HANDOFF)/manifest.tsv flow/handoff_timing.tcl tests/cases/handoff_no_derates.sed
 	@rm -rf $(HANDOFF_CASE)
 	@mkdir -p $(HANDOFF_CASE)/views/ibe_channel $(HANDOFF_CASE)/views/ibe_top
 	@ln -s $(abspath $(HANDOFF))/manifest.tsv $(HANDOFF_CASE)/views/
