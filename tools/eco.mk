@@ -73,8 +73,10 @@ $(ECO_CHANNEL)/final.def: $(ECO_CHANNEL)/7_route.odb
 	cp $(ECO_CHANNEL)/7_route.def $@
 
 # Views of the changed partition, one corner a session, and the top's GDS with the partition's
-# new layout in it. The top's own layout is the release's, linked into the copy.
-eco-views: $(ECO_VIEWS) $(ECO_CHANNEL)/ibe_channel.gds $(ECO_TOP)/ibe_top.gds $(ECO_CHANNEL)/7_route.png
+# new layout in it. The top's own layout is the release's, linked into the copy. Its DEF is copied,
+# so that the frozen check compares two files.
+eco-views: $(ECO_VIEWS) $(ECO_CHANNEL)/ibe_channel.gds $(ECO_TOP)/ibe_top.gds $(ECO_CHANNEL)/7_route.png \
+  $(ECO_CHANNEL)/7_route_changes.png
 
 $(ECO_CHANNEL)/ibe_channel.lef: $(ECO_CHANNEL)/ibe_channel_slow.lib ;
 
@@ -89,11 +91,16 @@ $(ECO_CHANNEL)/7_route.png: $(ECO_CHANNEL)/7_route.odb
 	cd $(ECO_TREE) && env DESIGN=ibe_channel STAGE=7_route $(PNR_PICTURE) -log build/pnr/ibe_channel/picture_7_route.log \
 	  flow/picture.tcl > /dev/null
 
+$(ECO_CHANNEL)/7_route_changes.png: $(ECO_CHANNEL)/ibe_channel.gds eco/picture_changes.py
+	cd $(ECO_TREE) && $(PYTHON_EXE) eco/picture_changes.py
+
 $(ECO_TOP)/ibe_top.gds: $(ECO_CHANNEL)/ibe_channel.gds $(ECO_CHANNEL)/ibe_channel.lef build/pnr/ibe_top/final.def
 	mkdir -p $(ECO_TOP)
-	for file in 8_antenna.odb 8_antenna.def 8_antenna.v final.def; do \
+	for file in 8_antenna.odb 8_antenna.def 8_antenna.v; do \
 	  ln -sfn $(CURDIR)/build/pnr/ibe_top/$$file $(ECO_TOP)/$$file; \
 	done
+	rm -f $(ECO_TOP)/final.def
+	cp build/pnr/ibe_top/final.def $(ECO_TOP)/final.def
 	cd $(ECO_TREE) && env DESIGN=ibe_top STAGE=8_antenna $(PYTHON_EXE) flow/gds.py
 
 # The ECO keeps the partition's LEF abstract, gates its routed layout as the flow gates a stage,
