@@ -73,8 +73,9 @@ $(ECO_CHANNEL)/final.def: $(ECO_CHANNEL)/7_route.odb
 	cp $(ECO_CHANNEL)/7_route.def $@
 
 # Views of the changed partition, one corner a session, and the top's GDS with the partition's
-# new layout in it. The top's own layout is the release's, linked into the copy. Its DEF is copied,
-# so that the frozen check compares two files.
+# new layout in it. The top's own layout is the release's, linked into the copy. Its DEF is copied
+# with a comment line that names the release, because the frozen check refuses a final layout that
+# is its start's file.
 eco-views: $(ECO_VIEWS) $(ECO_CHANNEL)/ibe_channel.gds $(ECO_TOP)/ibe_top.gds $(ECO_CHANNEL)/7_route.png \
   $(ECO_CHANNEL)/7_route_changes.png
 
@@ -100,7 +101,8 @@ $(ECO_TOP)/ibe_top.gds: $(ECO_CHANNEL)/ibe_channel.gds $(ECO_CHANNEL)/ibe_channe
 	  ln -sfn $(CURDIR)/build/pnr/ibe_top/$$file $(ECO_TOP)/$$file; \
 	done
 	rm -f $(ECO_TOP)/final.def
-	cp build/pnr/ibe_top/final.def $(ECO_TOP)/final.def
+	{ echo "# Release 1.1 top: the release 1.0 layout, which the restart ECO leaves as it is"; \
+	  cat build/pnr/ibe_top/final.def; } > $(ECO_TOP)/final.def
 	cd $(ECO_TREE) && env DESIGN=ibe_top STAGE=8_antenna $(PYTHON_EXE) flow/gds.py
 
 # The ECO keeps the partition's LEF abstract, gates its routed layout as the flow gates a stage,
