@@ -8,7 +8,8 @@ R4-1 changed the plan's routing layers after the top's first sign-off run
 found it, and R4-2 to R4-6 came from a review of the closed layout of both
 levels against the specification's targets. R4-7 to R4-11 came from the review
 of the result beats (R4-2), made on the specification and the change alone
-before the change landed.
+before the change landed, and R5-1 to R5-5 from the same kind of review of the
+restart ECO of release 1.1.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -192,14 +193,13 @@ of the commit that last changed this table.
        writes bank 0's code and shot number while an even last shot's third
        pass still reads them
      - Medium
-     - The interface requires ``CTRL.RUN`` to stay clear for at least two
-       shot periods. The first rule, one period, failed in ``test=config``
-       at K = 8 and K = 4 (the last shot came out as shot 0 with wrong
-       echoes). Choosing the bank by a toggle of its own instead of the shot
-       number's lowest bit would remove the rule, and is not made yet
-     - ``test=config`` (restart at the earliest legal moment after an even
-       shot with three passes, at K = 8 and K = 4)
-     - passed at two periods; the design itself still needs the rule
+     - Release 1.0 required ``CTRL.RUN`` to stay clear for two shot periods.
+       Release 1.1 takes the bank from a toggle of its own, so consecutive
+       shots always use different banks, and the rule is removed (restart ECO)
+     - ``test=restart`` (restarts swept across the hazard's window after even
+       and odd last shots with three passes, at K = 8 and K = 4);
+       ``test=config``
+     - passed on release 1.1; ``test=restart`` fails on release 1.0
    * - R4-1
      - The plan lets the top route signals on TopMetal2, but its supply
        straps fill that layer with 20 um lines 10 um apart, and a wire beside
@@ -306,7 +306,63 @@ of the commit that last changed this table.
      - No test reset the merger after a result's fifth beat and before it
        was counted, and the top bench puts no reset inside the beats
      - Low
-     - The merger unit bench now resets after every beat and in the two
-       cycles after the last. The top bench is unchanged
-     - Merger unit bench, resets in mid-transfer
-     - passed at unit level; the top-level case is not tested
+     - The merger unit bench resets after every beat and in the two cycles
+       after the last. Release 1.1 adds a top-level run that asserts each
+       reset alone inside a partition's result beats
+     - Merger unit bench, resets in mid-transfer; ``test=beat_resets``
+     - passed
+   * - R5-1
+     - After the toggle, the first shot after a reset goes to bank 1, and a
+       restart after shot 1 takes bank 1, but the specification still said
+       that shot s is written into bank s mod 2, and the interface and the
+       integration guide still gave the two-period rule
+     - Medium
+     - The specification, the interface and the integration guide describe
+       the toggle, the first bank after a reset and the removed rule, and
+       say how release 1.0 behaved
+     - This table; ``test=restart``
+     - done
+   * - R5-2
+     - RUN cleared 10 cycles before a boundary and set 10 cycles after it
+       restarts at shot 0 one period and 10 cycles after the last start,
+       although the specification said that clearing and setting the bit
+       within one shot period has no effect
+     - Medium
+     - The specification and the interface state the rule by boundary: a
+       boundary that sees the bit clear stops the shots and the next set
+       starts shot 0, at least one period and one cycle after the last start;
+       a bit cleared and set between two boundaries is never seen. The
+       colliding-requests table gives a write within 40 cycles of a boundary
+       either outcome
+     - ``test=restart`` (a set before the boundary, and sets from the
+       earliest moment after it)
+     - passed
+   * - R5-3
+     - The bench's model of ``CTRL.RUN`` numbered every set after a clear
+       from shot 0, and the release 1.0 test restarted only at two periods,
+       where the old RTL passed, so no test separated the fix from the hazard
+     - Medium
+     - The bench restarts the numbering only when a boundary has seen the
+       bit clear, and ``test=restart`` sweeps the restart through the
+       window where release 1.0 failed
+     - ``test=restart`` on release 1.0 (fails) and on release 1.1 (passes)
+     - passed
+   * - R5-4
+     - The change needs its own sign-off configuration, a copy of the
+       sources to patch, and the sky130 comparison again, because both kits'
+       netlists come from the changed RTL
+     - Low
+     - ``make eco`` patches a copy in the build folder, and release 1.1 is
+       signed off with the ECO's configurations. The project's own checks,
+       the sky130 comparison among them, run on the copy
+     - ``make signoff`` (runs/release_1_1.rst)
+     - see runs/release_1_1.rst
+   * - R5-5
+     - The interface gave no outcome for a sample reset or ``bist_mode``
+       during a shot's window or passes, or for either reset while the FIFO
+       holds records. Such a shot gives no record and no count, and records
+       in the FIFO are lost without a count
+     - Low
+     - The colliding-requests table states both outcomes
+     - Interface, section Colliding requests
+     - stated; no test checks these uncounted losses

@@ -294,11 +294,11 @@ description gives in full.
 - A register write takes effect at the next window or shot, and one taken
   within 40 sample cycles of a window's start or a pass 1 start may take
   effect at either shot.
-- Once ``CTRL.RUN`` has been cleared, keep it clear for at least two shot
-  periods, 4,096 sample cycles (32.8 us) at K = 8, before you set it again. A
-  restart after one period gave the last shot wrong records, and one at
-  exactly two periods gave correct records at K = 8 and K = 4 (record Run-bit
-  restart).
+- You can clear and set ``CTRL.RUN`` at any moment. A restart numbers shots
+  from 0 again, and every shot that started before it is sent whole. Release
+  1.0 needed the bit to stay clear for two shot periods, 4,096 sample cycles
+  (32.8 us) at K = 8, before it was set again. Release 1.1 removes that rule
+  (record Restart ECO).
 - The receiver may hold ``echo_ready`` low. The FIFO holds eight shots, and
   later shots are dropped and counted in the next records sent.
 

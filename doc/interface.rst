@@ -97,13 +97,18 @@ When a write takes effect:
   ``ERASE_THRESHOLD`` when pass 1 of a shot starts, and every pass of the shot
   uses those values. A write during a shot's passes takes effect from the next
   shot.
-- ``CTRL.RUN`` is read by the sequencer at every shot boundary. Once it
-  has been cleared, keep it clear for at least two shot periods before you set
-  it again. The restart begins at shot 0 in bank 0, and its first shot start
-  writes that bank's code and shot number, which the last shot's third pass
-  may still be reading. One shot period is not enough. A restart up to about
-  40 cycles past it gave the last shot the number 0 and wrong echoes at
-  K = 8 (record Run-bit restart).
+- ``CTRL.RUN`` can be cleared and set at any moment. Every shot that has
+  started finishes all its passes with every record exact, and its records
+  leave before any record of a later shot. The sequencer reads the bit at
+  every shot boundary. A boundary at which it reads the bit clear stops the
+  shots, and the next set starts shot 0, so ``SHOT`` values repeat after a
+  restart. Shot 0 of a restart starts at least one shot period and one cycle
+  after the last shot's start. A bit cleared and set again between two
+  boundaries is never seen clear, and the numbering goes on. Only a reset
+  cuts a shot short (Colliding requests). Release 1.0 required the bit to
+  stay clear for two shot periods before it was set again, because its
+  restart could give an even last shot's records the number 0 and wrong
+  echoes (record Restart ECO).
 
 Because a write crosses from ``link_clk`` to ``sample_clk``, you cannot tell to
 the cycle when it reaches the sample domain. A write taken on the link within
@@ -172,6 +177,14 @@ FIFO reset (either reset) during a shot's writes      That shot is abandoned and
                                                       falls
 ``bist_start`` while a test runs                      Ignored
 ``CTRL.RUN`` cleared during a shot                    The shot finishes and is sent
+``CTRL.RUN`` cleared and set across a boundary        Shot 0 starts when the set arrives, and
+                                                      the last shot's records are all sent
+``CTRL.RUN`` written within 40 cycles of a boundary   The write is seen at that boundary or at
+                                                      the next
+Sample reset or ``bist_mode`` in a window or pass     The shot gives no record and is not
+                                                      counted. ``CTRL.RUN`` is 0 after the reset
+Either reset while the FIFO holds records             The records in the FIFO are lost and not
+                                                      counted
 ====================================================  =========================================
 
 Resets and the ports

@@ -49,11 +49,14 @@ Shots and windows
 
 The shot sequencer in the top starts shot 0 in the cycle after the run bit
 (``CTRL.RUN``) reaches the sample domain, and a new shot every shot period while
-the bit stays set. The sequencer reads the bit at every shot boundary.
-Clearing it lets the current shot finish and starts no new one. Setting it
-again after that restarts the shot number at 0, but clearing and setting it
-within one shot period has no effect, and the numbering goes on. The shot
-number is 8 bits and wraps.
+the bit stays set. The sequencer reads the bit at every shot boundary. A
+boundary at which the bit is clear starts no shot and stops the sequencer.
+The shot that started before it finishes all its passes and is sent. Setting
+the bit again after such a boundary starts shot 0 in the cycle after the bit
+reaches the sample domain, at least one shot period and one cycle after the
+last shot's start, so shot numbers repeat after a restart. Clearing and
+setting the bit again between two boundaries has no effect, and the
+numbering goes on. The shot number is 8 bits and wraps.
 
 The window of a shot is the 512 cycles (4,096 samples) that follow its start.
 Each channel announces its window on ``fe_blank``: ``fe_blank[n]`` is low at
@@ -222,11 +225,20 @@ SRAM collar         Drives the SRAMs' BIST pins from the top's BIST bus and
 Window and banks
 ~~~~~~~~~~~~~~~~
 
-Shot s is written into bank ``s mod 2`` of both the sample and the mask
-memories, while the other bank is processed. Word w of a sample bank holds
+The banks take turns: every shot start moves to the other bank of both the
+sample and the mask memories, so that a shot is written while the other bank
+is processed, whatever the shot numbers are. The first shot after a reset of
+the sample domain is written into bank 1. Word w of a sample bank holds
 window samples ``8w`` to ``8w + 7``, sample j in bits 8j+7 to 8j. Word v of a
 mask bank holds the mask bits of samples ``16v`` to ``16v + 15``, bit j for
 sample ``16v + j``. The shot's code and shot number are held with its bank.
+
+Release 1.0 took the bank from the lowest bit of the shot number. A restart,
+which numbers from 0 again, could then write an even last shot's bank, with
+its code and shot number, while that shot's third pass still read it, and the
+interface of that release asked for two shot periods between clearing and
+setting ``CTRL.RUN``. Release 1.1 makes the bank a toggle of its own, as a
+functional ECO of the routed partition (Release 1.1 in the README).
 
 The mask bank is single-port. From pass 2 on, the pass reads a mask word in one
 cycle and writes it back, updated, in another, and these alternate with the

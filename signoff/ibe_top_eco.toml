@@ -296,3 +296,9 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The restart sweep of the ECO's test patch, among the bench runs: every restart of its cases
+# checked at K = 8
+[[goal]]
+figure = "bench_restarts_checked"
+min = 47
