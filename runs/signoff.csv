@@ -15,6 +15,23 @@ ibe_channel,setup_slack_ns,0.628198
 ibe_channel,synth_cells,32943
 ibe_channel,timed_endpoints,21525
 ibe_channel,wire_length_um,1.5797e+06
+ibe_channel_eco,bench_echo_latency_cycles,1631
+ibe_channel_eco,bench_pass_cycles,523
+ibe_channel_eco,bench_pass_gap_cycles,12
+ibe_channel_eco,bench_restarts_checked,47
+ibe_channel_eco,bench_shot_rate_khz,61.04
+ibe_channel_eco,cell_area_um2,529358
+ibe_channel_eco,core_area_um2,1.11005e+06
+ibe_channel_eco,die_area_um2,1.44504e+06
+ibe_channel_eco,excepted_endpoints,0
+ibe_channel_eco,exceptions,4
+ibe_channel_eco,hold_slack_ns,0.100974
+ibe_channel_eco,period_ns,8
+ibe_channel_eco,power_mw,36.6793
+ibe_channel_eco,setup_slack_ns,0.628138
+ibe_channel_eco,synth_cells,32899
+ibe_channel_eco,timed_endpoints,21525
+ibe_channel_eco,wire_length_um,1.60796e+06
 ibe_top,bench_echo_latency_cycles,1631
 ibe_top,bench_pass_cycles,523
 ibe_top,bench_pass_gap_cycles,12
@@ -32,3 +49,21 @@ ibe_top,setup_slack_ns,0.865381
 ibe_top,synth_cells,4250
 ibe_top,timed_endpoints,14018
 ibe_top,wire_length_um,1.28646e+06
+ibe_top_eco,bench_echo_latency_cycles,1631
+ibe_top_eco,bench_pass_cycles,523
+ibe_top_eco,bench_pass_gap_cycles,12
+ibe_top_eco,bench_restarts_checked,47
+ibe_top_eco,bench_shot_rate_khz,61.04
+ibe_top_eco,cell_area_um2,166165
+ibe_top_eco,core_area_um2,612632
+ibe_top_eco,die_area_um2,6.77559e+06
+ibe_top_eco,excepted_endpoints,1484
+ibe_top_eco,exceptions,14
+ibe_top_eco,hold_slack_ns,0.076741
+ibe_top_eco,max_delays_ns,48
+ibe_top_eco,period_ns,8
+ibe_top_eco,power_mw,159.091
+ibe_top_eco,setup_slack_ns,0.867063
+ibe_top_eco,synth_cells,4250
+ibe_top_eco,timed_endpoints,14018
+ibe_top_eco,wire_length_um,1.28646e+06

@@ -1,0 +1,132 @@
+Restart ECO
+===========
+
+Release 1.0 took a shot's window bank from the lowest bit of its shot number.
+A restart of ``CTRL.RUN`` numbers shots from 0 again, so the restart's shot 0
+could take the bank of an even last shot while that shot's third pass still
+read it, and the interface asked for two shot periods between clearing and
+setting the bit (design review R3-1, record Run-bit restart). Release 1.1
+makes the bank a toggle of its own, as a functional ECO of the routed
+partition. The top is not laid out again.
+
+Change
+------
+
+``eco/restart_rtl.patch`` changes one block of ``ibe_channel_input``: at every
+shot start the bank toggles, and the shot's code and number go into the bank
+it moves to. The first shot after a reset goes to bank 1. Shot starts are
+never closer than one shot period, also after a restart (shot 0 of a restart
+comes at least one period and one cycle after the last start), so consecutive
+shots always use different banks, and no bank is reused while a pass reads
+it. The review of the change (design review R5-1 to R5-5) found no fault in
+the RTL. It found stale documents, a boundary rule that the specification had
+wrong, and a bench that could not tell the fix from the hazard, and those
+were mended. The model is per shot and models no bank, so it is unchanged.
+
+``eco/restart_tests.patch`` adds two bench runs and makes the bench number
+shots by the sequencer's boundary rule:
+
+- ``test=restart`` clears ``CTRL.RUN`` in the window, in each of three passes
+  and in the result beats of shots that take three passes on every channel,
+  after even and odd last shots, and sets it again before the boundary and
+  then at every sample cycle from the earliest restart through the window
+  where release 1.0 failed, and at coarser offsets past two periods. Every
+  record is checked against the model. It checks 47 restarts at K = 8 and 48
+  at K = 4, and prints ``FIGURE restarts_checked``, which the ECO's sign-off
+  configurations hold as a goal.
+- ``test=beat_resets`` asserts ``sample_rst_n`` alone and ``link_rst_n`` alone
+  inside a partition's result beats (design review R4-11), and checks every
+  record of the shots after each reset.
+
+Test patch alone on release 1.0
+-------------------------------
+
+``test=restart`` fails on the release 1.0 RTL at both K, and every other run
+passes. Offsets count in sample cycles from the last shot's start.
+
+=====  ===================  ===============================================
+K      Offsets that failed  What was wrong
+=====  ===================  ===============================================
+8      2,049 to 2,064       Lags and scores on two to four channels
+8      2,065 to 2,072       Scores on one or two channels
+8      2,069 to 2,082       Shot number 0 in place of the last shot's
+4      3,313 to 3,352       Lags and scores on every channel, and in some
+                            cases the shot number
+4      3,414 and 3,612      Lags and scores, or the shot number, in cases
+                            that cleared the bit in the window or in pass 2
+=====  ===================  ===============================================
+
+A typical line at K = 4::
+
+  ERROR record mismatch (seen/expected) LAG 1500/4032 SCORE 32896/34768:
+    shot 0 ch 0 rank 1 valid 1 passes 3 lag 1500 score 32896
+
+With the RTL patch, ``test=restart`` and every other run pass at K = 8 and
+K = 4, and the unit benches with their bad cases pass.
+
+Layout
+------
+
+The start is ``build/pnr/ibe_channel/7_route.odb`` as the released flow
+rebuilds it. A clean clone rebuilt both levels with DEFs whose SHA-256 equal
+those of release 1.0's sign-off runs (``eco/release_1_0.sha256``, checked by
+``make eco-start-check``), and the start's flow figures are those of the
+release (setup +0.231 ns, hold +0.072 ns, 62.2%).
+
+``eco/netlist_diff.py`` simulates the start's netlist and the changed RTL's
+synthesis over 4,096 random patterns with register outputs, ports and macro
+outputs as shared inputs, and compares every register, macro and clock-gate
+input and every output. 81 inputs differ: the D inputs of ``window_bank``,
+of the 64 ``bank_code`` registers and of the 16 ``bank_number`` registers.
+For each it copies the new netlist's logic, reusing any start net with the
+same simulated value, and sweeps the start logic that no load reads any more.
+``eco/restart_eco.tcl`` takes out the fill, adds the cells at the mean of
+their pins, legalizes them with every start cell locked, repairs with every
+start cell and untouched net held, routes the touched nets again, checks
+antennas and fills the rows. The whole ECO stage takes about a minute.
+The equivalence proofs of the ECO's netlist against the changed RTL pass,
+with the control rule off and on.
+
+=================================  ========
+Figure (sign-off ``frozen``)       ECO
+=================================  ========
+Cells added                        195
+Cells removed                      184
+Cells resized                      0
+Cells moved                        0
+Nets rerouted                      558
+=================================  ========
+
+The ECO's script counts 321 touched nets. Sign-off counts 558, because it
+also counts nets whose wires the router moved beside them. The partition's
+frozen items all pass: ports, pins, pin order, outline, clock tree and
+placement, with the 184 removed cells excepted by name. The LEF abstract is
+byte-identical to the release's. At the top every kind passes with every
+layer (22 items), because the top's DEF is the release's.
+
+Slack of the partition, sign-off run on the release 1.0 layout against the
+ECO's layout:
+
+===========================  ===========  ===========
+Check                        Release 1.0  ECO
+===========================  ===========  ===========
+Setup, func, slow            +0.628 ns    +0.628 ns
+Setup, func, typical         +1.567 ns    +1.543 ns
+Setup, func, fast            +2.054 ns    +2.041 ns
+Hold, func, fast             +0.101 ns    +0.101 ns
+Hold, func, slow             +0.329 ns    +0.329 ns
+Setup, shift, slow           +10.020 ns   +9.959 ns
+IR drop                      0.038%       0.038%
+Power, workload              36.66 mW     36.68 mW
+===========================  ===========  ===========
+
+The top's layout checks on the ECO's views gave setup +0.867 ns and hold
++0.077 ns (release 1.0: +0.865 and +0.077 ns).
+
+``runs/eco_restart_changes.png`` shows the 180 cells of the netlist patch that
+stayed after repair, in red, over the routed partition. They lie in a box of
+417 x 206 um beside the input registers.
+
+Not done: the ECO adds no spare cells, and the figures above come from runs
+on this machine's build with the ECO's configurations checked one group at a
+time, before the whole runs of runs/release_1_1.rst.
