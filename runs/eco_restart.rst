@@ -47,22 +47,35 @@ passes. Offsets count in sample cycles from the last shot's start.
 =====  ===================  ===============================================
 K      Offsets that failed  What was wrong
 =====  ===================  ===============================================
-8      2,049 to 2,064       Lags and scores on two to four channels
+8      2,049 to 2,064       Lags and scores, on two to four channels
 8      2,065 to 2,072       Scores on one or two channels
-8      2,069 to 2,082       Shot number 0 in place of the last shot's
-4      3,313 to 3,352       Lags and scores on every channel, and in some
-                            cases the shot number
-4      3,414 and 3,612      Lags and scores, or the shot number, in cases
-                            that cleared the bit in the window or in pass 2
+8      2,069 to 2,082       Shot number 0 in place of 2, in the cases whose
+                            last shot was shot 2
+4      3,313 to 3,352       Lags and scores on every channel, and the shot
+                            number where the last shot was shot 2
+4      3,414                Lags and scores on every channel
+4      3,612                Shot number only
 =====  ===================  ===============================================
+
+A last shot that is itself shot 0 cannot show the shot-number fault, so
+offsets 2,070 to 2,088 with such a last shot came out exact. In an earlier run
+of the same test the shot number was also wrong at 2,084. Odd last shots, the
+set before the boundary, and restarts at 2,148 and later at K = 8 or at
+3,712 and later at K = 4 gave exact records. At K = 4 the unsafe span is
+therefore about 300 cycles, inside release 1.0's two-period rule.
 
 A typical line at K = 4::
 
   ERROR record mismatch (seen/expected) LAG 1500/4032 SCORE 32896/34768:
     shot 0 ch 0 rank 1 valid 1 passes 3 lag 1500 score 32896
 
-With the RTL patch, ``test=restart`` and every other run pass at K = 8 and
-K = 4, and the unit benches with their bad cases pass.
+With the RTL patch, ``test=restart`` (47 restarts checked at K = 8, 48 at
+K = 4) and every other run pass at both K, 12 of 12 runs each, and the unit
+benches pass with their bad cases failing as they must. ``test=beat_resets``
+passes on both RTLs at both K (11 shots and 176 records checked, one shot
+dropped and counted by the link reset). The restart run simulates 1.12 ms at
+K = 8 and takes 9 to 21 s of the bench's time, depending on the machine's
+load, which is longer than the other runs.
 
 Layout
 ------
@@ -127,6 +140,8 @@ The top's layout checks on the ECO's views gave setup +0.867 ns and hold
 stayed after repair, in red, over the routed partition. They lie in a box of
 417 x 206 um beside the input registers.
 
-Not done: the ECO adds no spare cells, and the figures above come from runs
+Not done: the sky130 comparison's run list (``tb/reference/runs.txt``) does
+not hold the two new runs, so requirement 8 is shown on the final RTL for the
+release 1.0 runs only. The ECO adds no spare cells, and the figures above come from runs
 on this machine's build with the ECO's configurations checked one group at a
 time, before the whole runs of runs/release_1_1.rst.

@@ -55,3 +55,6 @@ pnr-spine-203-channel,2026-12-23,ibe_channel,ihp,detailed route,0.231,0.000,0.07
 pnr-spine-203-top,2026-12-23,ibe_top,ihp,antenna eco,0.202,0.000,0.084,0,0,7256,304192,"kept (ab055e3): die 3292.32 x 2058.00 um (6.776 mm2), spine 203.40 um; utilization 43.1%; clock eco with one sg13g2_buf_8 a partition, skew -0.011 ns slow, +0.003 ns fast (-0.140 ns at the slow corner before it)"
 signoff-spine-203-channel,2026-12-23,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37288,885696,"make signoff on a clean clone of b85ca50 (layout of ab055e3): SIGNOFF PASS, 30 checks; drop 0.038%; 36.7 mW"
 signoff-spine-203-top,2026-12-23,ibe_top,ihp,sign-off,0.865,0.000,0.077,0,0,133189,311920,"same run: SIGNOFF PASS, 31 checks; drop 0.206% / 0.233%; 159.0 mW; flat +0.615 / +0.073 ns; cells of both levels; area is the top's cells and SRAMs"
+eco-restart-channel,2026-12-23,ibe_channel,ihp,eco,0.229,0.000,0.072,0,0,37299,885817,"restart ECO on the release 1.0 partition (flow figures): 195 cells added, 184 removed, 0 moved, 0 resized, 321 nets rerouted by the script's count; equal to the changed RTL in both proofs"
+eco-restart-channel-layout,2026-12-23,ibe_channel,ihp,sign-off checks,0.628,0.000,0.101,0,0,37299,885817,"ECO configuration, every layout check but the function checks: 23 passed; frozen 7 of 7 with 184 removed cells excepted; sign-off counts 558 nets rerouted; LEF byte-identical"
+eco-restart-top-layout,2026-12-23,ibe_top,ihp,sign-off checks,0.867,0.000,0.077,0,0,132981,311920,"ECO configuration on the release 1.0 top with the ECO's partition views: 22 layout checks passed, frozen 22 of 22 with every kind and layer"

@@ -10,28 +10,35 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 ![Top level routed, 3,292 x 2,058 um, with the spine's TopMetal2 signals](runs/pnr_spine_203_top.png)
 
-**Status: both levels pass sign-off; the top's utilization target stays
-open.** `make signoff` on a clean clone of commit b85ca50 (layout of commit
-ab055e3) gave `SIGNOFF PASS` for the partition `ibe_channel` (30 checks) and
-then for the top `ibe_top` (31 checks), and the project's own checks across
-the levels passed: flat timing, the summed IR drop, the scan flush of all 20
-chains, the reset of the routed netlists from an unknown state, the sky130
-netlist's echo output, bit-identical to the IHP netlist's, and the timing of
-the top from the hand-off views (runs/signoff_top.rst,
-runs/signoff_channel.rst). The design holds 133,189 cells and 18 SRAMs as
-placed, in a die of 3,292.32 x 2,058.00 um (6.78 mm2). Later commits change
-documents and records only. `signoff/pending` lists every open item.
+**Status: release 1.1, the restart ECO on the release 1.0 layout. The design
+is not signed off at the top's utilization target (43.1% against 62%), which
+stays open in `signoff/pending`.** Release 1.0 gave `SIGNOFF PASS` at both
+levels with every project check passing. Release 1.1 changes the partition by
+a functional ECO on that routed layout, so that `CTRL.RUN` can be restarted at
+any moment, and leaves the top's layout as it was. Its sign-off runs are in
+runs/release_1_1.rst. The design holds 133,200 cells and 18 SRAMs as placed,
+in a die of 3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every
+open item.
+
+## Releases
+
+| Version | Commit | What changed | Sign-off run |
+|---|---|---|---|
+| 1.0 | 451669c (layout of ab055e3) | First release | `make signoff-1.0` on a clean clone of b85ca50: `SIGNOFF PASS` at both levels, and `--release` runs passed (runs/release_1_0.rst) |
+| 1.1 | see runs/release_1_1.rst | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | `make signoff` on a clean clone, with the ECO's configurations (runs/release_1_1.rst) |
 
 ## Targets and results
 
-"Bench" is the top-level testbench's sustained workload, and "own script" one
-of the project's checks named in the row.
+The figures are those of release 1.0's sign-off runs (runs/release_1_0.rst),
+except where a row names release 1.1, whose ECO moved them by less than
+0.1 ns (runs/eco_restart.rst). "Bench" is the top-level testbench's sustained
+workload, and "own script" one of the project's checks named in the row.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
 | Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.628 ns | +0.865 ns; flat +0.615 ns | sign-off `slack`; own script `make flat-timing` |
 | Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.101 ns | +0.077 ns; flat +0.073 ns | sign-off `slack`; `make flat-timing` |
-| Scan shift, 25 MHz | slack >= 0 | +12.62 ns | +14.64 ns | sign-off `slack` |
+| Scan shift, 25 MHz, worst check | slack >= 0 | +10.02 ns (recovery from `rst_n`); release 1.1 +9.96 ns | +14.64 ns | sign-off `slack` |
 | DRC, LVS, router violations, antennas | 0, match, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
 | Utilization | 62% | 62.2% | 43.1% of the core less the partitions (open, see below) | own script, routed |
 | Plain channel between partitions | at most 30 um | | 29.76 um | own floorplan check |
@@ -49,20 +56,34 @@ of the project's checks named in the row.
 | Partition clocks against the spine's | at most 0.1 ns | | -0.011 ns slow, +0.003 ns fast in the flow; 0.17 ns slow in flat timing | own scripts `make pnr-clock-balance`, `make flat-timing` |
 | Hand-off views against sign-off | equal worst slack | | within 0.6 ps in every mode | own script `make handoff-check` |
 | Power of the workload, typical corner | | 36.7 mW | 159.0 mW with the partitions | sign-off `power` |
-| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,943 synthesized, 37,288 placed | 4,250 synthesized, 133,189 in both levels | sign-off `size` |
+| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,943 synthesized, 37,288 placed; release 1.1 32,899 and 37,299 | 4,250 synthesized, 133,189 in both levels | sign-off `size` |
+| Restart sweep, release 1.1 | every restart exact | 47 restarts at K = 8, 48 at K = 4 | | bench `test=restart` |
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit
-ab055e3, and `make signoff` on a clean clone of commit b85ca50 gave
-`SIGNOFF PASS` at both levels with every project check passing. The
-release runs of the sign-off command (`signoff run --release`) then gave
-`SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31
-checks) on the same build (runs/release_1_0.rst). Signed off are both levels
-at 125 MHz and 100 MHz in every mode at the slow, typical and fast corners,
-with DRC, LVS, antennas, the grid and IR drop, the hand-off views and the
-sky130 reference. The top's utilization stays open at 43.1% against 62%,
-limited by the routing of the spine and, below 165 um, by the echo FIFO.
+Release 1.0 is commit 451669c. Its layout is that of commit ab055e3, and
+`make signoff` on a clean clone of commit b85ca50 (the target is now
+`make signoff-1.0`) gave `SIGNOFF PASS` at both levels with every project
+check passing. The release runs of the sign-off command
+(`signoff run --release`) then gave `SIGNOFF PASS ibe_channel` (30 checks)
+and `SIGNOFF PASS ibe_top` (31 checks) on the same build
+(runs/release_1_0.rst). The top's utilization stayed open at 43.1% against
+62%, limited by the routing of the spine and, below 165 um, by the echo FIFO.
+
+## Release 1.1
+
+Release 1.1 is the restart ECO. The frozen sources in `rtl/`, `tb/`,
+`constraints/` and `flow/` are those of release 1.0, so that make still
+rebuilds its database. `eco/` holds the RTL patch, the test patch and the ECO
+scripts, which `make eco` applies to a copy in `build/eco/tree`: it
+synthesizes the changed RTL there, compares it with the routed partition,
+adds 195 cells and removes 184 without moving a start cell, and routes the
+touched nets again. The partition's pins, outline, grid and LEF abstract are
+the release's, and the top is the release's layout with the partition's new
+views. `signoff/ibe_channel_eco.toml` and `signoff/ibe_top_eco.toml` sign
+release 1.1 off with the same limits, a `[frozen]` table against release 1.0
+and the ECO's own goals (cells added and removed, the restart sweep). The
+release 1.0 configurations stay for a rebuild of that release.
 
 ## RTL
 
@@ -101,12 +122,12 @@ sky130 comparison passed again on it.
   (runs/trial_synthesis.rst). The bench passes at K = 4 too (37.74 kHz).
 - The merger relies on the rule that no result beat comes between the beat
   that completes a shot and that shot's last FIFO write. The pass budgets keep
-  results at least 784 cycles apart, but the hardware does not enforce the
-  rule, and the corrupt case is not tested (design review R4-9). No top-level
-  test puts a reset inside a partition's result beats (R4-11).
-- Restarting the run bit less than two shot periods after stopping it can
-  corrupt the last shot's records, so the interface forbids it and the bench
-  tests the earliest legal restart (runs/restart_rule.rst, design review R3-1).
+  results at least 784 cycles apart, also across a restart, but the hardware
+  does not enforce the rule, and the corrupt case is not tested (design
+  review R4-9).
+- No test checks that a sample reset during a shot, or either reset while the
+  FIFO holds records, loses those records without a count, as the interface
+  states (design review R5-5).
 - Mutants that no legal input can show remain at both levels
   (runs/mutants.rst and the sign-off reports).
 - The flow's own timing uses via resistances a tenth of the kit's, because the
@@ -130,8 +151,10 @@ and the clock balance of the partitions against the spine), holds the placed
 levels to their constraints with the sign-off command's early run and to the
 floorplan plan with the project's own check, proves the last netlists equal
 to the RTL, flushes every scan chain and checks the reset of the routed
-netlists, and compares the echo output of the sky130 and IHP netlists. Other
-targets:
+netlists, and compares the echo output of the sky130 and IHP netlists. It then
+runs the restart ECO with its gate, its bench runs at K = 8 and K = 4, the
+unit benches, the function checks of the ECO's configurations and the
+equivalence proofs on the ECO's netlist. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -141,10 +164,13 @@ targets:
 | `make pnr` | Layout of both levels through the last stage, with the gate and floorplan check |
 | `make pnr-gds` | GDS of both levels |
 | `make netlists` | Scan flush, reset from an unknown state, and the sky130 netlist against the IHP netlist |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of the partition and then of the top, then the project's own checks across the levels and the hand-off views with their check |
+| `make signoff` | Release 1.1: both levels from a clean checkout to GDS, the check that they are release 1.0's, the ECO, the whole sign-off run of both levels with the ECO's configurations, the project's own checks across the levels and the hand-off views with their check, all on the ECO's layout, then the release runs |
+| `make signoff-1.0` | The same for release 1.0 with its own configurations |
+| `make eco` | The restart ECO in `build/eco/tree`, with its views, pictures and gate |
+| `make eco-bench` | Every bench run on the changed RTL at K = 8 and K = 4 |
 | `make ir-levels` | Static drop of both levels summed per rail, from the sign-off runs |
 | `make flat-timing` | Flat timing of both levels against the partition's views, with clock latency at every sink |
-| `make handoff` | Every hand-off view in `build/handoff` with its manifest |
+| `make handoff` | Every hand-off view of release 1.1 in `build/handoff`, with its manifest |
 | `make handoff-check` | The top timed from the hand-off views alone, against the sign-off run |
 
 The build needs the machine's synthesis, layout, simulation and equivalence
