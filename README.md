@@ -12,20 +12,25 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 **Status: release 1.1, the restart ECO on the release 1.0 layout. The design
 is not signed off at the top's utilization target (43.1% against 62%), which
-stays open in `signoff/pending`.** Release 1.0 gave `SIGNOFF PASS` at both
-levels with every project check passing. Release 1.1 changes the partition by
-a functional ECO on that routed layout, so that `CTRL.RUN` can be restarted at
-any moment, and leaves the top's layout as it was. Its sign-off runs are in
-runs/release_1_1.rst. The design holds 133,200 cells and 18 SRAMs as placed,
-in a die of 3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every
-open item.
+stays open in `signoff/pending`.** Release 1.1 changes the partition by a
+functional ECO on its routed layout, so that `CTRL.RUN` can be restarted at
+any moment, and leaves the top's layout as it was. In a clean clone, the
+sign-off runs with the ECO's configurations gave `SIGNOFF PASS
+ibe_channel_eco` (31 checks) and `SIGNOFF PASS ibe_top_eco` (32 checks), and
+their `--release` runs passed too. The project's own checks passed on the
+ECO's layout (scan flush, reset, the sky130 echo output in 10 of 10 runs, the
+summed IR drop and flat timing), except the hand-off check, which cannot match
+the ECO's sign-off runs to the layout in the copy and stays open, so
+`make signoff` does not yet finish as one command (runs/release_1_1.rst). The
+design holds 133,200 cells and 18 SRAMs as placed, in a die of
+3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every open item.
 
 ## Releases
 
 | Version | Commit | What changed | Sign-off run |
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `make signoff-1.0` on a clean clone of b85ca50: `SIGNOFF PASS` at both levels, and `--release` runs passed (runs/release_1_0.rst) |
-| 1.1 | see runs/release_1_1.rst | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | `make signoff` on a clean clone, with the ECO's configurations (runs/release_1_1.rst) |
+| 1.1 | 884b739 (records and documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | The steps of `make signoff` on a clean clone with the ECO's configurations: `SIGNOFF PASS` at both levels, and `--release` runs passed; the hand-off check open (runs/release_1_1.rst) |
 
 ## Targets and results
 
@@ -128,6 +133,12 @@ sky130 comparison passed again on it.
 - No test checks that a sample reset during a shot, or either reset while the
   FIFO holds records, loses those records without a count, as the interface
   states (design review R5-5).
+- The hand-off check of release 1.1 fails, because the released manifest
+  script matches a sign-off run to a layout by its path, and the ECO's runs
+  name the copy's path. The views are built (`signoff/pending`,
+  runs/release_1_1.rst).
+- The sky130 comparison's run list does not hold the two new bench runs, so
+  requirement 8 is shown on the final RTL for the ten runs of release 1.0.
 - Mutants that no legal input can show remain at both levels
   (runs/mutants.rst and the sign-off reports).
 - The flow's own timing uses via resistances a tenth of the kit's, because the
