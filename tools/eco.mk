@@ -173,9 +173,12 @@ eco-project-checks: eco-runs
 	$(ECO_CHECKS) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists
 
 # Hand-off views of release 1.1, built in the copy and named in the manifest with the release
-# and its ECO
+# and its ECO. The released manifest script looks for each level's sign-off run under the
+# layout's path in the build folder, so the ECO's runs, which name the copy's path, are matched
+# to the layout again by eco/handoff_runs.tcl.
 handoff: eco-runs
 	$(ECO_CHECKS) handoff-views
+	tclsh eco/handoff_runs.tcl $(ECO_TREE)/build/handoff/manifest.tsv $(ECO_TREE)
 	rm -rf build/handoff
 	cp -r $(ECO_TREE)/build/handoff build/handoff
 	{ echo "# release 1.1: the restart ECO (eco/restart_rtl.patch, eco/restart_eco.tcl) on the release 1.0 layout"; \
