@@ -51,17 +51,27 @@ of the ECO's configurations::
   flat check cases: the gate failed on every bad input
 
 ``make handoff-views`` built all 40 views of release 1.1, but
-``handoff-views-check`` failed at once in every mode::
+``handoff-views-check`` first failed at once in every mode::
 
   handoff timing: the manifest names no sign-off run in build/signoff/ibe_top of the top's layout
 
-The manifest matches a sign-off run to a layout by the DEF's path as the run
-names it, and the ECO's runs name the copy's path
-(``build/eco/tree/build/pnr/ibe_top/final.def``), so the released manifest
-script marks them as runs of another layout. The hand-off check of release
-1.1 is therefore open (``signoff/pending``), and so is the check's bad case,
-which was not run. Because ``make signoff`` stops there, it does not reach
-its release runs as one command either, and they were run by hand as above.
+The released manifest script matches a sign-off run to a layout by the DEF's
+path as the run names it, and the ECO's runs name the copy's path
+(``build/eco/tree/build/pnr/ibe_top/final.def``), so it marked them as runs of
+another layout. ``eco/handoff_runs.tcl`` now matches each level's run to the
+copy's DEF by its SHA-256 and marks those rows (commit after 29593ed). It
+fails when a run did not judge the layout, as it did on a copy whose DEFs
+differed (``handoff runs: FAIL, 2 levels without a sign-off run of their
+layout``). With it, on the same views::
+
+  func   slow   setup    0.867063   0.867637  +0.000574  0.001573 pass
+  func   fast   hold     0.076741   0.076741  +0.000000  0.001514 pass
+  HANDOFF CHECK PASS
+  handoff check cases: the check failed on the bad input as it must
+
+The hand-off views agree with sign-off within 0.6 ps in every mode. Because
+these steps were run one by one, ``make signoff`` has not yet run through as
+one command on release 1.1.
 
 While the hand-off rules ran in the copy, make rebuilt the copy's partition
 stages 1 to 4 from the changed RTL, which no step reads, and wrote that run's
@@ -97,6 +107,7 @@ What differed from release 1.0
   own file.
 - The release runs left out the kit's extra DRC rules, as at release 1.0,
   and the whole runs had run them with no marker.
-- The hand-off check of release 1.1 fails on the manifest, as given above.
+- The hand-off manifest's runs of release 1.1 are matched to the layout by
+  ``eco/handoff_runs.tcl``, as given above.
 - A clean clone of commit 884b739 ran ``.ci/run`` with an empty HOME to exit 0
   in 4,010 s, beside the sign-off runs on the same machine.

@@ -19,9 +19,9 @@ sign-off runs with the ECO's configurations gave `SIGNOFF PASS
 ibe_channel_eco` (31 checks) and `SIGNOFF PASS ibe_top_eco` (32 checks), and
 their `--release` runs passed too. The project's own checks passed on the
 ECO's layout (scan flush, reset, the sky130 echo output in 10 of 10 runs, the
-summed IR drop and flat timing), except the hand-off check, which cannot match
-the ECO's sign-off runs to the layout in the copy and stays open, so
-`make signoff` does not yet finish as one command (runs/release_1_1.rst). The
+summed IR drop, flat timing, and the top timed from the hand-off views within
+0.6 ps of sign-off). These steps were run one by one, so `make signoff` has
+not yet run through as one command on release 1.1 (runs/release_1_1.rst). The
 design holds 133,200 cells and 18 SRAMs as placed, in a die of
 3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every open item.
 
@@ -30,7 +30,7 @@ design holds 133,200 cells and 18 SRAMs as placed, in a die of
 | Version | Commit | What changed | Sign-off run |
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `make signoff-1.0` on a clean clone of b85ca50: `SIGNOFF PASS` at both levels, and `--release` runs passed (runs/release_1_0.rst) |
-| 1.1 | 884b739 (records and documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | The steps of `make signoff` on a clean clone with the ECO's configurations: `SIGNOFF PASS` at both levels, and `--release` runs passed; the hand-off check open (runs/release_1_1.rst) |
+| 1.1 | 884b739 (records and documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | The steps of `make signoff` on a clean clone with the ECO's configurations: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed (runs/release_1_1.rst) |
 
 ## Targets and results
 
@@ -133,10 +133,8 @@ sky130 comparison passed again on it.
 - No test checks that a sample reset during a shot, or either reset while the
   FIFO holds records, loses those records without a count, as the interface
   states (design review R5-5).
-- The hand-off check of release 1.1 fails, because the released manifest
-  script matches a sign-off run to a layout by its path, and the ECO's runs
-  name the copy's path. The views are built (`signoff/pending`,
-  runs/release_1_1.rst).
+- `make signoff` of release 1.1 has not run through as one command. Its
+  steps passed when run one by one (runs/release_1_1.rst).
 - The sky130 comparison's run list does not hold the two new bench runs, so
   requirement 8 is shown on the final RTL for the ten runs of release 1.0.
 - Mutants that no legal input can show remain at both levels
