@@ -154,9 +154,12 @@ eco-release: eco $(ECO)/ibe_channel.json $(ECO)/ibe_top.json
 
 # The project's own checks across the levels run in the copy, where the layout folders hold the
 # ECO's partition and the release's top, and the sign-off runs are the ECO's. The released rules
-# must not rebuild the layouts there, so their databases are taken as they are.
-ECO_KEEP = $(addprefix -o ,build/pnr/ibe_channel/7_route.odb build/pnr/ibe_top/8_antenna.odb \
-  build/pnr/ibe_channel/final.def build/pnr/ibe_top/final.def)
+# must not rebuild the layouts there, so their databases are taken as they are. Every stage is
+# named: make's search for the pattern rule of a kept 7_route.odb still reaches the stages
+# before it, and with only the last stage kept it rebuilt the copy's stages 1 to 4.
+ECO_STAGES = 1_floorplan 2_power 3_scan 4_place 5_cts 6_groute 7_route
+ECO_KEEP = $(addprefix -o ,$(foreach level,$(LEVELS),$(foreach stage,$(ECO_STAGES),build/pnr/$(level)/$(stage).odb)) \
+  build/pnr/ibe_top/8_antenna.odb build/pnr/ibe_channel/final.def build/pnr/ibe_top/final.def)
 ECO_GIT = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 ECO_CHECKS = $(ECO_GIT) $(ECO_MAKE) $(ECO_KEEP)
 
