@@ -24,11 +24,13 @@ EQUIV_CLOCKS_top = sample_clk link_clk
 EQUIV_BOXES_top = --blackbox ibe_channel
 
 # Each level gets a function proof with the control rule off. A controls proof follows with the
-# rule on and test_mode held at 0, taking crossings as best effort beside two clocks. The top's
-# stays off, because the scan links out of its synchronizer first stages stop the rule
-# (tools/logs/equiv_controls.txt), and EQUIV_CONTROLS_top=on runs it.
+# rule on and test_mode held at 0, taking crossings as best effort beside two clocks. At the top
+# the rule stops at the scan links out of the synchronizer first stages, although scan_en is
+# held at 0 (tools/logs/equiv_controls.txt). Its controls proof therefore runs on a copy in which
+# every scan flop whose enable follows scan_en has its scan data tied to 0, and
+# EQUIV_CONTROLS_top=on runs it on the netlist as it is.
 EQUIV_CONTROLS_channel = on
-EQUIV_CONTROLS_top = off
+EQUIV_CONTROLS_top = tied
 EQUIV_CROSSINGS_channel = refused
 EQUIV_CROSSINGS_top = best_effort
 
@@ -65,7 +67,7 @@ $(EQUIV)/ibe_channel/in/stages/hints.lec $(EQUIV)/ibe_top/in/stages/hints.lec: $
 # written from its database. eqcheck refuses paths through the build link and inputs in
 # its working folder, so it runs in the real folder with the inputs in in/.
 $(EQUIV_LEVELS): equivalence-%: $(EQUIV)/ibe_%/in/ref.v $(EQUIV)/ibe_%/in/stages/hints.lec \
-    tools/equiv_job.yaml tools/equiv_netlist.tcl tools/equiv_ports.tcl
+    tools/equiv_job.yaml tools/equiv_netlist.tcl tools/equiv_ports.tcl tools/equiv_scan_ties.tcl
 	@set -o pipefail; exec 9> $(EQUIV)/run.lock; flock 9; \
 	design=ibe_$*; layout=build/pnr/$$design; work=$(EQUIV)/$$design; \
 	netlist="$(EQUIV_NETLIST_$*)"; stage=given; \
@@ -94,7 +96,7 @@ $(EQUIV_LEVELS): equivalence-%: $(EQUIV)/ibe_%/in/ref.v $(EQUIV)/ibe_%/in/stages
 	  job=$$1; \
 	  sed -e "s|@DESIGN@|$$design|" -e "s|@LIBERTY@|$$liberty|" -e "s|@CLOCKS@|$$clocks|" \
 	    -e "s|@CONSTANTS@|$$2|" -e "s|@CONTROL_RULE@|$$3|" -e "s|@CROSSINGS@|$$4|" -e "s|@JOB@|$$job|" \
-	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@RSS_GB@|$(EQUIV_RSS_GB)|" \
+	    -e "s|@NETLIST@|$$5|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@RSS_GB@|$(EQUIV_RSS_GB)|" \
 	    tools/equiv_job.yaml > $$work/$$job.yaml; \
 	  echo "equivalence: $$design $$job proof in $$real, at most $(EQUIV_WALL_S) s"; \
 	  start=$$(date +%s); \
@@ -104,9 +106,31 @@ $(EQUIV_LEVELS): equivalence-%: $(EQUIV)/ibe_%/in/ref.v $(EQUIV)/ibe_%/in/stages
 	  printf "equivalence: %-11s %-9s %-8s %-9s exit %d, %d s\n" $$design $$stage $$job $$result $$status $$seconds | tee -a $$work/result.txt; \
 	  if [ $$status -ne 0 ]; then grep -h 'Verdict\|diagnosis' $$real/$$job.out | cut -c1-400; return 1; fi; \
 	}; \
-	prove function 'scan_en: 0' off refused || exit 1; \
+	prove function 'scan_en: 0' off refused in/net.v || exit 1; \
 	if [ "$(EQUIV_CONTROLS_$*)" = on ]; then \
-	  prove controls 'scan_en: 0, test_mode: 0' on $(EQUIV_CROSSINGS_$*) || exit 1; \
+	  prove controls 'scan_en: 0, test_mode: 0' on $(EQUIV_CROSSINGS_$*) in/net.v || exit 1; \
+	elif [ "$(EQUIV_CONTROLS_$*)" = tied ]; then \
+	  tclsh tools/equiv_scan_ties.tcl $$work/in/net.v $$work/in/net_tied.v scan_en || exit 1; \
+	  prove controls_tied 'scan_en: 0, test_mode: 0' on $(EQUIV_CROSSINGS_$*) in/net_tied.v || exit 1; \
 	else \
 	  printf "equivalence: %-11s %-9s %-8s %-9s EQUIV_CONTROLS_$* is off\n" $$design $$stage controls skipped | tee -a $$work/result.txt; \
 	fi
+
+# The ties must be refused where a scan flop's enable does not follow scan_en
+EQUIV_TIES_CASE = $(EQUIV)/cases/scan_enable_moved
+
+.PHONY: equivalence-check-cases
+
+equivalence-check-cases: equivalence-top tests/cases/equiv_scan_enable_moved.sed
+	@rm -rf $(EQUIV_TIES_CASE)
+	@mkdir -p $(EQUIV_TIES_CASE)
+	sed -f tests/cases/equiv_scan_enable_moved.sed $(EQUIV)/ibe_top/in/net.v > $(EQUIV_TIES_CASE)/net.v
+	@! cmp -s $(EQUIV)/ibe_top/in/net.v $(EQUIV_TIES_CASE)/net.v \
+	  || { echo "equivalence check cases: equiv_scan_enable_moved.sed changed nothing"; exit 1; }
+	@echo "equivalence check cases: one scan flop's enable moved to test_mode, which the ties must refuse"
+	@if tclsh tools/equiv_scan_ties.tcl $(EQUIV_TIES_CASE)/net.v $(EQUIV_TIES_CASE)/net_tied.v scan_en \
+	    > $(EQUIV_TIES_CASE)/ties.log 2>&1; then \
+	  echo "equivalence check cases: the ties passed a scan flop whose enable is not scan_en"; exit 1; fi
+	grep 'do not follow' $(EQUIV_TIES_CASE)/ties.log
+	@test ! -e $(EQUIV_TIES_CASE)/net_tied.v || { echo "equivalence check cases: a copy was written"; exit 1; }
+	@echo "equivalence check cases: the ties were refused as they must be"
