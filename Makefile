@@ -52,7 +52,7 @@ ir-levels-check-cases:
 	echo "ir levels: failed on the bad input as it must"
 
 # Every check of CI, in order, then the ECO of release 1.1 and its checks
-ci: function units synth-ihp pnr early equivalence netlists eco-ci
+ci: function units synth-ihp pnr early equivalence equivalence-check-cases netlists eco-ci
 
 # Release 1.1: the release 1.0 layouts are rebuilt and shown to be that release's, the ECO is
 # applied, both levels are signed off with the ECO's configurations, and the project's own checks
