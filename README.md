@@ -120,8 +120,11 @@ sky130 comparison passed again on it.
 - Equivalence with the control rule passes at the partition with `test_mode`
   held at 0, but not at the top, where the checker counts the scan inputs that
   read 29 synchronizer first stages as readers that the RTL lacks
-  (`signoff/pending`, a limit of the checker). The proofs with the rule off
-  pass at both levels.
+  (`signoff/pending`, a limit of the checker, tried again on release 1.1). In
+  its place `make equivalence` proves the rule on a copy of the top whose
+  1,680 scan flops have their scan data tied to 0, after checking that each
+  one's scan enable follows `scan_en`, and that proof passes (tools/README.rst).
+  The proofs with the rule off pass at both levels.
 - The partition's estimate of 28,000 cells is exceeded (32,943 synthesized).
   K = 4 would fit it but misses the shot-rate goal, so K = 8 is kept
   (runs/trial_synthesis.rst). The bench passes at K = 4 too (37.74 kHz).
