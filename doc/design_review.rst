@@ -265,9 +265,12 @@ of the commit that last changed this table.
      - A second proof runs the rule with ``test_mode`` held at 0. It passes
        at the partition. At the top the checker counts the scan inputs that
        read 29 synchronizer first stages as readers that the RTL lacks,
-       although ``scan_en`` is held at 0
+       although ``scan_en`` is held at 0. The top's proof therefore runs on
+       a copy with the scan data of every scan flop tied to 0, once each
+       flop's scan enable is shown to follow ``scan_en``
      - ``make equivalence``
-     - partition passed; top open (checker limit, listed)
+     - partition passed; top passed on the tied copy, open on the netlist
+       as it is (checker limit, listed)
    * - R4-7
      - The latency table counted 7 cycles from the list's last insertion to
        the merger's decision, but the first FIFO write comes 10 cycles after
