@@ -1,8 +1,8 @@
 diff --git a/designs/ibe_channel.json b/designs/ibe_channel.json
-index 58fdabd..1a63aff 100644
+index 58fdabd..9b53a3f 100644
 --- a/designs/ibe_channel.json
 +++ b/designs/ibe_channel.json
-@@ -81,8 +81,10 @@
+@@ -81,8 +81,11 @@
        "+test=bist",
        "+test=edges",
        "+test=config",
@@ -10,14 +10,15 @@ index 58fdabd..1a63aff 100644
        "+test=resets",
        "+test=resets +seed=2",
 +      "+test=beat_resets",
++      "+test=reset_losses",
        "+test=reset_sweep"
      ]
    },
 diff --git a/designs/ibe_top.json b/designs/ibe_top.json
-index eef2ced..6c06e51 100644
+index eef2ced..94e8692 100644
 --- a/designs/ibe_top.json
 +++ b/designs/ibe_top.json
-@@ -85,8 +85,10 @@
+@@ -85,8 +85,11 @@
        "+test=bist",
        "+test=edges",
        "+test=config",
@@ -25,11 +26,12 @@ index eef2ced..6c06e51 100644
        "+test=resets",
        "+test=resets +seed=2",
 +      "+test=beat_resets",
++      "+test=reset_losses",
        "+test=reset_sweep"
      ]
    },
 diff --git a/tb/ibe_tb_pkg.sv b/tb/ibe_tb_pkg.sv
-index 91ee02c..6873a65 100644
+index 91ee02c..c0053f7 100644
 --- a/tb/ibe_tb_pkg.sv
 +++ b/tb/ibe_tb_pkg.sv
 @@ -267,9 +267,14 @@ package ibe_tb_pkg;
@@ -145,7 +147,22 @@ index 91ee02c..6873a65 100644
        counted_drops = 0;
        drop_slack = 0;
        current = null;
-@@ -549,15 +605,20 @@ package ibe_tb_pkg;
+@@ -528,6 +584,14 @@ package ibe_tb_pkg;
+       drop_slack = 0;
+     endfunction
+ 
++    // Forget the queued shots that a reset lost from the FIFO, leaving every count as it is
++    function int lose_queued();
++      int lost;
++      lost = queue.size();
++      queue.delete();
++      return lost;
++    endfunction
++
+     // Count the shot being written as abandoned at a link reset
+     function void link_reset();
+       if (current != null) begin
+@@ -549,15 +613,20 @@ package ibe_tb_pkg;
        string difference;
        seen = echo_record_t'(beat);
  
@@ -172,7 +189,7 @@ index 91ee02c..6873a65 100644
          if (found < 0) begin
            ibe_log::error($sformatf("record of an unexpected shot: %s", describe_record(seen)));
            return;
-@@ -582,7 +643,7 @@ package ibe_tb_pkg;
+@@ -582,7 +651,7 @@ package ibe_tb_pkg;
  
        // one record against every surviving candidate
        position = current.received;
@@ -181,7 +198,7 @@ index 91ee02c..6873a65 100644
          ibe_log::error($sformatf("record out of order, expected shot %0d record %0d: %s", current.number, position,
                                   describe_record(seen)));
          current = null;
-@@ -599,6 +660,7 @@ package ibe_tb_pkg;
+@@ -599,6 +668,7 @@ package ibe_tb_pkg;
          difference = compare_record(seen, current.expected[position]);
          ibe_log::error($sformatf("record mismatch (seen/expected)%s: %s", difference, describe_record(seen)));
          ibe_log::note($sformatf("expected %s", describe_record(current.expected[position])));
@@ -190,21 +207,22 @@ index 91ee02c..6873a65 100644
            current.alive[k] = 1;
        end
 diff --git a/tb/ibe_top_tb.sv b/tb/ibe_top_tb.sv
-index 2c34ed0..7088100 100644
+index 2c34ed0..dad7a5f 100644
 --- a/tb/ibe_top_tb.sv
 +++ b/tb/ibe_top_tb.sv
-@@ -809,7 +809,9 @@ module ibe_top_tb;
+@@ -809,7 +809,10 @@ module ibe_top_tb;
        "bist": test_bist();
        "edges": test_edges();
        "config": test_config();
 +      "restart": test_restart();
        "resets": test_resets();
 +      "beat_resets": test_beat_resets();
++      "reset_losses": test_reset_losses();
        "reset_sweep": test_reset_sweep();
        default: begin
          fail($sformatf("unknown test %s", test_name));
 diff --git a/tb/ibe_top_tb_tests.svh b/tb/ibe_top_tb_tests.svh
-index 388463d..c57cfb2 100644
+index 388463d..98501a4 100644
 --- a/tb/ibe_top_tb_tests.svh
 +++ b/tb/ibe_top_tb_tests.svh
 @@ -745,6 +745,282 @@
@@ -490,7 +508,7 @@ index 388463d..c57cfb2 100644
    // Resets in the middle of traffic
  
    // Wait until the sender offers a data word while cfg_ready is high
-@@ -773,6 +1049,113 @@
+@@ -773,6 +1049,286 @@
      set_run(1);
    endtask
  
@@ -601,14 +619,201 @@ index 388463d..c57cfb2 100644
 +      fail($sformatf("%0d shots checked, expected at least 8", scoreboard.shots_checked));
 +  endtask
 +
++  // Shots and records that a reset loses without a count
++
++  localparam int LOSS_IN_WINDOW = 0;
++  localparam int LOSS_BIST_CYCLES = 200;
++
++  string loss_points[4] = '{"the window", "pass 1", "pass 2", "pass 3"};
++  int    losses_checked;
++  int    losses_planned;
++
++  // Restart and check that the next shot comes out exact, with nothing counted and no
++  // record of the lost shots before it
++  task automatic check_after_loss(string label, int lost, int beats_at_reset, int dropped, bit write_codes_first);
++    ibe_expected_shot shot;
++    string wrong;
++    int started;
++    losses_planned += lost;
++    started = windows_started;
++    if (write_codes_first)
++      write_codes(0, 16);
++    set_run(1);
++    wait_windows(started + 1);
++    shot = window_shot;
++    set_run(0);
++
++    // every beat before the next window ends belongs to a lost shot
++    while (!shot.complete)
++      @(sample_after_edge);
++    if (beats != beats_at_reset)
++      fail($sformatf("%s: %0d records came out after the reset", label, beats - beats_at_reset));
++    wait_records();
++
++    wrong = shot.wrong_fields();
++    if (wrong != "")
++      fail($sformatf("%s: shot %0d after the reset is not exact: %s", label, shot.number, wrong));
++    if (shot.seen_drop_count != 0 || scoreboard.shots_dropped != dropped)
++      fail($sformatf("%s: DROP_COUNT %0d in shot %0d and %0d shots dropped, expected 0 and 0", label,
++                     shot.seen_drop_count, shot.number, scoreboard.shots_dropped - dropped));
++    if (wrong == "" && shot.seen_drop_count == 0 && scoreboard.shots_dropped == dropped
++        && beats == beats_at_reset + 16) begin
++      losses_checked += lost;
++      progress($sformatf("%s: %0d lost without a count, shot %0d after it exact", label, lost, shot.number));
++    end
++  endtask
++
++  // Cut a shot with a sample reset or bist_mode in its window or in one of its passes
++  task automatic loss_in_shot(bit bist, int point);
++    ibe_shot_plan plan;
++    ibe_channel_model channel_model;
++    ibe_expected_shot shot;
++    realtime at;
++    int started;
++    int dropped;
++    int beats_at_reset;
++    string label;
++
++    // start a shot with three passes on every channel and leave RUN set
++    plan = chain_plan(0);
++    for (int c = 0; c < 4; c++) begin
++      channel_model = plan_model(plan, c, bench_code[0], reset_config());
++      expect_stimulus(channel_model.passes == 3, $sformatf("three passes on channel %0d", c));
++    end
++    started = windows_started;
++    plan_queue.push_back(plan);
++    set_run(1);
++    wait_windows(started + 1);
++    shot = window_shot;
++    label = $sformatf("in %s of shot %0d", loss_points[point], shot.number);
++    if (bist)
++      label = {"bist_mode ", label};
++    else
++      label = {"sample reset ", label};
++
++    // reach the middle of the window or of the pass
++    if (point == LOSS_IN_WINDOW)
++      at = shot.first_time + (WINDOW_WORDS / 2) * sample_period;
++    else
++      at = shot.first_time + (WINDOW_WORDS + 2 + (point - 0.5) * pass_length()) * sample_period;
++    if (at > shot.first_time + (SHOT_CYCLES - 20) * sample_period)
++      fail($sformatf("%s reaches the next shot's start", label));
++    wait_until(at);
++    if (scoreboard.pending() != 1)
++      fail($sformatf("%s: %0d shots open, expected only shot %0d", label, scoreboard.pending(), shot.number));
++    dropped = scoreboard.shots_dropped;
++    beats_at_reset = beats;
++    progress(label);
++    if (bist) begin
++      enter_bist();
++      wait_sample_cycles(LOSS_BIST_CYCLES);
++      leave_bist();
++    end else begin
++      pulse_resets(1, 0, reset_length, 0.0);
++    end
++
++    // RUN is 0 after the reset, so no shot starts for a whole shot period
++    wait_sample_cycles(SHOT_CYCLES + 100);
++    if (windows_started != started + 1)
++      fail($sformatf("%s: %0d shots started after the reset with RUN not set", label,
++                     windows_started - started - 1));
++    check_after_loss(label, 1, beats_at_reset, dropped, 1);
++  endtask
++
++  // Fill the FIFO with two shots while echo_ready is low, then reset one domain
++  task automatic loss_in_fifo(bit sample);
++    ibe_expected_shot last;
++    int started;
++    int held;
++    int dropped;
++    int beats_at_reset;
++    string label;
++
++    // run two shots and stop, with echo_ready low
++    ready_percent = 0;
++    started = windows_started;
++    plan_queue.push_back(chain_plan(0));
++    plan_queue.push_back(chain_plan(1));
++    set_run(1);
++    wait_windows(started + 2);
++    last = window_shot;
++    set_run(0);
++
++    // wait until the last shot is surely in the FIFO
++    wait_until(beat_time(last, 3, 5) + 200.0 * sample_period);
++    held = scoreboard.pending();
++    label = $sformatf("reset with shots %0d and %0d in the FIFO", last.number - 1, last.number);
++    if (sample)
++      label = {"sample ", label};
++    else
++      label = {"link ", label};
++    if (held != 2 || echo_valid !== 1'b1)
++      fail($sformatf("%s: %0d shots open and echo_valid %b, expected 2 and 1", label, held, echo_valid));
++    dropped = scoreboard.shots_dropped;
++    beats_at_reset = beats;
++    progress(label);
++    if (sample) begin
++      pulse_resets(1, 0, reset_length, 0.0);
++    end else begin
++      pulse_resets(0, 1, 0.0, reset_length);
++      void'(scoreboard.lose_queued());
++    end
++
++    // raise echo_ready and see that nothing comes out
++    wait_sample_cycles(20);
++    ready_percent = 100;
++    wait_sample_cycles(400);
++    if (beats != beats_at_reset)
++      fail($sformatf("%s: %0d records came out after echo_ready rose", label, beats - beats_at_reset));
++    check_after_loss(label, held, beats_at_reset, dropped, sample);
++  endtask
++
++  task automatic test_reset_losses();
++    watchdog_ns = 80.0 * SHOT_CYCLES * sample_period;
++    losses_checked = 0;
++    losses_planned = 0;
++    bring_up(reset_length, 16);
++
++    // one exact shot first, whose records give the pass length
++    check_after_loss("first shot", 0, beats, scoreboard.shots_dropped, 0);
++    if (scoreboard.largest_extra == 0)
++      fail("no pass length known from the first shot");
++
++    for (int point = 0; point < 4; point++)
++      loss_in_shot(0, point);
++    for (int point = 0; point < 4; point++)
++      loss_in_shot(1, point);
++    loss_in_fifo(1);
++    loss_in_fifo(0);
++
++    $display("reset_losses: %0d of %0d lost shots checked, none counted", losses_checked, losses_planned);
++    $display("FIGURE losses_checked %0d", losses_checked);
++    if (losses_checked != 12 || losses_planned != 12)
++      fail($sformatf("%0d of %0d lost shots checked, expected 12 of 12", losses_checked, losses_planned));
++  endtask
++
    task automatic test_resets();
      int taken;
      watchdog_ns = 1500000.0;
+diff --git a/tb/reference/runs.txt b/tb/reference/runs.txt
+index a2b5ef6..f8f4ca1 100644
+--- a/tb/reference/runs.txt
++++ b/tb/reference/runs.txt
+@@ -8,6 +8,9 @@ backpressure_1  x       +test=backpressure +seed=1
+ bist_1          x       +test=bist +seed=1
+ edges_1         x       +test=edges +seed=1
+ config_1        x       +test=config +seed=1
++restart_1       x       +test=restart +seed=1
+ resets_1        x       +test=resets +seed=1
+ resets_2        random  +test=resets +seed=2 +verilator+rand+reset+2
++beat_resets_1   x       +test=beat_resets +seed=1
++reset_losses_1  x       +test=reset_losses +seed=1
+ reset_sweep_1   x       +test=reset_sweep +seed=1
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index c72c3b2..290292b 100755
+index c72c3b2..145ac55 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -55,8 +55,10 @@ runs=(
+@@ -55,8 +55,11 @@ runs=(
    "+test=bist"
    "+test=edges"
    "+test=config"
@@ -616,6 +821,7 @@ index c72c3b2..290292b 100755
    "+test=resets"
    "+test=resets +seed=2 +verilator+rand+reset+2"
 +  "+test=beat_resets"
++  "+test=reset_losses"
    "+test=reset_sweep"
  )
  
