@@ -302,3 +302,9 @@ max = 0
 [[goal]]
 figure = "bench_restarts_checked"
 min = 47
+
+# The reset losses of the ECO's test patch: every shot that a reset cuts or empties from the FIFO
+# seen lost and uncounted
+[[goal]]
+figure = "bench_losses_checked"
+min = 12
