@@ -25,7 +25,7 @@ REFERENCE_LOCK = flock $(REFERENCE_BUILD)/run.lock
 
 reference: reference-compare reference-check-cases
 
-# The ten bench runs on each view
+# The bench runs of the run list on each view
 reference-rtl:
 	@mkdir -p $(REFERENCE_BUILD)
 	@echo "reference: RTL"
