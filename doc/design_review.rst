@@ -312,7 +312,8 @@ of the commit that last changed this table.
      - The merger unit bench resets after every beat and in the two cycles
        after the last. Release 1.1 adds a top-level run that asserts each
        reset alone inside a partition's result beats
-     - Merger unit bench, resets in mid-transfer; ``test=beat_resets``
+     - Merger unit bench, resets in mid-transfer; ``test=beat_resets``,
+       which the bench runs within ``test=reset_outcomes``
      - passed
    * - R5-1
      - After the toggle, the first shot after a reset goes to bank 1, and a
@@ -367,5 +368,6 @@ of the commit that last changed this table.
        in the FIFO are lost without a count
      - Low
      - The colliding-requests table states both outcomes
-     - Interface, section Colliding requests
-     - stated; no test checks these uncounted losses
+     - ``test=reset_losses``, which the bench runs within
+       ``test=reset_outcomes``
+     - passed at K = 8 and K = 4

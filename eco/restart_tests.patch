@@ -1,32 +1,30 @@
 diff --git a/designs/ibe_channel.json b/designs/ibe_channel.json
-index 58fdabd..9b53a3f 100644
+index 58fdabd..05ed30d 100644
 --- a/designs/ibe_channel.json
 +++ b/designs/ibe_channel.json
-@@ -81,8 +81,11 @@
+@@ -81,8 +81,10 @@
        "+test=bist",
        "+test=edges",
        "+test=config",
 +      "+test=restart",
        "+test=resets",
        "+test=resets +seed=2",
-+      "+test=beat_resets",
-+      "+test=reset_losses",
++      "+test=reset_outcomes",
        "+test=reset_sweep"
      ]
    },
 diff --git a/designs/ibe_top.json b/designs/ibe_top.json
-index eef2ced..94e8692 100644
+index eef2ced..10debf7 100644
 --- a/designs/ibe_top.json
 +++ b/designs/ibe_top.json
-@@ -85,8 +85,11 @@
+@@ -85,8 +85,10 @@
        "+test=bist",
        "+test=edges",
        "+test=config",
 +      "+test=restart",
        "+test=resets",
        "+test=resets +seed=2",
-+      "+test=beat_resets",
-+      "+test=reset_losses",
++      "+test=reset_outcomes",
        "+test=reset_sweep"
      ]
    },
@@ -207,10 +205,10 @@ index 91ee02c..c0053f7 100644
            current.alive[k] = 1;
        end
 diff --git a/tb/ibe_top_tb.sv b/tb/ibe_top_tb.sv
-index 2c34ed0..dad7a5f 100644
+index 2c34ed0..0341d8e 100644
 --- a/tb/ibe_top_tb.sv
 +++ b/tb/ibe_top_tb.sv
-@@ -809,7 +809,10 @@ module ibe_top_tb;
+@@ -809,7 +809,11 @@ module ibe_top_tb;
        "bist": test_bist();
        "edges": test_edges();
        "config": test_config();
@@ -218,11 +216,12 @@ index 2c34ed0..dad7a5f 100644
        "resets": test_resets();
 +      "beat_resets": test_beat_resets();
 +      "reset_losses": test_reset_losses();
++      "reset_outcomes": test_reset_outcomes();
        "reset_sweep": test_reset_sweep();
        default: begin
          fail($sformatf("unknown test %s", test_name));
 diff --git a/tb/ibe_top_tb_tests.svh b/tb/ibe_top_tb_tests.svh
-index 388463d..98501a4 100644
+index 388463d..f0e1c71 100644
 --- a/tb/ibe_top_tb_tests.svh
 +++ b/tb/ibe_top_tb_tests.svh
 @@ -745,6 +745,282 @@
@@ -508,7 +507,7 @@ index 388463d..98501a4 100644
    // Resets in the middle of traffic
  
    // Wait until the sender offers a data word while cfg_ready is high
-@@ -773,6 +1049,286 @@
+@@ -773,6 +1049,304 @@
      set_run(1);
    endtask
  
@@ -606,6 +605,10 @@ index 388463d..98501a4 100644
 +  task automatic test_beat_resets();
 +    watchdog_ns = 40.0 * SHOT_CYCLES * sample_period;
 +    bring_up(reset_length, 16);
++    beat_reset_cases();
++  endtask
++
++  task automatic beat_reset_cases();
 +    reset_in_beats(1, 3, 2);
 +    reset_in_beats(1, 1, 1);
 +    reset_in_beats(1, 3, 5);
@@ -770,9 +773,23 @@ index 388463d..98501a4 100644
 +
 +  task automatic test_reset_losses();
 +    watchdog_ns = 80.0 * SHOT_CYCLES * sample_period;
++    bring_up(reset_length, 16);
++    reset_loss_cases();
++  endtask
++
++  // Run the reset cases of the result beats and then the losses, with both domains reset
++  // between them, since the sign-off bench holds twelve runs at most
++  task automatic test_reset_outcomes();
++    watchdog_ns = 120.0 * SHOT_CYCLES * sample_period;
++    bring_up(reset_length, 16);
++    beat_reset_cases();
++    bring_up(reset_length, 16);
++    reset_loss_cases();
++  endtask
++
++  task automatic reset_loss_cases();
 +    losses_checked = 0;
 +    losses_planned = 0;
-+    bring_up(reset_length, 16);
 +
 +    // one exact shot first, whose records give the pass length
 +    check_after_loss("first shot", 0, beats, scoreboard.shots_dropped, 0);
@@ -810,18 +827,17 @@ index a2b5ef6..f8f4ca1 100644
 +reset_losses_1  x       +test=reset_losses +seed=1
  reset_sweep_1   x       +test=reset_sweep +seed=1
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index c72c3b2..145ac55 100755
+index c72c3b2..c92ad1f 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -55,8 +55,11 @@ runs=(
+@@ -55,8 +55,10 @@ runs=(
    "+test=bist"
    "+test=edges"
    "+test=config"
 +  "+test=restart"
    "+test=resets"
    "+test=resets +seed=2 +verilator+rand+reset+2"
-+  "+test=beat_resets"
-+  "+test=reset_losses"
++  "+test=reset_outcomes"
    "+test=reset_sweep"
  )
  

@@ -23,8 +23,8 @@ the RTL. It found stale documents, a boundary rule that the specification had
 wrong, and a bench that could not tell the fix from the hazard, and those
 were mended. The model is per shot and models no bank, so it is unchanged.
 
-``eco/restart_tests.patch`` adds two bench runs and makes the bench number
-shots by the sequencer's boundary rule:
+``eco/restart_tests.patch`` adds three bench tests in two runs and makes the
+bench number shots by the sequencer's boundary rule:
 
 - ``test=restart`` clears ``CTRL.RUN`` in the window, in each of three passes
   and in the result beats of shots that take three passes on every channel,
@@ -37,6 +37,22 @@ shots by the sequencer's boundary rule:
 - ``test=beat_resets`` asserts ``sample_rst_n`` alone and ``link_rst_n`` alone
   inside a partition's result beats (design review R4-11), and checks every
   record of the shots after each reset.
+- ``test=reset_losses``, added after the first sign-off runs of release 1.1,
+  checks the losses that design review R5-5 states. A sample reset and
+  ``bist_mode`` each cut a shot in its window and in each of its three
+  passes, and a sample reset and a link reset each empty a FIFO that holds
+  two shots' records while ``echo_ready`` is low. No record of a lost shot
+  may come out, the next shot must be exact, and its ``DROP_COUNT`` must be
+  0. It checks 12 lost shots and prints ``FIGURE losses_checked``, which the
+  ECO's configurations also hold as a goal.
+
+The sign-off bench holds twelve runs at most, so the bench's run list and the
+sign-off configurations run ``test=beat_resets`` and ``test=reset_losses`` as
+one run, ``test=reset_outcomes``, which resets both domains between them.
+Each can still be run alone by its own name.
+
+The test patch also adds ``restart_1``, ``beat_resets_1`` and
+``reset_losses_1`` to the run list of the sky130 comparison.
 
 Test patch alone on release 1.0
 -------------------------------
@@ -76,6 +92,17 @@ passes on both RTLs at both K (11 shots and 176 records checked, one shot
 dropped and counted by the link reset). The restart run simulates 1.12 ms at
 K = 8 and takes 9 to 21 s of the bench's time, depending on the machine's
 load, which is longer than the other runs.
+
+``test=reset_losses`` passes on the changed RTL at K = 8 and K = 4 (13 of 13
+runs each). It failed, as it must, on three scratch copies of the RTL: with
+the FIFO's read side not cleared by a sample reset (records of an unexpected
+shot at the first case), with its write side not cleared by a link reset (10
+of 12 losses checked, the held records came out), and with the merger
+counting the rising edge of the link reset (``DROP_COUNT 1, expected 0`` in
+the link-reset case alone). The copies were not kept.
+``test=reset_outcomes`` passes at K = 8 (22 shots and 352 records checked,
+one shot dropped and counted by the link reset of the beat cases, 12 losses
+checked) in 3.8 s. The bad copies were run with ``test=reset_losses`` alone.
 
 Layout
 ------
