@@ -16,6 +16,7 @@ ibe_channel,synth_cells,32943
 ibe_channel,timed_endpoints,21525
 ibe_channel,wire_length_um,1.5797e+06
 ibe_channel_eco,bench_echo_latency_cycles,1631
+ibe_channel_eco,bench_losses_checked,12
 ibe_channel_eco,bench_pass_cycles,523
 ibe_channel_eco,bench_pass_gap_cycles,12
 ibe_channel_eco,bench_restarts_checked,47
@@ -50,6 +51,7 @@ ibe_top,synth_cells,4250
 ibe_top,timed_endpoints,14018
 ibe_top,wire_length_um,1.28646e+06
 ibe_top_eco,bench_echo_latency_cycles,1631
+ibe_top_eco,bench_losses_checked,12
 ibe_top_eco,bench_pass_cycles,523
 ibe_top_eco,bench_pass_gap_cycles,12
 ibe_top_eco,bench_restarts_checked,47
