@@ -14,23 +14,23 @@ partitions and a top, with a sky130 reference that is only synthesized.
 is not signed off at the top's utilization target (43.1% against 62%), which
 stays open in `signoff/pending`.** Release 1.1 changes the partition by a
 functional ECO on its routed layout, so that `CTRL.RUN` can be restarted at
-any moment, and leaves the top's layout as it was. In a clean clone, the
-sign-off runs with the ECO's configurations gave `SIGNOFF PASS
-ibe_channel_eco` (31 checks) and `SIGNOFF PASS ibe_top_eco` (32 checks), and
-their `--release` runs passed too. The project's own checks passed on the
-ECO's layout (scan flush, reset, the sky130 echo output in 10 of 10 runs, the
-summed IR drop, flat timing, and the top timed from the hand-off views within
-0.6 ps of sign-off). These steps were run one by one, so `make signoff` has
-not yet run through as one command on release 1.1 (runs/release_1_1.rst). The
-design holds 133,200 cells and 18 SRAMs as placed, in a die of
-3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every open item.
+any moment, and leaves the top's layout as it was. `make signoff` ran through
+as one command in a clean clone of commit d134a7f: it rebuilt release 1.0,
+applied the ECO, and gave `SIGNOFF PASS ibe_channel_eco` (31 checks) and
+`SIGNOFF PASS ibe_top_eco` (32 checks), with their `--release` runs passing
+too. The project's own checks passed on the ECO's layout (scan flush, reset,
+the sky130 echo output in 13 of 13 runs, the summed IR drop, flat timing, and
+the top timed from the hand-off views within 0.6 ps of sign-off)
+(runs/release_1_1.rst). The design holds 133,200 cells and 18 SRAMs as placed,
+in a die of 3,292.32 x 2,058.00 um (6.78 mm2). `signoff/pending` lists every
+open item.
 
 ## Releases
 
 | Version | Commit | What changed | Sign-off run |
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `make signoff-1.0` on a clean clone of b85ca50: `SIGNOFF PASS` at both levels, and `--release` runs passed (runs/release_1_0.rst) |
-| 1.1 | 884b739 (records and documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | The steps of `make signoff` on a clean clone with the ECO's configurations: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed (runs/release_1_1.rst) |
+| 1.1 | d134a7f (documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | `make signoff` on a clean clone of d134a7f: `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed, every project check passed (runs/release_1_1.rst) |
 
 ## Targets and results
 
@@ -56,13 +56,14 @@ workload, and "own script" one of the project's checks named in the row.
 | Die | 7 mm2, 1.6:1 | 1,605.60 x 900.00 um, 1.445 mm2 (goal 1.47) | 3,292.32 x 2,058.00 um, 6.776 mm2 | sign-off `goals` |
 | Coverage, lines and branches | 90% each | 98.9%, 97.9% | 99.1%, 98.1% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 70.0% | 93.3%, 85.0% | sign-off `mutants` |
-| sky130 echo output against IHP | bit-identical | | 10 of 10 runs identical | own script `make reference` |
+| sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical (release 1.1) | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
 | Partition clocks against the spine's | at most 0.1 ns | | -0.011 ns slow, +0.003 ns fast in the flow; 0.17 ns slow in flat timing | own scripts `make pnr-clock-balance`, `make flat-timing` |
 | Hand-off views against sign-off | equal worst slack | | within 0.6 ps in every mode | own script `make handoff-check` |
 | Power of the workload, typical corner | | 36.7 mW | 159.0 mW with the partitions | sign-off `power` |
 | Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,943 synthesized, 37,288 placed; release 1.1 32,899 and 37,299 | 4,250 synthesized, 133,189 in both levels | sign-off `size` |
 | Restart sweep, release 1.1 | every restart exact | 47 restarts at K = 8, 48 at K = 4 | | bench `test=restart` |
+| Shots lost to a reset, release 1.1 | lost without a record or count | 12 at K = 8 and K = 4 | | bench `test=reset_outcomes` |
 
 ## Release 1.0
 
@@ -133,13 +134,6 @@ sky130 comparison passed again on it.
   results at least 784 cycles apart, also across a restart, but the hardware
   does not enforce the rule, and the corrupt case is not tested (design
   review R4-9).
-- No test checks that a sample reset during a shot, or either reset while the
-  FIFO holds records, loses those records without a count, as the interface
-  states (design review R5-5).
-- `make signoff` of release 1.1 has not run through as one command. Its
-  steps passed when run one by one (runs/release_1_1.rst).
-- The sky130 comparison's run list does not hold the two new bench runs, so
-  requirement 8 is shown on the final RTL for the ten runs of release 1.0.
 - Mutants that no legal input can show remain at both levels
   (runs/mutants.rst and the sign-off reports).
 - The flow's own timing uses via resistances a tenth of the kit's, because the
@@ -162,7 +156,8 @@ top's ECO stage with its gate (slack, router violations, antennas, supplies
 and the clock balance of the partitions against the spine), holds the placed
 levels to their constraints with the sign-off command's early run and to the
 floorplan plan with the project's own check, proves the last netlists equal
-to the RTL, flushes every scan chain and checks the reset of the routed
+to the RTL (the top's control rule on a copy with the scan data tied, and the
+check case that refuses a moved scan enable), flushes every scan chain and checks the reset of the routed
 netlists, and compares the echo output of the sky130 and IHP netlists. It then
 runs the restart ECO with its gate, its bench runs at K = 8 and K = 4, the
 unit benches, the function checks of the ECO's configurations and the
