@@ -221,10 +221,73 @@ index 2c34ed0..0341d8e 100644
        default: begin
          fail($sformatf("unknown test %s", test_name));
 diff --git a/tb/ibe_top_tb_tests.svh b/tb/ibe_top_tb_tests.svh
-index 388463d..f0e1c71 100644
+index 388463d..a8b3614 100644
 --- a/tb/ibe_top_tb_tests.svh
 +++ b/tb/ibe_top_tb_tests.svh
-@@ -745,6 +745,282 @@
+@@ -660,10 +660,34 @@
+                      2 * SHOT_CYCLES + 1, 2 * SHOT_CYCLES + 50));
+   endtask
+ 
++  // One echo a channel and a ramp that rises by 24 a sample, fast enough for
++  // RISE_MIN 20 and too slow for 28
++  function automatic ibe_shot_plan rise_plan(bit [31:0] code);
++    ibe_shot_plan plan;
++    plan = new("ramps after a RISE_MIN write in the window");
++    for (int c = 0; c < 4; c++) begin
++      plan.add_echo(c, code, 1000 + 100 * c, 34);
++      plan.add_ramp(c, 2800 + 40 * c, 24, 96, 8);
++    end
++    return plan;
++  endfunction
++
++  function automatic bit same_records(ibe_channel_model first, ibe_channel_model second, int channel);
++    for (int r = 0; r < ENTRIES; r++)
++      if (first.record(0, channel, r, 0) != second.record(0, channel, r, 0))
++        return 0;
++    return 1;
++  endfunction
++
+   task automatic test_config();
+     bit [31:0] data[$];
+     int values[12];
+     real offsets[8];
++    ibe_shot_plan plan;
++    ibe_channel_model window_model;
++    ibe_channel_model late_model;
++    model_config_t settings;
++    model_config_t late_settings;
+     watchdog_ns = 1500000.0;
+     bring_up(200.0, 0);
+ 
+@@ -701,6 +725,27 @@
+     write_register(ADDR_GAIN0, 7);
+     expect_gains(7, 22, 13, 14);
+ 
++    // shot 0, ramps that only the window-start RISE_MIN marks
++    plan = rise_plan(bench_code[0]);
++    plan_queue.push_back(plan);
++    settings = settings_now();
++
++    // The passes of shot 0 take the SCORE_MIN written in its window
++    settings.score_min = 4500;
++    late_settings = settings;
++    late_settings.rise_min = 28;
++    for (int c = 0; c < 4; c++) begin
++      window_model = plan_model(plan, c, bench_code[0], settings);
++      late_model = plan_model(plan, c, bench_code[0], late_settings);
++      expect_stimulus(list_has_lag(window_model.result(), 1000 + 100 * c),
++                      $sformatf("an echo at lag %0d", 1000 + 100 * c));
++      expect_stimulus(window_model.mask[0][2800 + 40 * c] && !late_model.mask[0][2800 + 40 * c]
++                      && !same_records(window_model, late_model, c),
++                      $sformatf("a ramp on channel %0d whose records change with RISE_MIN 28", c));
++      progress($sformatf("shot 0 channel %0d: %0d passes with RISE_MIN 20, %0d with 28", c, window_model.passes,
++                         late_model.passes));
++    end
++
+     // write registers during a window and during a pass
+     set_run(1);
+     wait_windows(1);
+@@ -745,6 +790,282 @@
      progress($sformatf("%0d shots with more than one possible setting", scoreboard.ambiguous_shots));
    endtask
  
@@ -507,7 +570,7 @@ index 388463d..f0e1c71 100644
    // Resets in the middle of traffic
  
    // Wait until the sender offers a data word while cfg_ready is high
-@@ -773,6 +1049,304 @@
+@@ -773,6 +1094,304 @@
      set_run(1);
    endtask
  
