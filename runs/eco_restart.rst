@@ -54,6 +54,13 @@ Each can still be run alone by its own name.
 The test patch also adds ``restart_1``, ``beat_resets_1`` and
 ``reset_losses_1`` to the run list of the sky130 comparison.
 
+Last, the patch gives ``test=config``'s shot 0 a ramp on each channel that
+rises by 24 a sample, which the detector flags with RISE_MIN 20 and not with
+28. The run writes RISE_MIN 28 during that window, so the ramp must still be
+erased, and the model's check before the shot makes sure that the two values
+give different records. A detector that takes the write within the window
+gives PASSES 3 in place of 2 in all 16 of shot 0's records (runs/mutants.rst).
+
 Test patch alone on release 1.0
 -------------------------------
 

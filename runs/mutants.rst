@@ -58,6 +58,42 @@ enable inverted                    shot of the same bank starts, which the
                                    real design also forbids
 =================================  ==========================================
 
-The remaining control survivors of the partition (the correlator's tap-last
-compare, a sample bank enable term, and two detector terms) were not worked
-on. The control bar is met.
+Control survivors of release 1.1
+--------------------------------
+
+The sign-off run of release 1.1's partition (``make signoff`` of commit
+d134a7f) left the same six control survivors, the two above and four others.
+The four were read in the patched RTL and judged against the interface and
+the testbench, without simulation. Three cannot be shown at the ports:
+
+=================================  ==========================================
+Mutant                             Why no port shows it
+=================================  ==========================================
+Correlator ``tap_last`` compare    ``flush`` comes only after word 511 of a
+stuck at 1                         pass, when ``fill_count`` has long
+                                   saturated, and no pass starts in that
+                                   cycle, so the compare is always 1 there
+                                   and the mutant is equivalent
+Bank 0 sample enable stuck on      The extra accesses are reads, which change
+                                   only the macro's output register. The
+                                   collar captures it only after a real read,
+                                   which reloads it. A read and a write of one
+                                   bank never meet, since a bank is written
+                                   again two shot periods after its shot
+                                   started, long after its passes end
+Detector ``level_valid`` not       The detector's clock gate stays open while
+reset                              it is 1, so the first edge in reset loads
+                                   0, and every reset holds the partition for
+                                   three edges. Its readers are in reset then
+=================================  ==========================================
+
+The fourth, the detector's ``rise`` register loaded in every cycle but a
+window's first instead of only in the first, can be shown. It makes a
+RISE_MIN write made during a window act within that window, where the
+interface says that it acts from the next one.
+``test=config`` now gives shot 0 a ramp that only RISE_MIN 20 flags, and
+writes RISE_MIN 28 during that window. A scratch copy of the RTL with the
+mutant's change failed the run with PASSES 3 in place of 2 in all 16 of shot
+0's records, and the sign-off run of commit ea97ae4 caught the mutant with
+``test=config``. The partition's control sample went from 14 to 15 of 20
+(75.0%). The top's figures stayed at 93.3% and 85.0%.
