@@ -366,7 +366,7 @@ Clock balance of the routed     -0.011 ns slow, +0.003 ns fast
 top, flow extraction            after the ECO buffer
 ==============================  =================================
 
-Release 1.1 passed the same checks in ``make signoff`` of commit d134a7f, with
+Release 1.1 passed the same checks in ``make signoff`` of commit bccb9d4, with
 the ECO's configurations (31 checks for the partition and 32 for the top) and
 the same figures within 0.1 ns. Its sky130 comparison holds 13 runs, the
 restart and reset tests included, all bit-identical.

@@ -14,14 +14,16 @@ top's utilization target stays open as in release 1.0.
 Runs
 ----
 
-``make signoff`` ran through as one command, exit 0, in two clean clones of
-the project with empty build folders: at commit 93acf76 in 50 minutes 51
-seconds, and at commit d134a7f, which adds ``test=reset_outcomes`` (below), in
-54 minutes 29 seconds, beside a CI run on the same machine. Each run synthesized and laid
-out release 1.0 in about three minutes, found both rebuilt DEFs equal to
-release 1.0's by SHA-256, applied the ECO, signed off both levels with the
-ECO's configurations, ran the project's own checks and the hand-off views in
-the ECO's copy, and ended with the release runs. The run at d134a7f gave::
+``make signoff`` ran through as one command, exit 0, in three clean clones
+of the project with empty build folders: at commit 93acf76 in 50 minutes 51
+seconds, at commit d134a7f, which adds ``test=reset_outcomes`` (below), in
+54 minutes 29 seconds, and at commit bccb9d4, which adds the ramp of
+``test=config`` (runs/mutants.rst), in 50 minutes 49 seconds. The last two ran beside a
+CI run on the same machine. Each run synthesized and laid out release 1.0 in
+about three minutes, found both rebuilt DEFs equal to release 1.0's by
+SHA-256, applied the ECO, signed off both levels with the ECO's
+configurations, ran the project's own checks and the hand-off views in the
+ECO's copy, and ended with the release runs. The run at bccb9d4 gave::
 
   build/pnr/ibe_channel/final.def: OK
   build/pnr/ibe_top/final.def: OK
@@ -43,11 +45,12 @@ Each bad case of the project's checks failed as it must (summed drop, flat
 timing, scan chain and reset, reference, hand-off views). The sky130
 comparison now holds 13 runs, the ten of release 1.0 and ``restart_1``
 (1,056 beats), ``beat_resets_1`` and ``reset_losses_1`` (176 beats each), all
-bit-identical in the IHP netlist, the sky130 netlist and the RTL. The run at
-93acf76 gave the same lines with the ten runs of release 1.0.
+bit-identical in the IHP netlist, the sky130 netlist and the RTL. The runs at
+93acf76 and d134a7f gave the same lines, the first with the ten runs of
+release 1.0.
 
-A clean clone of d134a7f ran ``.ci/run`` with an empty HOME to exit 0 in
-33 minutes, beside the sign-off run above. The equivalence proofs in it
+Clean clones of d134a7f and bccb9d4 ran ``.ci/run`` with an empty HOME to
+exit 0 in 33 and 32 minutes, beside the sign-off runs above. The equivalence proofs in it
 include the top's control rule on the copy with the scan data tied
 (tools/README.rst).
 
@@ -86,7 +89,7 @@ Scan shift, worst check (slow)             +9.96 ns              +14.64 ns
 Static IR drop, worst rail                 0.038%                0.233%; both levels 0.270%
 Power of the workload, typical corner      36.7 mW               159.1 mW
 Lines and branches covered                 98.9%, 97.9%          99.1%, 98.1%
-Mutants caught, all and control            93.3%, 70.0%          93.3%, 85.0%
+Mutants caught, all and control            93.3%, 75.0%          93.3%, 85.0%
 Cells added, removed, moved, resized       195, 184, 0, 0        0, 0, 0, 0
 Restarts checked by ``test=restart``       47 at K = 8           47 at K = 8
 Lost shots checked (``reset_outcomes``)    12 at K = 8           12 at K = 8
@@ -97,7 +100,9 @@ What differed from release 1.0
 
 - The partition has 11 more cells (37,299 placed), and its slacks moved by at
   most 61 ps (scan shift at the slow corner, +10.02 to +9.96 ns).
-- Coverage and mutants are the same as release 1.0's at the partition.
+- Coverage is the same as release 1.0's at the partition, and its control
+  mutants went from 14 to 15 of 20, since ``test=config`` now catches the
+  detector's rise-threshold mutant.
 - The bench has two more runs, ``test=restart`` and ``test=reset_outcomes``
   (the beat resets of design review R4-11 and the reset losses of R5-5), and
   the ECO configurations hold ``bench_restarts_checked`` and

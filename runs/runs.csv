@@ -60,3 +60,5 @@ eco-restart-channel-layout,2026-12-23,ibe_channel,ihp,sign-off checks,0.628,0.00
 eco-restart-top-layout,2026-12-23,ibe_top,ihp,sign-off checks,0.867,0.000,0.077,0,0,132981,311920,"ECO configuration on the release 1.0 top with the ECO's partition views: 22 layout checks passed, frozen 22 of 22 with every kind and layer"
 release-1.1-channel,2026-12-23,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37299,885817,"make signoff on a clean clone of d134a7f, one command, exit 0 in 54 min 29 s: SIGNOFF PASS ibe_channel_eco, 31 checks, and its release run; coverage 98.9% / 97.9%; mutants 93.3% / 70.0%; 12 lost shots checked"
 release-1.1-top,2026-12-23,ibe_top,ihp,sign-off,0.867,0.000,0.077,0,0,132981,311920,"same run: SIGNOFF PASS ibe_top_eco, 32 checks, and its release run; flat +0.615 / +0.074 ns; drop 0.244% / 0.270% over both levels; sky130 echo output 13 of 13 runs identical; 159.1 mW"
+release-1.1-final-channel,2026-12-24,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37299,885817,"make signoff on a clean clone of bccb9d4, one command, exit 0 in 50 min 49 s: SIGNOFF PASS ibe_channel_eco, 31 checks, and its release run; mutants 93.3% / 75.0% with the config run's ramp"
+release-1.1-final-top,2026-12-24,ibe_top,ihp,sign-off,0.867,0.000,0.077,0,0,132981,311920,"same run: SIGNOFF PASS ibe_top_eco, 32 checks, and its release run; flat +0.615 / +0.074 ns; sky130 echo output 13 of 13 runs identical"

@@ -15,7 +15,7 @@ is not signed off at the top's utilization target (43.1% against 62%), which
 stays open in `signoff/pending`.** Release 1.1 changes the partition by a
 functional ECO on its routed layout, so that `CTRL.RUN` can be restarted at
 any moment, and leaves the top's layout as it was. `make signoff` ran through
-as one command in a clean clone of commit d134a7f: it rebuilt release 1.0,
+as one command in a clean clone of commit bccb9d4: it rebuilt release 1.0,
 applied the ECO, and gave `SIGNOFF PASS ibe_channel_eco` (31 checks) and
 `SIGNOFF PASS ibe_top_eco` (32 checks), with their `--release` runs passing
 too. The project's own checks passed on the ECO's layout (scan flush, reset,
@@ -30,7 +30,7 @@ open item.
 | Version | Commit | What changed | Sign-off run |
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `make signoff-1.0` on a clean clone of b85ca50: `SIGNOFF PASS` at both levels, and `--release` runs passed (runs/release_1_0.rst) |
-| 1.1 | d134a7f (documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | `make signoff` on a clean clone of d134a7f: `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed, every project check passed (runs/release_1_1.rst) |
+| 1.1 | bccb9d4 (documents later) | Restart ECO: the window bank toggles at every shot start, and the two-period rule for `CTRL.RUN` is gone (runs/eco_restart.rst) | `make signoff` on a clean clone of bccb9d4: `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed, every project check passed (runs/release_1_1.rst) |
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ workload, and "own script" one of the project's checks named in the row.
 | Shot rate per channel, K = 8 | at least 61.0 kHz | | 61.04 kHz | bench |
 | Die | 7 mm2, 1.6:1 | 1,605.60 x 900.00 um, 1.445 mm2 (goal 1.47) | 3,292.32 x 2,058.00 um, 6.776 mm2 | sign-off `goals` |
 | Coverage, lines and branches | 90% each | 98.9%, 97.9% | 99.1%, 98.1% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 70.0% | 93.3%, 85.0% | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 70.0%; release 1.1 93.3%, 75.0% | 93.3%, 85.0% | sign-off `mutants` |
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical (release 1.1) | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
 | Partition clocks against the spine's | at most 0.1 ns | | -0.011 ns slow, +0.003 ns fast in the flow; 0.17 ns slow in flat timing | own scripts `make pnr-clock-balance`, `make flat-timing` |
@@ -88,7 +88,8 @@ touched nets again. The partition's pins, outline, grid and LEF abstract are
 the release's, and the top is the release's layout with the partition's new
 views. `signoff/ibe_channel_eco.toml` and `signoff/ibe_top_eco.toml` sign
 release 1.1 off with the same limits, a `[frozen]` table against release 1.0
-and the ECO's own goals (cells added and removed, the restart sweep). The
+and the ECO's own goals (cells added and removed, the restart sweep, the
+shots lost to resets). The
 release 1.0 configurations stay for a rebuild of that release.
 
 ## RTL
