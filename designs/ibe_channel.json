@@ -81,8 +81,10 @@
       "+test=bist",
       "+test=edges",
       "+test=config",
+      "+test=restart",
       "+test=resets",
       "+test=resets +seed=2",
+      "+test=reset_outcomes",
       "+test=reset_sweep"
     ]
   },

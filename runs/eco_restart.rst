@@ -174,8 +174,10 @@ The top's layout checks on the ECO's views gave setup +0.867 ns and hold
 stayed after repair, in red, over the routed partition. They lie in a box of
 417 x 206 um beside the input registers.
 
-Not done: the sky130 comparison's run list (``tb/reference/runs.txt``) does
-not hold the two new runs, so requirement 8 is shown on the final RTL for the
-release 1.0 runs only. The ECO adds no spare cells, and the figures above come from runs
-on this machine's build with the ECO's configurations checked one group at a
-time, before the whole runs of runs/release_1_1.rst.
+When this record was written, the sky130 comparison's run list
+(``tb/reference/runs.txt``) did not yet hold the new runs. The test patch then
+added ``restart_1``, ``beat_resets_1`` and ``reset_losses_1``, and the release
+1.1 runs in runs/release_1_1.rst compared all 13 runs, identical in each. The
+ECO adds no spare cells, and the figures above come from runs on this
+machine's build with the ECO's configurations checked one group at a time,
+before the whole runs of runs/release_1_1.rst.

@@ -51,3 +51,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
+
+# Restart sweep and reset losses among the bench runs at K = 8
+[[goal]]
+figure = "bench_restarts_checked"
+min = 47
+
+[[goal]]
+figure = "bench_losses_checked"
+min = 12

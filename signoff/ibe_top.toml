@@ -281,3 +281,12 @@ scheme = "other"
 from = ["u_echo_fifo.u_ram.u_macro"]
 to = ["u_bist_collar.fifo_capture"]
 reason = "in bist the FIFO's port B reads on sample_clk through its BIST clock pin, but the macro's Liberty relates B_DOUT to B_CLK (link_clk) alone; in func the compare register is unused"
+
+# Restart sweep and reset losses among the bench runs at K = 8
+[[goal]]
+figure = "bench_restarts_checked"
+min = 47
+
+[[goal]]
+figure = "bench_losses_checked"
+min = 12

@@ -1,310 +1,0 @@
-# numbat-ibe top level, release 1.1: the release 1.0 layout with the partition's ECO views
-include = "signoff/ibe_top.limits.toml"
-design = "build/eco/ibe_top.json"
-
-[files]
-synth = "build/synth/ihp/top/synth.v"
-def = "build/eco/tree/build/pnr/ibe_top/final.def"
-gds = "build/eco/tree/build/pnr/ibe_top/ibe_top.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ibe_top.sdc"]
-vars = { IBE_KIT = "ihp", IBE_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ibe_top.sdc"]
-vars = { IBE_KIT = "ihp", IBE_MODE = "shift" }
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/ibe_top.sdc"]
-vars = { IBE_KIT = "ihp", IBE_MODE = "bist" }
-
-# Feed points: the west and east ends of every TopMetal2 strap, 2 um inside the die edge.
-# Written by flow/power_sources.py from the placed top.
-[power]
-sources.VDD = [
-  ["TopMetal2", 2.00, 56.00],
-  ["TopMetal2", 3290.32, 56.00],
-  ["TopMetal2", 2.00, 104.00],
-  ["TopMetal2", 3290.32, 104.00],
-  ["TopMetal2", 2.00, 152.00],
-  ["TopMetal2", 3290.32, 152.00],
-  ["TopMetal2", 2.00, 200.00],
-  ["TopMetal2", 3290.32, 200.00],
-  ["TopMetal2", 2.00, 248.00],
-  ["TopMetal2", 3290.32, 248.00],
-  ["TopMetal2", 2.00, 296.00],
-  ["TopMetal2", 3290.32, 296.00],
-  ["TopMetal2", 2.00, 344.00],
-  ["TopMetal2", 3290.32, 344.00],
-  ["TopMetal2", 2.00, 392.00],
-  ["TopMetal2", 3290.32, 392.00],
-  ["TopMetal2", 2.00, 440.00],
-  ["TopMetal2", 3290.32, 440.00],
-  ["TopMetal2", 2.00, 488.00],
-  ["TopMetal2", 3290.32, 488.00],
-  ["TopMetal2", 2.00, 536.00],
-  ["TopMetal2", 3290.32, 536.00],
-  ["TopMetal2", 2.00, 584.00],
-  ["TopMetal2", 3290.32, 584.00],
-  ["TopMetal2", 2.00, 632.00],
-  ["TopMetal2", 3290.32, 632.00],
-  ["TopMetal2", 2.00, 680.00],
-  ["TopMetal2", 3290.32, 680.00],
-  ["TopMetal2", 2.00, 728.00],
-  ["TopMetal2", 3290.32, 728.00],
-  ["TopMetal2", 2.00, 776.00],
-  ["TopMetal2", 3290.32, 776.00],
-  ["TopMetal2", 2.00, 824.00],
-  ["TopMetal2", 3290.32, 824.00],
-  ["TopMetal2", 2.00, 872.00],
-  ["TopMetal2", 3290.32, 872.00],
-  ["TopMetal2", 2.00, 920.00],
-  ["TopMetal2", 3290.32, 920.00],
-  ["TopMetal2", 2.00, 968.00],
-  ["TopMetal2", 3290.32, 968.00],
-  ["TopMetal2", 2.00, 1016.00],
-  ["TopMetal2", 3290.32, 1016.00],
-  ["TopMetal2", 2.00, 1064.00],
-  ["TopMetal2", 3290.32, 1064.00],
-  ["TopMetal2", 2.00, 1112.00],
-  ["TopMetal2", 3290.32, 1112.00],
-  ["TopMetal2", 2.00, 1160.00],
-  ["TopMetal2", 3290.32, 1160.00],
-  ["TopMetal2", 2.00, 1208.00],
-  ["TopMetal2", 3290.32, 1208.00],
-  ["TopMetal2", 2.00, 1256.00],
-  ["TopMetal2", 3290.32, 1256.00],
-  ["TopMetal2", 2.00, 1304.00],
-  ["TopMetal2", 3290.32, 1304.00],
-  ["TopMetal2", 2.00, 1352.00],
-  ["TopMetal2", 3290.32, 1352.00],
-  ["TopMetal2", 2.00, 1400.00],
-  ["TopMetal2", 3290.32, 1400.00],
-  ["TopMetal2", 2.00, 1448.00],
-  ["TopMetal2", 3290.32, 1448.00],
-  ["TopMetal2", 2.00, 1496.00],
-  ["TopMetal2", 3290.32, 1496.00],
-  ["TopMetal2", 2.00, 1544.00],
-  ["TopMetal2", 3290.32, 1544.00],
-  ["TopMetal2", 2.00, 1592.00],
-  ["TopMetal2", 3290.32, 1592.00],
-  ["TopMetal2", 2.00, 1640.00],
-  ["TopMetal2", 3290.32, 1640.00],
-  ["TopMetal2", 2.00, 1688.00],
-  ["TopMetal2", 3290.32, 1688.00],
-  ["TopMetal2", 2.00, 1736.00],
-  ["TopMetal2", 3290.32, 1736.00],
-  ["TopMetal2", 2.00, 1784.00],
-  ["TopMetal2", 3290.32, 1784.00],
-  ["TopMetal2", 2.00, 1832.00],
-  ["TopMetal2", 3290.32, 1832.00],
-  ["TopMetal2", 2.00, 1880.00],
-  ["TopMetal2", 3290.32, 1880.00],
-  ["TopMetal2", 2.00, 1928.00],
-  ["TopMetal2", 3290.32, 1928.00],
-  ["TopMetal2", 2.00, 1976.00],
-  ["TopMetal2", 3290.32, 1976.00],
-  ["TopMetal2", 2.00, 2024.00],
-  ["TopMetal2", 3290.32, 2024.00],
-]
-sources.VSS = [
-  ["TopMetal2", 2.00, 32.00],
-  ["TopMetal2", 3290.32, 32.00],
-  ["TopMetal2", 2.00, 80.00],
-  ["TopMetal2", 3290.32, 80.00],
-  ["TopMetal2", 2.00, 128.00],
-  ["TopMetal2", 3290.32, 128.00],
-  ["TopMetal2", 2.00, 176.00],
-  ["TopMetal2", 3290.32, 176.00],
-  ["TopMetal2", 2.00, 224.00],
-  ["TopMetal2", 3290.32, 224.00],
-  ["TopMetal2", 2.00, 272.00],
-  ["TopMetal2", 3290.32, 272.00],
-  ["TopMetal2", 2.00, 320.00],
-  ["TopMetal2", 3290.32, 320.00],
-  ["TopMetal2", 2.00, 368.00],
-  ["TopMetal2", 3290.32, 368.00],
-  ["TopMetal2", 2.00, 416.00],
-  ["TopMetal2", 3290.32, 416.00],
-  ["TopMetal2", 2.00, 464.00],
-  ["TopMetal2", 3290.32, 464.00],
-  ["TopMetal2", 2.00, 512.00],
-  ["TopMetal2", 3290.32, 512.00],
-  ["TopMetal2", 2.00, 560.00],
-  ["TopMetal2", 3290.32, 560.00],
-  ["TopMetal2", 2.00, 608.00],
-  ["TopMetal2", 3290.32, 608.00],
-  ["TopMetal2", 2.00, 656.00],
-  ["TopMetal2", 3290.32, 656.00],
-  ["TopMetal2", 2.00, 704.00],
-  ["TopMetal2", 3290.32, 704.00],
-  ["TopMetal2", 2.00, 752.00],
-  ["TopMetal2", 3290.32, 752.00],
-  ["TopMetal2", 2.00, 800.00],
-  ["TopMetal2", 3290.32, 800.00],
-  ["TopMetal2", 2.00, 848.00],
-  ["TopMetal2", 3290.32, 848.00],
-  ["TopMetal2", 2.00, 896.00],
-  ["TopMetal2", 3290.32, 896.00],
-  ["TopMetal2", 2.00, 944.00],
-  ["TopMetal2", 3290.32, 944.00],
-  ["TopMetal2", 2.00, 992.00],
-  ["TopMetal2", 3290.32, 992.00],
-  ["TopMetal2", 2.00, 1040.00],
-  ["TopMetal2", 3290.32, 1040.00],
-  ["TopMetal2", 2.00, 1088.00],
-  ["TopMetal2", 3290.32, 1088.00],
-  ["TopMetal2", 2.00, 1136.00],
-  ["TopMetal2", 3290.32, 1136.00],
-  ["TopMetal2", 2.00, 1184.00],
-  ["TopMetal2", 3290.32, 1184.00],
-  ["TopMetal2", 2.00, 1232.00],
-  ["TopMetal2", 3290.32, 1232.00],
-  ["TopMetal2", 2.00, 1280.00],
-  ["TopMetal2", 3290.32, 1280.00],
-  ["TopMetal2", 2.00, 1328.00],
-  ["TopMetal2", 3290.32, 1328.00],
-  ["TopMetal2", 2.00, 1376.00],
-  ["TopMetal2", 3290.32, 1376.00],
-  ["TopMetal2", 2.00, 1424.00],
-  ["TopMetal2", 3290.32, 1424.00],
-  ["TopMetal2", 2.00, 1472.00],
-  ["TopMetal2", 3290.32, 1472.00],
-  ["TopMetal2", 2.00, 1520.00],
-  ["TopMetal2", 3290.32, 1520.00],
-  ["TopMetal2", 2.00, 1568.00],
-  ["TopMetal2", 3290.32, 1568.00],
-  ["TopMetal2", 2.00, 1616.00],
-  ["TopMetal2", 3290.32, 1616.00],
-  ["TopMetal2", 2.00, 1664.00],
-  ["TopMetal2", 3290.32, 1664.00],
-  ["TopMetal2", 2.00, 1712.00],
-  ["TopMetal2", 3290.32, 1712.00],
-  ["TopMetal2", 2.00, 1760.00],
-  ["TopMetal2", 3290.32, 1760.00],
-  ["TopMetal2", 2.00, 1808.00],
-  ["TopMetal2", 3290.32, 1808.00],
-  ["TopMetal2", 2.00, 1856.00],
-  ["TopMetal2", 3290.32, 1856.00],
-  ["TopMetal2", 2.00, 1904.00],
-  ["TopMetal2", 3290.32, 1904.00],
-  ["TopMetal2", 2.00, 1952.00],
-  ["TopMetal2", 3290.32, 1952.00],
-  ["TopMetal2", 2.00, 2000.00],
-  ["TopMetal2", 3290.32, 2000.00],
-]
-
-# Code table and echo FIFO
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Sample and mask banks inside the partitions
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# Channel partition, placed four times
-[[macro]]
-name = "ibe_channel"
-lef = "build/eco/tree/build/pnr/ibe_channel/ibe_channel.lef"
-gds = "build/eco/tree/build/pnr/ibe_channel/ibe_channel.gds"
-lib = { slow = "build/eco/tree/build/pnr/ibe_channel/ibe_channel_slow.lib", typical = "build/eco/tree/build/pnr/ibe_channel/ibe_channel_typ.lib", fast = "build/eco/tree/build/pnr/ibe_channel/ibe_channel_fast.lib" }
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
-
-# Reset pins, bypassed in scan shift
-[[crossing]]
-scheme = "other"
-from = ["sample_rst_n", "link_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in scan shift the reset pins reach the registers straight, held inactive by the tester"
-
-[[crossing]]
-scheme = "reset"
-from = ["sample_rst_n", "link_rst_n"]
-modes = ["func", "bist"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
-
-# Each domain's functional reset seen in the other domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_control.u_sample_function.second", "u_reset_control.u_link_function.second"]
-reason = "the functional reset of each domain is carried into the other through a two-flop synchronizer, so that both sides of every crossing are cleared"
-
-# BIST hold into the link domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist_controller.hold"]
-reason = "the BIST hold of the functional logic is carried into the link domain through a two-flop synchronizer"
-
-# Configuration toggle handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_decoder.request", "u_top_registers.acknowledge"]
-reason = "the request and acknowledge toggles of the configuration handshake each cross through a two-flop synchronizer and one more stage"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_decoder.held_code", "u_config_decoder.held_address", "u_config_decoder.held_data"]
-reason = "the held write is stable from the request toggle until the acknowledge, and the sample side loads it only on a synchronized new request"
-
-# Echo FIFO pointers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_echo_fifo.write_gray", "u_echo_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing at a time, through two-flop synchronizers"
-
-# BIST pins
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_mode", "bist_start"]
-reason = "asynchronous test pins, through a two-flop synchronizer into sample_clk"
-
-# FIFO read data compared in BIST
-[[crossing]]
-scheme = "other"
-from = ["u_echo_fifo.u_ram.u_macro"]
-to = ["u_bist_collar.fifo_capture"]
-reason = "in bist the FIFO's port B reads on sample_clk through its BIST clock pin, but the macro's Liberty relates B_DOUT to B_CLK (link_clk) alone; in func the compare register is unused"
-
-# Against the release 1.0 layout of the top, which the ECO leaves exactly as it was
-[frozen]
-start = "build/pnr/ibe_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# Planned size of the ECO at the top: no cell added or removed
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# The restart sweep of the ECO's test patch, among the bench runs: every restart of its cases
-# checked at K = 8
-[[goal]]
-figure = "bench_restarts_checked"
-min = 47
-
-# The reset losses of the ECO's test patch: every shot that a reset cuts or empties from the FIFO
-# seen lost and uncounted
-[[goal]]
-figure = "bench_losses_checked"
-min = 12
