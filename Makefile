@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff signoff-1.0 clean
+.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
+  handoff handoff-check handoff-check-cases
 
 all: synth pnr
 
@@ -15,7 +16,8 @@ include tools/pnr.mk
 -include tools/reference.mk
 -include tools/flat.mk
 -include tools/units.mk
--include tools/eco.mk
+-include tools/handoff_top.mk
+-include tools/correlation.mk
 
 # Bench, design and lock checks of both levels
 function:
@@ -24,8 +26,10 @@ function:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
+# Top-level bench at K = 8 and at K = 4
 bench:
 	bash tb/run_bench.sh
+	BENCH_BUILD=build/bench_k4 LANES=4 bash tb/run_bench.sh
 
 # Constraints and taps of each placed level
 early: build/pnr/ibe_channel/4_place.def build/pnr/ibe_top/4_place.def
@@ -51,25 +55,29 @@ ir-levels-check-cases:
 	if python3 flow/ir_levels.py $(IR_CASE) build/signoff/ibe_channel; then echo "ir levels passed a bad input"; exit 1; fi
 	echo "ir levels: failed on the bad input as it must"
 
-# Every check of CI, in order, then the ECO of release 1.1 and its checks
-ci: function units synth-ihp pnr early equivalence equivalence-check-cases netlists eco-ci
+# Hand-off views of both levels and their checks
+handoff: handoff-views handoff-top
 
-# Release 1.1: the release 1.0 layouts are rebuilt and shown to be that release's, the ECO is
-# applied, both levels are signed off with the ECO's configurations, and the project's own checks
-# and the hand-off views run on the ECO's layout. The release runs follow.
+handoff-check: handoff-views-check handoff-top-check
+
+handoff-check-cases: handoff-views-check-cases handoff-top-check-cases
+
+# Every check of CI, in order
+ci: function bench units synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-check-cases
+
+# Whole sign-off of every level, the partition first, then the project's own checks across the
+# levels, the flow's timing against sign-off's, and the hand-off views with their checks. The
+# release runs follow.
 signoff: pnr pnr-gds
-	$(MAKE) eco-start-check
-	$(MAKE) eco-signoff
-	$(MAKE) eco-project-checks handoff handoff-check handoff-check-cases
-	$(MAKE) eco-release
-
-# Release 1.0: whole sign-off of every level, the partition first, then the project's own checks
-# across the levels, and the hand-off views timed against the top's sign-off run
-signoff-1.0: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
-	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists handoff-views \
-	  handoff-views-check handoff-views-check-cases
+	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists correlation \
+	  handoff handoff-check handoff-check-cases
+	$(MAKE) release
+
+release:
+	signoff run signoff/ibe_channel.toml --release --out build/signoff/ibe_channel.release
+	signoff run signoff/ibe_top.toml --release --out build/signoff/ibe_top.release
 
 clean:
 	rm -rf build/*

@@ -7,16 +7,16 @@ set stage $::env(STAGE)
 read_db $results/$stage.odb
 read_views $corner
 
-# Time the clock as built from the tree on, so that the view carries the insertion delay
-set ::clock_tree_built [expr {$stage ne "4_place"}]
-read_sdc $::env(SDC)
-source $wire_rc
-if {$stage eq "7_route"} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+# Read the routed stage's extraction ahead of the constraints, as sign-off reads them. The clock
+# is timed as built from the tree on, so that the view carries the insertion delay.
+if {$stage in {7_route 8_antenna}} {
+  read_routed [list $corner] $results/$stage
 } else {
+  set_wire_estimates [list $corner]
   estimate_parasitics -placement
 }
+set ::clock_tree_built [expr {$stage ne "4_place"}]
+read_sdc $::env(SDC)
 
 # Write the timing view of this corner alone
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib

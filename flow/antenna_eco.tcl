@@ -1,13 +1,14 @@
-# Antenna and clock balance ECO on the routed level
+# Antenna, clock balance and timing ECO on the routed level
 
 source flow/settings.tcl
 source flow/utilization.tcl
 set_thread_count $threads
 read_db $results/7_route.odb
 read_corner_views {slow fast}
+read_routed {slow fast} $results/7_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow fast}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -30,36 +31,83 @@ close $file
 puts "antenna eco: [llength $nets] nets to protect"
 
 # Read the skew of each partition's registers against the spine's on the routed level at the slow
-# corner, and count the buffers that bring an early partition into line. The tree builder's
-# estimates of both latencies are too far off to balance them before routing.
+# and fast corners, and count the buffers that bring an early partition into line. A buffer
+# delays the slow corner twice as much as the fast, so the count is the one whose worse corner
+# lies nearest the spine. The tree builder's estimates of both latencies are too far off to
+# balance them before routing.
 set delays {}
 if {$design eq "ibe_top"} {
-  set file [open $results/7_route.clock_balance_slow.txt]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(u_channel\d)\s+slow\s+\S+\s+\S+\s+\S+\s+(-?[0-9.]+)$} $line -> name skew]} {
-      set count [expr {int(round(-$skew / $balance_buffer_delay))}]
-      puts [format "clock eco: %s registers %.3f ns off the spine's, %d buffers" $name $skew [expr {max($count, 0)}]]
-      if {$count > 0} {
-        lappend delays $name $count
+  foreach corner {slow fast} {
+    set file [open $results/7_route.clock_balance_$corner.txt]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp "^(u_channel\\d)\\s+$corner\\s+\\S+\\s+\\S+\\s+\\S+\\s+(-?\[0-9.\]+)\$" $line -> name skew]} {
+        set skews($name,$corner) $skew
       }
     }
+    close $file
   }
-  close $file
+  foreach inst [instances_of ibe_channel] {
+    set name [$inst getName]
+    if {![info exists skews($name,slow)] || ![info exists skews($name,fast)]} {
+      puts "clock eco: no skew of $name at both corners"
+      exit 1
+    }
+    set best 0
+    set best_worst 1e9
+    for {set count 0} {$count <= 4} {incr count} {
+      set slow [expr {$skews($name,slow) + $count * $balance_buffer_delay(slow)}]
+      set fast [expr {$skews($name,fast) + $count * $balance_buffer_delay(fast)}]
+      set worst [expr {max(abs($slow), abs($fast))}]
+      if {$worst < $best_worst - 1e-6} {
+        set best $count
+        set best_worst $worst
+        set binds [expr {abs($slow) >= abs($fast) ? "slow" : "fast"}]
+      }
+    }
+    puts [format "clock eco: %s registers %.3f ns slow and %.3f ns fast off the spine's, %d buffers, %.3f ns expected at the %s corner" \
+      $name $skews($name,slow) $skews($name,fast) $best $best_worst $binds]
+    if {$best > 0} {
+      lappend delays $name $best
+    }
+  }
 }
 
-# Hold every placed cell, so that legalization moves only the new cells
+# Repair setup on the routed wires as extracted. The estimates before routing missed long nets
+# in the spine by up to 0.7 ns, more than the margin kept for them.
 remove_fillers
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+}
+puts "timing eco: [llength $repaired] cells added or resized"
+
+# Hold every other placed cell, so that legalization moves only the new and resized cells
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repaired} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
 
-# Put a second diode against each partition pin of the listed nets, so that the router
-# joins it on the pin's own layer before the wire climbs
-global_route -start_incremental
+# Route the nets of the repaired cells again
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # Delay the clock pin of each early partition by buffers beside it, and route its clock again
 foreach {name count} $delays {
@@ -82,7 +130,8 @@ foreach {name count} $delays {
   }
 }
 
-# Put diodes on the listed nets
+# Put a second diode against each partition pin of the listed nets, so that the router
+# joins it on the pin's own layer before the wire climbs
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set added 0
 foreach net $nets {
@@ -133,23 +182,11 @@ if {[file exists $results/8_antenna.drc.rpt]} {
   close $file
 }
 
-# Report timing at each corner on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
 save_stage 8_antenna
-extract_parasitics -for_timing
-set reports $results/8_antenna
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports.paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.txt
-set wns [worst_slack -max -corner slow]
-set tns [total_negative_slack -max -corner slow]
-set hold_fast [worst_slack -min -corner fast]
-set hold_slow [worst_slack -min -corner slow]
-puts [format "timing: setup %.3f ns (total %.3f ns) slow, hold %.3f ns fast, %.3f ns slow" \
-  $wns $tns $hold_fast $hold_slow]
 puts "route: $violations violations"
+
+# Save the routing figures for the run table
 set figures [design_utilization]
-set file [open $reports.figures.txt w]
-puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_fast_ns %.3f\nhold_slow_ns %.3f\ndrc %d\nutilization_pct %.1f" \
-  $wns $tns $hold_fast $hold_slow $violations [expr {100.0 * [dict get $figures utilization]}]]
+set file [open $results/8_antenna.figures.txt w]
+puts $file [format "drc %d\nutilization_pct %.1f" $violations [expr {100.0 * [dict get $figures utilization]}]]
 close $file

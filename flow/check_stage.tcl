@@ -5,9 +5,13 @@ set stage $::env(STAGE)
 set_thread_count $threads
 read_db $results/$stage.odb
 read_corner_views {slow fast}
+if {$stage in {7_route 8_antenna}} {
+  read_routed {slow fast} $results/$stage
+} else {
+  set_wire_estimates {slow fast}
+}
 set ::clock_tree_built [expr {$stage ni {4_place}}]
 read_sdc $::env(SDC)
-source $wire_rc
 set block [ord::get_db_block]
 
 # Read the misses that signoff/pending accepts for now
@@ -35,10 +39,7 @@ proc gate {ok item detail} {
 }
 
 # Time the stage on its own wires
-if {$stage in {7_route 8_antenna}} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
-} else {
+if {$stage ni {7_route 8_antenna}} {
   estimate_parasitics -placement
 }
 set setup [worst_slack -max -corner slow]

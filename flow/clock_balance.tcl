@@ -4,17 +4,16 @@ source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-read_db $results/$stage.odb
+read_physical
+read_def $results/$stage.def
 read_views $corner
+
+# Time the routed clock wires with the stage's own extraction, which is sign-off's. Placement and
+# global-route estimates put the partitions' registers 0.2 ns late and 0.15 ns early on the same
+# layout, so only the routed layout is judged.
+read_routed [list $corner] $results/$stage
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $wire_rc
-
-# Time the routed clock wires as extracted. Placement and global-route estimates put the
-# partitions' registers 0.2 ns late and 0.15 ns early on the same layout, so only the routed
-# database is judged.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
 set_propagated_clock [all_clocks]
 
 # Read the register latency behind the partition's clock pin from its view of this corner, as a
@@ -47,7 +46,7 @@ proc view_latency {slew} {
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  set master [get_property [get_property $pin instance] ref_name]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match RM_IHPSG13_* $master] || $master eq "ibe_channel"} {
     continue
   }
@@ -65,7 +64,7 @@ set spine [expr {$total / $count}]
 # Compare each partition's registers with the spine's
 set limit $boundary_skew_limit
 set worst 0.0
-set report [open $results/$stage.clock_balance_$corner.txt w]
+set report [open $results/$stage.clock_balance_$corner[expr {[info exists ::env(VIEW)] ? {_case} : {}}].txt w]
 puts $report [format "%-10s %-6s %9s %9s %9s %9s" partition corner entry_ns inside_ns spine_ns skew_ns]
 foreach inst [instances_of ibe_channel] {
   set pin [get_pins [$inst getName]/sample_clk]

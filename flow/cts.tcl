@@ -6,7 +6,7 @@ set_thread_count $threads
 read_db $results/4_place.odb
 read_corner_views {slow fast}
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow fast}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -44,7 +44,7 @@ puts "ports: $port_buffers port buffers held through repair"
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 
 # Repair hold at both corners, with a margin for the SRAM inputs
@@ -86,6 +86,12 @@ foreach inst [$block getInsts] {
 set file [open $reports.figures.txt w]
 puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_fast_ns %.3f\nhold_slow_ns %.3f\ncells %d\ncell_area_um2 %.0f\nutilization_pct %.1f" \
   $wns $tns $hold_fast $hold_slow $cells [dict get $figures cell_area] [expr {100.0 * [dict get $figures utilization]}]]
+foreach clock {sample_clk link_clk} {
+  set latency [register_latency $clock]
+  if {$latency ne ""} {
+    puts $file [format "latency_%s_ns %.3f" $clock $latency]
+  }
+}
 close $file
 
 save_stage 5_cts

@@ -7,7 +7,7 @@ read_db $results/5_cts.odb
 read_corner_views {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow fast}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -26,7 +26,7 @@ global_route -congestion_report_file $results/6_groute.congestion.rpt
 
 # Repair setup and hold on the routed wires, then route the moved cells again
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -64,6 +64,12 @@ foreach inst [$block getInsts] {
 set file [open $reports.figures.txt w]
 puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_fast_ns %.3f\nhold_slow_ns %.3f\ncells %d\ncell_area_um2 %.0f\nutilization_pct %.1f\nantenna_nets %s" \
   $wns $tns $hold_fast $hold_slow $cells [dict get $figures cell_area] [expr {100.0 * [dict get $figures utilization]}] $antenna_nets]
+foreach clock {sample_clk link_clk} {
+  set latency [register_latency $clock]
+  if {$latency ne ""} {
+    puts $file [format "latency_%s_ns %.3f" $clock $latency]
+  }
+}
 close $file
 
 save_stage 6_groute

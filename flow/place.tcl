@@ -6,7 +6,7 @@ set_thread_count $threads
 read_db $results/3_scan.odb
 read_views slow
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow}
 set_dont_use $dont_use
 
 # Build the top's scan enable trunk from the east edge

@@ -5,7 +5,7 @@ set_thread_count $threads
 read_db $results/2_power.odb
 read_views slow
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]

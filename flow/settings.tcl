@@ -26,7 +26,9 @@ set fifo_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set srams(ibe_channel) [list $sample_sram $mask_sram]
 set srams(ibe_top) [list $code_sram $fifo_sram]
 
-# Corners: cell library and SRAM view of each
+# Corners: cell library and SRAM view of each. The cell Liberty is the flow platform's revision,
+# which sign-off reads. The kit's newer revision reads paths up to 0.27 ns slower.
+set cell_library_dir $platform/lib
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(typ) typ_1p20V_25C
 set cell_corner(fast) fast_1p32V_m40C
@@ -37,7 +39,6 @@ set sram_corner(fast) fast_1p32V_m55C
 
 # Cells that repair must leave alone
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set wire_rc $platform/setRC.tcl
 
 # Plan figures
 set target_utilization 0.62
@@ -77,16 +78,22 @@ set partition_keepout 4.0
 set place_density(ibe_channel) 0.70
 set place_density(ibe_top) 0.60
 
-# Clock tree and repair. Hold into IHP's SRAMs needs a margin of about 0.1 ns.
+# Clock tree and repair. Hold into IHP's SRAMs needs a margin of about 0.1 ns. Setup is repaired
+# to a margin before routing, because the estimates read the worst setup 0.16 to 0.49 ns better
+# than the routed extraction.
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.1
+set setup_margin 0.25
+set eco_setup_margin 0.05
 set sram_clock_levels 3
 # A partition's registers may be clocked at most twice the hold uncertainty off the spine's. The
-# routed top's ECO delays an early partition's clock pin by buffers of 0.12 ns each at the slow corner.
+# routed top's ECO delays an early partition's clock pin by buffers that added 0.094 ns at the
+# slow corner and 0.041 ns at the fast, with their wires, on the routed top of release 1.2.
 set boundary_skew_limit 0.1
 set balance_buffer sg13g2_buf_8
-set balance_buffer_delay 0.12
+set balance_buffer_delay(slow) 0.094
+set balance_buffer_delay(fast) 0.041
 
 # Routing layers. The top's long buses share TopMetal2 with its straps.
 set signal_layers(ibe_channel) Metal2-TopMetal1
@@ -146,22 +153,15 @@ proc read_physical {} {
 
 # Read the timing views of one corner
 proc read_views {corner} {
-  global kit srams design cell_corner sram_corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  foreach master $srams($design) {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
-  }
-  if {$design eq "ibe_top"} {
-    read_liberty [partition_lib $corner]
-  }
+  read_corner_views [list $corner]
 }
 
 # Read the timing views of several corners in one session, for repair across them
 proc read_corner_views {corners} {
-  global kit srams design cell_corner sram_corner
+  global kit srams design cell_corner sram_corner cell_library_dir
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner $cell_library_dir/sg13g2_stdcell_$cell_corner($corner).lib
     foreach master $srams($design) {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
     }
@@ -170,6 +170,9 @@ proc read_corner_views {corners} {
     }
   }
 }
+
+# Wire estimates and routed extraction
+source flow/rc.tcl
 
 # Save a stage for the next one and for other tools
 proc save_stage {name} {

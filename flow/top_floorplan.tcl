@@ -9,7 +9,7 @@ read_views slow
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
-source $wire_rc
+set_wire_estimates {slow}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
