@@ -21,6 +21,9 @@ FLAT_GROUPS = spine into out_of inside io_in io_out
 # Boundary paths whose flat and view slack differ by more than this are listed, in ns
 FLAT_AGREEMENT = 0.020
 
+# Largest offset of a partition's mean register clock arrival from the spine's, in ns
+FLAT_BALANCE_LIMIT = 0.100
+
 .PHONY: flat-timing flat-check-cases
 
 # One session for each partition model, mode and corner, one at a time. The partition is either
@@ -134,6 +137,22 @@ define flat_summary
 	    $$1 == "entry" { entry[$$2] = $$3 } \
 	    END { for (level in entry) printf "%-5s %-10s %7.3f %9.3f %9.3f\n", corner, level, entry[level], mean[level], \
 	      mean[level] - entry[level] }' $(1)/netlist_func_$${corner}.txt | sort; \
+	done; \
+	echo; echo "Clock balance: each partition's registers against the spine's, flat, func mode (ns, limit $(FLAT_BALANCE_LIMIT))"; echo; \
+	printf "%-5s %-10s %9s %9s %9s  %s\n" corner partition registers spine offset status; \
+	for corner in $(FLAT_CORNERS); do \
+	  file=$(1)/netlist_func_$${corner}.txt; \
+	  [ -f $$file ] || continue; \
+	  balance=$$(awk -v corner=$$corner -v limit=$(FLAT_BALANCE_LIMIT) \
+	    '$$1 == "latency" && $$2 == "sample_clk" && $$4 == "register" { mean[$$3] = $$7 } \
+	    END { if (!("spine" in mean)) { print "nospine"; exit } \
+	      for (level in mean) if (level ~ /^u_channel/) { offset = mean[level] - mean["spine"]; \
+	        status = (offset > limit || -offset > limit) ? "FAIL" : "ok"; \
+	        printf "%-5s %-10s %9.3f %9.3f %+9.3f  %s\n", corner, level, mean[level], mean["spine"], offset, status; found++ } \
+	      if (!found) print "nopartition" }' $$file | sort); \
+	  case "$$balance" in *nospine*|*nopartition*) fault "$$file: no spine or partition register latency";; esac; \
+	  echo "$$balance"; \
+	  echo "$$balance" | grep -q ' FAIL$$' && fault "$$corner: a partition's registers are off the spine's by more than $(FLAT_BALANCE_LIMIT) ns"; \
 	done; \
 	echo; echo "Failing flat paths (ns)"; echo; \
 	for file in $(1)/netlist_*_*.txt; do \

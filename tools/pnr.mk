@@ -4,6 +4,11 @@ PNR_THREADS := 6
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -exit
 
+# Routed stages are extracted and timed in OpenROAD, as sign-off extracts and times them. On the
+# same partition layout, laypnr's extraction read one net 0.16 ns slower than sign-off's, and its
+# timer read the worst setup 13 ps lower than sign-off on sign-off's own SPEF.
+PNR_TIMING = openroad -threads $(PNR_THREADS) -no_splash -exit
+
 CHANNEL_NETLIST ?= build/synth/ihp/channel/synth.v
 TOP_NETLIST ?= build/synth/ihp/top/synth.v
 CHANNEL_SDC ?= constraints/ibe_channel.sdc
@@ -12,7 +17,7 @@ TOP_SDC ?= constraints/ibe_top.sdc
 CHANNEL_PNR = build/pnr/ibe_channel
 TOP_PNR = build/pnr/ibe_top
 PNR_CORNERS = slow typ fast
-PNR_COMMON = flow/settings.tcl tools/pnr.mk constraints/ihp.sdc
+PNR_COMMON = flow/settings.tcl flow/rc.tcl tools/pnr.mk constraints/ihp.sdc
 
 # The flow reads the SDC in its own mode, with test_mode held at 0 and scan_en free.
 CHANNEL_ENV = DESIGN=ibe_channel NETLIST=$(CHANNEL_NETLIST) SDC=$(CHANNEL_SDC) IBE_KIT=ihp IBE_MODE=flow
@@ -67,7 +72,7 @@ $(CHANNEL_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(CHANNEL_PNR)/3
 # leaks into another's view. The slow session also writes the LEF.
 $(CHANNEL_PNR)/ibe_channel.lef: $(CHANNEL_PNR)/ibe_channel_slow.lib ;
 
-$(CHANNEL_PNR)/ibe_channel_%.lib: flow/abstract.tcl $(CHANNEL_PNR)/$(ABSTRACT_STAGE).odb
+$(CHANNEL_PNR)/ibe_channel_%.lib: flow/abstract.tcl $(CHANNEL_PNR)/$(ABSTRACT_STAGE).odb $(CHANNEL_PNR)/$(ABSTRACT_STAGE).timing.txt
 	env $(CHANNEL_ENV) CORNER=$* STAGE=$(ABSTRACT_STAGE) IBE_VIEWS=1 $(PNR) -log $(CHANNEL_PNR)/abstract_$*.log flow/abstract.tcl
 
 # Top level
@@ -94,18 +99,25 @@ build/pnr/%/6_groute.odb: flow/global_route.tcl flow/partition_diodes.tcl build/
 build/pnr/%/7_route.odb: flow/detail_route.tcl build/pnr/%/6_groute.odb
 	env $(ENV_$*) $(PNR) -log build/pnr/$*/7_route.log flow/detail_route.tcl
 
+# Extraction of a routed stage as sign-off extracts, with its corner copies and timing figures
+build/pnr/%.timing.txt: build/pnr/%.odb flow/routed_timing.tcl flow/rc.tcl
+	env $(ENV_$(*D)) STAGE=$(*F) $(PNR_TIMING) -log build/pnr/$*.timing.log flow/routed_timing.tcl > /dev/null \
+	  || { tail -5 build/pnr/$*.timing.log; exit 1; }
+	grep -h '^timing:\|^clock:' build/pnr/$*.timing.log
+
 # Antenna check of a routed stage in OpenROAD, which counts the partition pins' gates and
 # inner ratios that laypnr's own check leaves out
 build/pnr/%.antenna_nets.txt: build/pnr/%.odb flow/antenna_check.tcl
 	env DESIGN=$(*D) STAGE=$(*F) $(PNR_ANTENNA) -log build/pnr/$(*D)/$(*F).antenna.log flow/antenna_check.tcl
 
 # Clock balance of the routed top before its ECO, which delays the clock of an early partition
-$(TOP_PNR)/7_route.clock_balance_slow.txt: $(TOP_PNR)/7_route.odb flow/clock_balance.tcl $(CHANNEL_ABSTRACT)
-	env $(TOP_ENV) STAGE=7_route CORNER=slow REPORT_ONLY=1 $(PNR) -log $(TOP_PNR)/7_route.clock_balance.log flow/clock_balance.tcl
+$(TOP_PNR)/7_route.clock_balance_%.txt: $(TOP_PNR)/7_route.timing.txt flow/clock_balance.tcl $(CHANNEL_ABSTRACT)
+	env $(TOP_ENV) STAGE=7_route CORNER=$* REPORT_ONLY=1 $(PNR_TIMING) -log $(TOP_PNR)/7_route.clock_balance_$*.log flow/clock_balance.tcl
 
 # Antenna and clock balance ECO on the routed top: a diode against each partition pin of the nets
 # listed, and buffers in front of each early partition's clock pin
-$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt $(TOP_PNR)/7_route.clock_balance_slow.txt
+$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt $(TOP_PNR)/7_route.clock_balance_slow.txt \
+  $(TOP_PNR)/7_route.clock_balance_fast.txt
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/8_antenna.log flow/antenna_eco.tcl
 
 # Wires across each cut through the top's spine, by what they carry
@@ -118,15 +130,16 @@ build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
 
 # Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
 # less what signoff/pending lists
-pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt pnr-clock-balance
+pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt pnr-clock-balance \
+  $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt $(TOP_PNR)/$(TOP_LAST).timing.txt
 	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
 	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
 
 # Clock balance of the routed top against each partition's view, at the slow and fast corners
 .PHONY: pnr-clock-balance
-pnr-clock-balance: $(TOP_PNR)/$(TOP_LAST).odb $(CHANNEL_ABSTRACT)
+pnr-clock-balance: $(TOP_PNR)/$(TOP_LAST).timing.txt $(CHANNEL_ABSTRACT)
 	for corner in slow fast; do \
-	  env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=$$corner $(PNR) -log $(TOP_PNR)/clock_balance_$$corner.log \
+	  env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=$$corner $(PNR_TIMING) -log $(TOP_PNR)/clock_balance_$$corner.log \
 	    flow/clock_balance.tcl > /dev/null || { tail -3 $(TOP_PNR)/clock_balance_$$corner.log; exit 1; }; \
 	  cat $(TOP_PNR)/$(TOP_LAST).clock_balance_$$corner.txt; \
 	done
@@ -147,7 +160,7 @@ pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
 
 # The check must fail on each bad input in tests/cases, on the item that the case names
 CHECK_CASES = build/pnr/check_cases
-pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).odb
+pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/floorplan_mask_unflipped.sed $(CHANNEL_PNR)/4_place.def > $(CHECK_CASES)/mask_unflipped.def
 	if env DESIGN=ibe_channel DEF=$(CHECK_CASES)/mask_unflipped.def $(PNR) flow/check_floorplan.tcl \
@@ -157,7 +170,7 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).odb
 	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
 	sed -f tests/cases/clock_balance_late_view.sed $(CHANNEL_PNR)/ibe_channel_slow.lib > $(CHECK_CASES)/late_view.lib
-	if env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=slow VIEW=$(CHECK_CASES)/late_view.lib $(PNR) flow/clock_balance.tcl \
+	if env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=slow VIEW=$(CHECK_CASES)/late_view.lib $(PNR_TIMING) flow/clock_balance.tcl \
 	    > $(CHECK_CASES)/late_view.log 2>&1; then echo "clock balance passed a bad input"; exit 1; fi
 	grep "clock balance: a partition's registers are" $(CHECK_CASES)/late_view.log
 	@echo "check cases: the check failed on every bad input"
