@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
+.PHONY: all ci bench bench-k4 units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
   handoff handoff-check handoff-check-cases
 
 all: synth pnr
@@ -26,9 +26,11 @@ function:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
-# Top-level bench at K = 8 and at K = 4
 bench:
 	bash tb/run_bench.sh
+
+# The bench at K = 4, which the sign-off runs leave out
+bench-k4:
 	BENCH_BUILD=build/bench_k4 LANES=4 bash tb/run_bench.sh
 
 # Constraints and taps of each placed level
@@ -63,7 +65,7 @@ handoff-check: handoff-views-check handoff-top-check
 handoff-check-cases: handoff-views-check-cases handoff-top-check-cases
 
 # Every check of CI, in order
-ci: function bench units synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-check-cases
+ci: function bench-k4 units synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-ci
 
 # Whole sign-off of every level, the partition first, then the project's own checks across the
 # levels, the flow's timing against sign-off's, and the hand-off views with their checks. The

@@ -29,9 +29,13 @@ IHP constraints      ``LEVEL_ihp_MODE_CORNER.sdc``     each mode and corner
 sky130 constraints   ``LEVEL_sky130_MODE.sdc``         each mode
 Partition abstract   ``ibe_channel.lef``               none
 Partition timing     ``ibe_channel_CORNER.lib``        slow, typ, fast
+Block abstract       ``ibe_top.lef``                   none
+Block timing         ``ibe_top_MODE_CORNER.lib``       each mode at slow and
+                                                       fast, func at typ
+Scan chains          ``ibe_top_scan_chains.tsv``       none
 ===================  ================================  ====================
 
-The manifest lists all 40 files with their size, SHA-256 and source file, the
+The manifest lists every file with their size, SHA-256 and source file, the
 commit of the checkout and the sign-off run of the level. Before you use an
 IHP view, check that its sign-off column gives ``PASS`` for this layout. The
 sky130 views have no sign-off run, because that build is only the
@@ -43,11 +47,19 @@ instantiates ``ibe_channel`` four times. Each SPEF comes from one nominal
 extraction with the kit's rules, with the capacitance scaled by 1.12 for the
 slow corner and 0.88 for the fast, as sign-off extracts.
 
-No LEF or Liberty view of ``ibe_top`` itself is delivered, and no scan
-description file. You take the outline, pins and supply straps from the
-top's GDS. You time the block from its netlist and SPEF with the partition's
-Liberty views, as the views check does, or flat with the partition's netlist
-and SPEF.
+``ibe_top.lef`` is the block's abstract for your floorplan and router. It
+gives the die outline, every signal pin with its layer and shape as in the
+GDS, ``VDD`` and ``VSS`` as pins on the TopMetal2 straps, and obstructions on
+every layer that the block uses, open only at the pins. Each Liberty model
+``ibe_top_MODE_CORNER.lib`` carries the port timing against ``sample_clk``
+and ``link_clk``, the pin capacitances, and the clock pins with their
+latencies as min and max clock tree paths. The models' delay arcs carry no
+on-chip variation, so time them with the derates of the hand-off SDC of the
+same mode and corner. ``ibe_top_scan_chains.tsv`` lists each of the 20 chains
+with its ``scan_in`` and ``scan_out`` bit, its length, its clock and edge, and
+the partition chain that it passes through. You can also time the block from
+its netlist and SPEF with the partition's Liberty views, as the views check
+does, or flat with the partition's netlist and SPEF.
 
 Outline, orientation and pin sides
 ----------------------------------
@@ -91,10 +103,10 @@ end on the east edge.
 The block uses every routing layer. The cells' rails are on Metal1, the
 partitions route signals on Metal2 to TopMetal1, and the top routes Metal2 to
 TopMetal2, which it shares with its supply straps. The SRAMs block Metal1 to
-Metal4. Route none of the chip's wires over the block on any layer, and give
-your router a blockage of the whole outline on every layer, because no LEF of
-the top carries one. Your only connections to the block are its Metal3 pins
-and the ends of its TopMetal2 straps.
+Metal4. Route none of the chip's wires over the block on any layer. The
+obstructions of ``ibe_top.lef`` keep your router off it. Your only
+connections to the block are its Metal3 pins and the ends of its TopMetal2
+straps.
 
 Supply hook-up
 --------------

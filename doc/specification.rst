@@ -602,17 +602,59 @@ Clocks
 balanced trunk, with taps to each partition's clock pin and to the spine
 logic. Each partition builds its own tree, and the top taps a partition's
 clock pin earlier by that partition's insertion delay, as the partition's
-timing view gives it (its max_clock_tree_path). The estimates before routing
-are too far off to balance the two levels, so the routed top is judged: a
-partition whose registers are clocked more than about 0.06 ns before the
-spine's gets a buffer in front of its clock pin in the top's ECO stage, and
-the layout gate allows 0.1 ns at the slow and fast corners. The SRAM clock pins
-are taken early from the tree, and their address and write paths absorb that
-skew. ``link_clk`` has a small tree at the east end. Every net, clock nets
-included, has a fanout of at most 8.
+timing view gives it (its max_clock_tree_path). ``link_clk`` has a small tree
+at the east end. Every net, clock nets included, has a fanout of at most 8.
+
+A partition's registers must be clocked within 0.1 ns of the spine's, which
+is twice the hold uncertainty, at the slow and the fast corner. The figure is
+the mean clock arrival at the partition's registers less the mean at the
+spine's registers, each midway between early and late, in func mode. The
+estimates before routing are too far off to balance the two levels, so the
+routed top is judged on the extraction that sign-off uses, and its ECO stage
+puts buffers in front of an early partition's clock pin. One buffer there
+adds about 0.094 ns at the slow corner and 0.041 ns at the fast, so a
+partition that is early at the slow corner and late at the fast cannot be
+brought to zero at both. The ECO takes the buffer count whose worse corner
+lies nearest the spine. The stage times the top flat, with each partition
+copy as the partition's routed netlist and extraction, so that its figure is
+the one that flat timing gives. On the routed top, ``u_channel0`` and
+``u_channel2`` were 0.21 ns early at the slow corner and 0.07 ns early at the
+fast, and took two buffers each. ``u_channel1`` and ``u_channel3`` were
+0.15 ns early at the slow corner and on time at the fast, and took one each.
+Every partition is then within 0.04 ns of the spine at the slow corner and
+0.05 ns at the fast. The slow corner binds, because a partition's tree and
+the spine's differ most there and a buffer buys only half as much delay at
+the fast corner. Flat timing then checks the figure at both corners and
+fails above 0.1 ns.
+
+The SRAM clock pins are taken early from the tree, and their address and
+write paths absorb that skew.
 
 Clock gates are ``ibe_clock_gate`` wrappers, one per enable group, with their
 test enable on ``scan_en``.
+
+Timing closure
+--------------
+
+Every layout stage takes its wire resistance and capacitance from the kit:
+the resistance of each routing layer from the technology LEF or the
+extraction rules, whichever is higher, its capacitance from the extraction
+rules for a wire of minimum width with a neighbour on the next track at one
+side, and each cut's resistance from the LEF. The slow corner scales the
+capacitance by 1.12 and the fast by 0.88, as sign-off does. Every routed
+stage is extracted and timed as sign-off extracts and times it, with the same
+cell Liberty, and its worst slack must agree with sign-off's within 10 ps.
+
+Before routing the estimates read the worst setup better than the routed
+extraction does. On the partition the placement estimate after the tree gave
++0.345 ns and the global-route estimate +0.266 ns, against +0.232 ns routed.
+On the top the global-route estimate missed one path of the BIST collar, with
+three long nets in the spine, by 0.72 ns. The flow therefore repairs setup to
+a margin of 0.25 ns before routing, about 3% of the sample period, and repairs
+what the routed extraction still shows on the top's routed layout, to a
+margin of 0.05 ns, in its ECO stage. The clock latency estimates lie within
+0.1 ns of the routed figure at both levels. Hold is repaired with a margin of
+0.1 ns, which IHP's SRAM inputs need.
 
 Test
 ----

@@ -53,6 +53,11 @@ foreach level {ibe_channel ibe_top} {
   }
 }
 lappend views [list ibe_channel/ibe_channel.lef ibe_channel abstract ihp - build/pnr/ibe_channel/ibe_channel.lef]
+lappend views [list ibe_top/ibe_top.lef ibe_top abstract ihp - build/pnr/ibe_top/final.def]
+lappend views [list ibe_top/ibe_top_scan_chains.tsv ibe_top scan_chains ihp - build/pnr/ibe_top/final.def]
+foreach view {func_slow func_typ func_fast shift_slow shift_fast bist_slow bist_fast} {
+  lappend views [list ibe_top/ibe_top_$view.lib ibe_top liberty ihp [string map {_ { }} $view] build/pnr/ibe_top/final.def]
+}
 foreach corner {slow typ fast} {
   lappend views [list ibe_channel/ibe_channel_$corner.lib ibe_channel liberty ihp $corner \
     build/pnr/ibe_channel/ibe_channel_$corner.lib]
@@ -91,6 +96,7 @@ if {[llength $faults]} {
   exit 1
 }
 set file [open $handoff/manifest.tsv.part w]
+puts $file "# numbat-ibe release $::env(RELEASE), commit $commit ($describe)"
 puts $file [join {file level view kit corner_or_mode bytes sha256 made_from made_from_sha256 commit describe signoff} \t]
 puts $file [join $rows \n]
 close $file

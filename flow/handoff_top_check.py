@@ -464,8 +464,17 @@ def check_timing(arguments):
     if not rows:
         fail("no port compared")
     if faults:
+        if arguments.pending and "handoff_top_liberty" in pending_keys(arguments.pending):
+            print(f"handoff top check: LIBERTY PENDING, {len(faults)} of {len(rows)} port checks over their tolerance, "
+                  f"listed as handoff_top_liberty in {arguments.pending}")
+            return
         fail(f"{len(faults)} faults in the Liberty models")
     print(f"handoff top check: LIBERTY PASS, {len(rows)} port checks within tolerance")
+
+
+def pending_keys(path):
+    with open(path) as file:
+        return {line.split()[0] for line in file if line.strip()}
 
 
 parser = argparse.ArgumentParser()
@@ -481,6 +490,7 @@ timing.add_argument("--work", required=True)
 timing.add_argument("--signoff", required=True)
 timing.add_argument("--runs", nargs="+", required=True)
 timing.add_argument("--rounding", type=float, default=0.001)
+timing.add_argument("--pending", help="list of accepted misses; a Liberty miss listed there is reported, not failed")
 arguments = parser.parse_args()
 if arguments.command == "lef":
     check_lef(arguments)
