@@ -9,7 +9,7 @@ CORRELATION_STAGE_ibe_top = $(TOP_LAST)
 CORRELATION_RUN_ibe_channel ?= build/signoff/ibe_channel
 CORRELATION_RUN_ibe_top ?= build/signoff/ibe_top
 
-.PHONY: correlation correlation-channel correlation-top correlation-check-cases
+.PHONY: correlation correlation-channel correlation-top correlation-check-cases correlation-ci
 
 correlation: correlation-channel correlation-top
 
@@ -50,3 +50,8 @@ correlation-check-cases:
 	  echo "correlation check cases: the comparison passed a bad input"; exit 1; fi
 	grep -m3 '^FAIL' $(CORRELATION_CASE)/summary.txt
 	@echo "correlation check cases: the comparison failed on the bad input as it must"
+
+# CI's share: the partition against a sign-off run of its slack alone, then the bad case
+correlation-ci: $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt
+	signoff run signoff/ibe_channel.toml --only slack --out build/signoff/ibe_channel.slack
+	$(MAKE) correlation-channel correlation-check-cases CORRELATION_RUN_ibe_channel=build/signoff/ibe_channel.slack

@@ -21,8 +21,11 @@ FLAT_GROUPS = spine into out_of inside io_in io_out
 # Boundary paths whose flat and view slack differ by more than this are listed, in ns
 FLAT_AGREEMENT = 0.020
 
-# Largest offset of a partition's mean register clock arrival from the spine's, in ns
+# Largest offset of a partition's mean register clock arrival from the spine's, in ns, and the
+# largest difference from the routed top's own clock balance figure
 FLAT_BALANCE_LIMIT = 0.100
+FLAT_STAGE_AGREEMENT = 0.020
+FLAT_STAGE_BALANCE ?= build/pnr/ibe_top/8_antenna.clock_balance
 
 .PHONY: flat-timing flat-check-cases
 
@@ -153,6 +156,13 @@ define flat_summary
 	  case "$$balance" in *nospine*|*nopartition*) fault "$$file: no spine or partition register latency";; esac; \
 	  echo "$$balance"; \
 	  echo "$$balance" | grep -q ' FAIL$$' && fault "$$corner: a partition's registers are off the spine's by more than $(FLAT_BALANCE_LIMIT) ns"; \
+	  stage=$(FLAT_STAGE_BALANCE)_$$corner.txt; \
+	  if [ ! -f $$stage ]; then fault "$$stage: missing"; continue; fi; \
+	  agreement=$$(echo "$$balance" | awk -v limit=$(FLAT_STAGE_AGREEMENT) 'NR == FNR { if ($$1 ~ /^u_channel/) stage[$$1] = $$6; next } \
+	    { gap = $$5 - stage[$$2]; status = (gap > limit || -gap > limit || !($$2 in stage)) ? "FAIL" : "ok"; \
+	      printf "%-5s %-10s flat %+7.3f  layout stage %+7.3f  difference %+7.3f  %s\n", $$1, $$2, $$5, stage[$$2], gap, status }' $$stage -); \
+	  echo "$$agreement"; \
+	  echo "$$agreement" | grep -q ' FAIL$$' && fault "$$corner: flat and the layout stage's clock balance differ by more than $(FLAT_STAGE_AGREEMENT) ns"; \
 	done; \
 	echo; echo "Failing flat paths (ns)"; echo; \
 	for file in $(1)/netlist_*_*.txt; do \
@@ -180,10 +190,10 @@ flat-timing: $(FLAT_SCRIPTS)
 flat-summary:
 	$(call flat_summary,$(FLAT_FOLDER))
 
-# The gate must fail on each bad input: a sample clock tightened past the layout, and a
-# top run without parasitics
+# The gate must fail on each bad input: a sample clock tightened past the layout, a top run
+# without parasitics, and a partition whose registers are clocked early
 FLAT_CASES = $(FLAT)/cases
-flat-check-cases: $(FLAT_SCRIPTS) tests/cases/flat_sample_clock_tight.sdc
+flat-check-cases: $(FLAT_SCRIPTS) tests/cases/flat_sample_clock_tight.sdc tests/cases/flat_partition_clock_early.sed
 	@rm -rf $(FLAT_CASES)
 	$(call flat_sessions,$(FLAT_CASES)/tight,tests/cases/flat_sample_clock_tight.sdc,netlist,func,slow)
 	@if $(MAKE) --no-print-directory flat-summary FLAT_FOLDER=$(FLAT_CASES)/tight FLAT_MODELS=netlist \
@@ -197,4 +207,12 @@ flat-check-cases: $(FLAT_SCRIPTS) tests/cases/flat_sample_clock_tight.sdc
 	    $(FLAT_PNR) -log $(FLAT_CASES)/missing.log flow/flat_timing.tcl > /dev/null 2>&1; then \
 	  echo "flat check cases: a session ran without the top's parasitics"; exit 1; fi
 	grep "missing input .*no_spef/parasitics" $(FLAT_CASES)/missing.log
+	@rm -rf $(FLAT_CASES)/early && mkdir -p $(FLAT_CASES)/early
+	cp $(FLAT)/*_*_*.txt $(FLAT_CASES)/early/
+	sed -f tests/cases/flat_partition_clock_early.sed $(FLAT)/netlist_func_slow.txt > $(FLAT_CASES)/early/netlist_func_slow.txt
+	@! cmp -s $(FLAT)/netlist_func_slow.txt $(FLAT_CASES)/early/netlist_func_slow.txt \
+	  || { echo "flat check cases: flat_partition_clock_early.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-summary FLAT_FOLDER=$(FLAT_CASES)/early > $(FLAT_CASES)/early.log 2>&1; then \
+	  echo "flat check cases: the gate passed a partition clocked early"; exit 1; fi
+	grep "FAIL  slow: a partition's registers are off the spine's" $(FLAT_CASES)/early.log
 	@echo "flat check cases: the gate failed on every bad input"

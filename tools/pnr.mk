@@ -111,8 +111,9 @@ build/pnr/%.antenna_nets.txt: build/pnr/%.odb flow/antenna_check.tcl
 	env DESIGN=$(*D) STAGE=$(*F) $(PNR_ANTENNA) -log build/pnr/$(*D)/$(*F).antenna.log flow/antenna_check.tcl
 
 # Clock balance of the routed top before its ECO, which delays the clock of an early partition
-$(TOP_PNR)/7_route.clock_balance_%.txt: $(TOP_PNR)/7_route.timing.txt flow/clock_balance.tcl $(CHANNEL_ABSTRACT)
-	env $(TOP_ENV) STAGE=7_route CORNER=$* REPORT_ONLY=1 $(PNR_TIMING) -log $(TOP_PNR)/7_route.clock_balance_$*.log flow/clock_balance.tcl
+$(TOP_PNR)/7_route.clock_balance_%.txt: $(TOP_PNR)/7_route.timing.txt flow/clock_balance.tcl $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt
+	env $(TOP_ENV) STAGE=7_route CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=$* REPORT_ONLY=1 $(PNR) \
+	  -log $(TOP_PNR)/7_route.clock_balance_$*.log flow/clock_balance.tcl > /dev/null
 
 # Antenna and clock balance ECO on the routed top: a diode against each partition pin of the nets
 # listed, and buffers in front of each early partition's clock pin
@@ -137,9 +138,9 @@ pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST)
 
 # Clock balance of the routed top against each partition's view, at the slow and fast corners
 .PHONY: pnr-clock-balance
-pnr-clock-balance: $(TOP_PNR)/$(TOP_LAST).timing.txt $(CHANNEL_ABSTRACT)
+pnr-clock-balance: $(TOP_PNR)/$(TOP_LAST).timing.txt $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt
 	for corner in slow fast; do \
-	  env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=$$corner $(PNR_TIMING) -log $(TOP_PNR)/clock_balance_$$corner.log \
+	  env $(TOP_ENV) STAGE=$(TOP_LAST) CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=$$corner $(PNR) -log $(TOP_PNR)/clock_balance_$$corner.log \
 	    flow/clock_balance.tcl > /dev/null || { tail -3 $(TOP_PNR)/clock_balance_$$corner.log; exit 1; }; \
 	  cat $(TOP_PNR)/$(TOP_LAST).clock_balance_$$corner.txt; \
 	done
@@ -169,16 +170,18 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
 	if env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def SETTINGS=tests/cases/floorplan_top_layer.tcl \
 	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
-	sed -f tests/cases/clock_balance_late_view.sed $(CHANNEL_PNR)/ibe_channel_slow.lib > $(CHECK_CASES)/late_view.lib
-	if env $(TOP_ENV) STAGE=$(TOP_LAST) CORNER=slow VIEW=$(CHECK_CASES)/late_view.lib $(PNR_TIMING) flow/clock_balance.tcl \
-	    > $(CHECK_CASES)/late_view.log 2>&1; then echo "clock balance passed a bad input"; exit 1; fi
-	grep "clock balance: a partition's registers are" $(CHECK_CASES)/late_view.log
+	sed -f tests/cases/clock_balance_slow_root.sed $(CHANNEL_PNR)/$(CHANNEL_LAST).v > $(CHECK_CASES)/slow_root.v
+	! cmp -s $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(CHECK_CASES)/slow_root.v
+	if env $(TOP_ENV) STAGE=$(TOP_LAST) CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=slow CHANNEL_NETLIST=$(CHECK_CASES)/slow_root.v \
+	    $(PNR) flow/clock_balance.tcl > $(CHECK_CASES)/slow_root.log 2>&1; then echo "clock balance passed a bad input"; exit 1; fi
+	grep "clock balance: a partition's registers are" $(CHECK_CASES)/slow_root.log
 	@echo "check cases: the check failed on every bad input"
 
 # Hand-off views of both levels: GDS, the partition's LEF and Liberty, the netlists of both kits,
 # SPEF of each corner and the constraints of every mode for both kits, with a manifest that names
 # the layout and sign-off run of each file
 HANDOFF = build/handoff
+RELEASE = 1.2
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_MODES = func shift bist
 HANDOFF_SDC_ibe_channel = $(CHANNEL_SDC)
@@ -188,7 +191,8 @@ HANDOFF_SKY130_ibe_top = build/synth/sky130/channel/synth.v build/synth/sky130/t
 # Folder of the cell Liberty files: the platform's, which sign-off reads
 HANDOFF_CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_RUNS = $(wildcard build/signoff/ibe_channel/report.json build/signoff/ibe_top/report.json)
-HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl $(PNR_COMMON) constraints/sky130.sdc \
+HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl flow/handoff_top.tcl flow/handoff_top_lef.py flow/scan_table.tcl \
+  $(PNR_COMMON) constraints/sky130.sdc \
   $(CHANNEL_SDC) $(TOP_SDC) $(CHANNEL_PNR)/final.def $(TOP_PNR)/final.def \
   $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds $(CHANNEL_ABSTRACT) \
   $(HANDOFF_SKY130_ibe_top) $(HANDOFF_RUNS)
@@ -239,7 +243,10 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_INPUTS)
 	cp $(TOP_PNR)/ibe_top.gds $(HANDOFF)/ibe_top/
 	cp build/synth/sky130/channel/synth.v $(HANDOFF)/ibe_channel/ibe_channel_sky130.v
 	cp build/synth/sky130/top/synth.v $(HANDOFF)/ibe_top/ibe_top_sky130.v
-	tclsh flow/handoff_manifest.tcl $(HANDOFF)
+	touch $(HANDOFF)/views.stamp
+	$(MAKE) --no-print-directory handoff-top
+	rm $(HANDOFF)/views.stamp
+	env RELEASE=$(RELEASE) tclsh flow/handoff_manifest.tcl $(HANDOFF)
 
 # Timing of the top from the hand-off views alone, each mode at the slow and fast corners, one
 # corner a session, against the sign-off run of the top
