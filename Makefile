@@ -58,7 +58,7 @@ ir-levels-check-cases:
 	echo "ir levels: failed on the bad input as it must"
 
 # Hand-off views of both levels and their checks
-handoff: handoff-views handoff-top
+handoff: handoff-views
 
 handoff-check: handoff-views-check handoff-top-check
 

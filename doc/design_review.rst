@@ -250,13 +250,15 @@ of the commit that last changed this table.
      - The top's tree clocked the partitions' registers about 0.22 ns before
        the spine's at the slow corner, and flat hold stood at +0.058 ns
      - Medium
-     - The routed top is judged against each partition's view, whose
-       max_clock_tree_path gives its registers' latency, and its ECO delays
-       the clock pin of an early partition by buffers. Estimates before
-       routing put the same partitions 0.2 ns late and 0.15 ns early
-     - ``make pnr-clock-balance`` (limit 0.1 ns at slow and fast); the clocks
-       section of ``make flat-timing`` in every mode
-     - open: the flow passes it (-0.011 ns slow, +0.003 ns fast), but flat timing with sign-off's parasitics shows 0.17 ns at slow, against 0.22 ns before
+     - The routed top is timed flat on sign-off's extraction, with each
+       partition copy as the partition's routed netlist, and its ECO delays
+       the clock pin of an early partition by the buffer count that suits
+       both corners. Estimates before routing put the same partitions 0.2 ns
+       late and 0.15 ns early
+     - ``make pnr-clock-balance`` (limit 0.1 ns at slow and fast); the clock
+       balance of ``make flat-timing``, which fails above 0.1 ns or 20 ps off
+       the stage's figure, and failed at 0.170 ns on release 1.1
+     - passed in release 1.2: -0.039 to -0.026 ns at slow, +0.005 to +0.044 ns at fast, flat and in the flow alike (runs/correlation_1_2.rst)
    * - R4-6
      - Equivalence ran with the control rule off at both levels, for a
        reason that was wrong: the kit has a set flop, the scan flop

@@ -6,8 +6,8 @@ contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block contains 133,189 cells and 18 SRAMs as placed (sign-off run of
-the top, commit b85ca50). Its function is given in the specification, and its
+edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.2's
+sign-off run of the top, runs/release_1_2.rst). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
 depend on the layout name the run that gave them.
 
@@ -65,11 +65,11 @@ Outline, orientation and pin sides
 ----------------------------------
 
 ============================  ====================================================
-Region                        Size (run ``pnr-spine-203-top``)
+Region                        Size (release 1.2)
 ============================  ====================================================
-Die                           3,292.32 x 2,058.00 um, 6.776 mm2
-Core                          from (25.44, 26.46) to (3,266.88, 2,029.86) um
-Partition                     1,605.60 x 900.00 um (run ``pnr-spine-203-channel``)
+Die                           3,295.20 x 2,059.68 um, 6.787 mm2
+Core                          from (25.44, 26.46) to (3,269.76, 2,029.86) um
+Partition                     1,607.04 x 900.00 um
 ============================  ====================================================
 
 The die is a 1.6:1 rectangle within 7 mm2.
@@ -91,10 +91,10 @@ East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            1
 The pins of each edge lie in a band that reaches 200 um beyond the spine on
 either side. The west pins span 887.04 to 1,169.28 um above the south edge
 and the east pins 726.60 to 1,329.72 um, with ``sample_clk`` at (0.36,
-1,017.24) um and ``link_clk`` at (3,291.96, 1,067.64) um (run
-``pnr-spine-203-top``). The pin placer orders the pins within a band for wire
+1,017.24) um and ``link_clk`` at (3,294.84, 1,072.68) um (release 1.2). The
+pin placer orders the pins within a band for wire
 length, and the order can change with every layout, so take the positions
-from the GDS of the release that you integrate.
+from ``ibe_top.lef`` or the GDS of the release that you integrate.
 
 Place the block in orientation R0, as delivered. Every check was made in that
 orientation only, and a mirror about the vertical axis would put the front
@@ -131,8 +131,8 @@ strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
 133 mA of the sustained workload, to cover data with more activity than the
-testbench's. The workload draws 159.0 mW at 1.2 V at the typical corner
-(sign-off run of the top, commit b85ca50).
+testbench's. The workload draws 161.9 mW at 1.2 V at the typical corner
+(release 1.2's sign-off run of the top).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
@@ -141,14 +141,14 @@ before the strap ends adds to it and must come from the chip's budget.
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
 ===========================  ==============  ===========================  =======================
-Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.038%
-Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.206%, VSS 0.233%
-Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.244%, VSS 0.270%
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.030%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.199%, VSS 0.234%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.229%, VSS 0.262%
 Chip grid to the strap ends  the chip's own  not analysed                 none
 ===========================  ==============  ===========================  =======================
 
 The measured figures come from the sign-off runs of both levels at commit
-b85ca50 and their sum by ``make ir-levels``, at the workload's current. The
+1.2 and their sum by ``make ir-levels``, at the workload's current. The
 specification calculates about 0.3% for the top's straps at that current.
 
 Clocks and resets
@@ -164,9 +164,11 @@ Clock           Edge  func and bist      Scan shift
 Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
 two clocks need no phase or frequency relation, and every path between them
 passes a synchronizer. The block builds its own clock trees. The mean
-clock arrival at its port registers is 2.228 ns on ``sample_clk`` and
-0.928 ns on ``link_clk`` at the slow corner, and 0.929 ns and 0.394 ns at the
-fast (sign-off run of the top, commit b85ca50). Your tree must allow for these
+clock arrival at its port registers is 1.931 ns on ``sample_clk`` and
+0.630 ns on ``link_clk`` at the slow corner, and 0.797 ns and 0.296 ns at the
+fast (release 1.2's sign-off run of the top). The Liberty models carry the
+same latencies as clock tree paths. The partitions' registers are clocked
+within 0.04 ns of the spine's at both corners. Your tree must allow for these
 latencies, because the port budgets count from them.
 
 Both resets are active low. They are asserted asynchronously and released
@@ -257,8 +259,8 @@ Bits        Owner                         Clock       Flops in each chain
 19          top                           link_clk    424
 ==========  ============================  ==========  ====================
 
-The lengths come from the scan flush of the routed netlists in ``make
-signoff`` of commit b85ca50. The longest chain takes 756 shift cycles,
+The lengths come from the scan flush of the routed netlists in release
+1.2's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
 30.2 us at 25 MHz. Each chain ends on a flop without a reset, so
 ``scan_out`` is unknown in functional mode, and you must not use it there.
 The constraints have no capture mode, and no test patterns or fault coverage
@@ -309,7 +311,7 @@ description gives in full.
 - You can clear and set ``CTRL.RUN`` at any moment. A restart numbers shots
   from 0 again, and every shot that started before it is sent whole. Release
   1.0 needed the bit to stay clear for two shot periods, 4,096 sample cycles
-  (32.8 us) at K = 8, before it was set again. Release 1.1 removes that rule
+  (32.8 us) at K = 8, before it was set again. Release 1.1 removed that rule
   (record Restart ECO).
 - The receiver may hold ``echo_ready`` low. The FIFO holds eight shots, and
   later shots are dropped and counted in the next records sent.
@@ -340,21 +342,20 @@ What was checked
 ----------------
 
 The whole sign-off run passed at both levels, 30 checks for the partition and
-31 for the top (sign-off runs of the partition and the top in ``make signoff``
-of commit b85ca50, layout of commit ab055e3).
+31 for the top (release 1.2's ``make signoff``, runs/release_1_2.rst).
 
 =========  ===================================  =================================
 Group      Checks                               Result at the top
 =========  ===================================  =================================
 Function   lock, design, bench, coverage,       lines 99.1%, branches 98.1%,
            mutants, gatesim                     mutants 93.3%
-Netlist    size, equiv, rtl, structure,         133,189 cells in both levels
+Netlist    size, equiv, rtl, structure,         132,981 cells in both levels
            crossings
 Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
            antenna, drc, lvs                    0 antenna nets
-Power      power, ir                            159.0 mW, drop 0.233%
-Timing     corners, parasitics, slack, clocks,  setup +0.865 ns, hold +0.077 ns,
-           electrical, sdc, constrained,        port skew 0.197 ns
+Power      power, ir                            161.9 mW, drop 0.234%
+Timing     corners, parasitics, slack, clocks,  setup +0.377 ns, hold +0.118 ns,
+           electrical, sdc, constrained,        port skew 0.109 ns
            exceptions
 Targets    levels, goals                        passed
 =========  ===================================  =================================
@@ -365,28 +366,28 @@ ran in the same ``make signoff``.
 ==============================  =================================
 Check                           Result
 ==============================  =================================
-Flat timing across the levels   setup +0.615 ns at slow, hold
-                                +0.073 ns at fast, every mode met
-Static drop of both levels      VDD 0.244%, VSS 0.270% of 3%
+Flat timing across the levels   setup +0.231 ns at slow, hold
+                                +0.084 ns at fast, every mode met
+Partitions' clocks against the  -0.039 to -0.025 ns at slow,
+spine's, flat                   +0.005 to +0.044 ns at fast
+Static drop of both levels      VDD 0.229%, VSS 0.262% of 3%
 Scan flush                      20 of 20 chains
 Reset from an unknown state     every control output known after
                                 reset
-sky130 echo output against IHP  10 of 10 runs bit-identical
-Hand-off views timed            within 0.6 ps of sign-off in every
+sky130 echo output against IHP  13 of 13 runs bit-identical
+Hand-off views timed            within 0.4 ps of sign-off in every
                                 mode at slow and fast
-Clock balance of the routed     -0.011 ns slow, +0.003 ns fast
-top, flow extraction            after the ECO buffer
+Block LEF against the GDS       outline and 436 pins equal
+Block Liberty models            182 of 5,964 port checks over
+                                their tolerance, the worst 24 ps
+Flow's routed timing            within 0.1 ps of sign-off at both
+                                levels
 ==============================  =================================
 
-Release 1.1 passed the same checks in ``make signoff`` of commit bccb9d4, with
-the ECO's configurations (31 checks for the partition and 32 for the top) and
-the same figures within 0.1 ns. Its sky130 comparison holds 13 runs, the
-restart and reset tests included, all bit-identical.
-
-Flat timing with sign-off's parasitics still shows the partitions' registers
-0.17 ns before the spine's at the slow corner and 0.06 ns at the fast corner,
-because the flow's extraction behind the clock balance check uses lower via
-resistances. Every flat path meets timing.
+The block's Liberty models differ most at the long configuration and scan
+nets, which a model holds as one lumped capacitance at its pin. Where you
+need sign-off's own figures at a port, time the block from its netlist and
+SPEF with the partition's views (runs/handoff.rst).
 
 These figures are estimates:
 
@@ -441,15 +442,24 @@ adds the largest to the 1 ps.
 ======  ======  ================  ================  ===============  =========
 Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
 ======  ======  ================  ================  ===============  =========
-func    slow    +0.865381         +0.573 ps         0                1.573 ps
-func    fast    +1.991731         +0.514 ps         0                1.514 ps
-shift   slow    +14.643341        -0.071 ps         0                1.573 ps
-shift   fast    +17.167586        +0.010 ps         0                1.514 ps
+func    slow    +0.376650         0                 0                2.035 ps
+func    fast    +2.031223         +0.422 ps         -0.381 ps        1.422 ps
+shift   slow    +14.496551        -0.195 ps         0                2.035 ps
+shift   fast    +17.249848        +0.098 ps         -0.381 ps        1.422 ps
 ======  ======  ================  ================  ===============  =========
 
-These are the figures of ``make signoff`` of commit b85ca50, and bist gave
-the same figures as func. The setup differences are the shift between two
-reference registers.
-``make handoff-check-cases`` times func at the slow corner with an SDC
-stripped of its derates, and the check failed on it as it must, with setup
-0.229 ns and hold 0.068 ns away from sign-off.
+These are the figures of release 1.2's ``make signoff``, and bist gave the
+same figures as func. The differences are the shift between two reference
+registers. ``make handoff-check-cases`` times func at the slow corner with an
+SDC stripped of its derates, and the check failed on it as it must, with
+setup 0.375 ns and hold 0.078 ns away from sign-off.
+
+The same target checks the block's own views. The LEF's outline and each
+pin's name, layer and shapes must equal the GDS's. Each Liberty model, placed
+alone in a wrapper with the hand-off SDC's port budgets and derates, must
+give each port's slack within a tolerance of measured terms of sign-off's
+run: rounding, the reference register, the arrival at the model's clock and
+data pins against the routed nets, the two timers and the table
+interpolation (runs/handoff.rst). The scan chain table must trace every chain
+port to port. The check cases move a pin in the LEF, slow down an arc of a
+model and cut a chain, and each comparison failed on its case as it must.

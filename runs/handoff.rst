@@ -131,6 +131,91 @@ setup +0.257 ns and hold +0.065 ns away from sign-off. A top SPEF cut short
 by hand gave 6,166 loaded nets without parasitics and failed too, but that
 case is not kept.
 
+The block's own views
+---------------------
+
+Release 1.2 adds a LEF abstract of ``ibe_top``, a Liberty model for each mode
+at the slow and fast corners and func at typical, and a scan chain table.
+``make handoff-check`` checks them too, and ``make handoff-check-cases``
+shows that each comparison fails on its bad input. These figures come from
+the release 1.2 layout at commit e947f00, with the top's sign-off run of the
+same layout.
+
+The LEF's outline and all 436 pins (434 signal pins on Metal3, and ``VDD``
+and ``VSS`` on the 84 TopMetal2 straps) equal the GDS's pin shapes and
+labels. The router's own abstract gave the supplies correctly but blocked
+each layer as one rectangle over the whole die, pins included, so the
+obstructions are rebuilt with an opening round each pin of its layer's
+minimum spacing. The moved-pin case
+(``tests/cases/handoff_lef_moved_pin.sed``) failed with ``FAIL pin
+echo_data[0] differs``.
+
+The scan chain table traces all 20 chains through the routed netlist, port
+to port: chains 0 to 15 run through one partition chain each (756, 756, 756
+and 753 flops), chains 16 to 18 on ``sample_clk`` hold 419, 419 and 418
+flops of the top, and chain 19 on ``link_clk`` 424. None has a lockup latch,
+and every flop is clocked on the rising edge. A top DEF whose ``scan_in[16]``
+net has lost its first load (``tests/cases/handoff_scan_chain_broken.sed``)
+made the tracer fail with ``FAIL chain 16: 0 next elements``.
+
+Each Liberty model is written by the router's timer from the hand-off SDC
+without its driving cell, with the hand-off SPEF of its corner. Its delay
+arcs carry no derates, so the check times a model with the SDC's derates, as
+a user must. A model sits alone in a wrapper netlist with the hand-off SDC's
+port budgets. Those budgets count from an inner register that the model does
+not have, so the check converts them with that register's clock arrival,
+measured on the routed top. Each port's slack is then compared with the
+top's sign-off run at that port. Four ports bounded by
+``set_max_delay -ignore_clock_latency`` (``bist_mode``, ``bist_start`` and the
+two resets) are held out, because no model arc can carry such a bound.
+
+The tolerance of each port is the sum of these terms, each measured:
+
+======================  ==========================================================  ============
+Term                    How it is measured                                          Largest
+======================  ==========================================================  ============
+Rounding                1 ps                                                        1 ps
+Reference register      clock arrival at the SDC's reference register against       1.0 ps
+                        sign-off's
+Clock pin               clock arrival at the model's clock pin against the cells    5.5 ps
+                        of the routed clock net
+Input pin               data arrival at the model's pin against the cells of its    20 ps
+                        routed net
+Timer (inputs)          the router's timer against sign-off's on the same           12 ps
+                        netlist, SPEF and SDC
+Interpolation           linear table lookup against a quadratic through the
+                        nearest three points, at each port's slew and load          3.4 ps
+======================  ==========================================================  ============
+
+The timer term covers ``echo_ready`` in shift mode, where ``test_mode`` holds
+one input of a gate constant and the router's timer leaves out the slew of
+the disabled arc (0.26 ns against sign-off's 0.15 ns at that gate's output),
+which moved the hold check by 38 ps on release 1.1's layout and by 12 ps on
+this one.
+
+With these terms 5,782 of the 5,964 port checks pass and 182, at 51 ports,
+do not (``handoff_top_liberty`` in ``signoff/pending``):
+
+======  ======  ======  ==========  =========  ================
+Mode    Corner  Check   Worst diff  Tolerance  Port
+======  ======  ======  ==========  =========  ================
+func    slow    setup   -23.6 ps    15.4 ps    ``cfg_data[17]``
+func    slow    hold    +7.9 ps     7.9 ps     ``fe_gain1[3]``
+func    typ     setup   -21.5 ps    11.6 ps    ``cfg_data[17]``
+func    fast    setup   -19.3 ps    9.8 ps     ``cfg_data[17]``
+func    fast    hold    +15.6 ps    11.3 ps    ``cfg_data[17]``
+shift   slow    hold    +7.9 ps     7.9 ps     ``fe_gain1[3]``
+======  ======  ======  ==========  =========  ================
+
+shift and bist give the func figures otherwise. The worst inputs are the
+long configuration nets from the east edge, which a model holds as one
+lumped capacitance at its pin, so that the driving cell sees the whole net
+at once and the model reads them slow. The outputs over their tolerance
+(the scan outputs and the front-end gain outputs among them) differ by a few
+ps more than rounding and interpolation allow, and their cause is not found.
+A changed arc (``tests/cases/handoff_lib_changed_arc.sed``, ``echo_valid``
+1 ns slower) failed by +0.897 ns in hold, as it must.
+
 Not checked
 -----------
 

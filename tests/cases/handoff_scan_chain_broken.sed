@@ -1,3 +1,2 @@
-# Move one BIST flop's scan input onto the net of another chain's flop
-/^    - _00001_ (/ s/ ( u_bist_controller\.second\$_DFFE_PP0P_ SCD )//
-/^    - net1315 (/ s/ + USE SIGNAL$/ ( u_bist_controller.second$_DFFE_PP0P_ SCD ) + USE SIGNAL/
+# Cut chain 16 at its scan input: the port's net loses its first load
+/^    - scan_in\[16\] ( PIN scan_in\[16\] )/ s/\(( PIN scan_in\[16\] )\) ( [^)]* )/\1/
