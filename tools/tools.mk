@@ -1,6 +1,6 @@
 # Tools that the build needs
 
-TOOLS_NEEDED := gatesyn laypnr poppy eqcheck signoff openroad verilator klayout tclsh bc flock
+TOOLS_NEEDED := gatesyn laypnr poppy eqcheck signoff openroad sta verilator klayout tclsh bc flock
 
 .PHONY: tools-check
 
