@@ -237,8 +237,8 @@ Release 1.0 took the bank from the lowest bit of the shot number. A restart,
 which numbers from 0 again, could then write an even last shot's bank, with
 its code and shot number, while that shot's third pass still read it, and the
 interface of that release asked for two shot periods between clearing and
-setting ``CTRL.RUN``. Release 1.1 makes the bank a toggle of its own, as a
-functional ECO of the routed partition (Release 1.1 in the README).
+setting ``CTRL.RUN``. Since release 1.1 the bank is a toggle of its own,
+which changes at every shot start.
 
 The mask bank is single-port. From pass 2 on, the pass reads a mask word in one
 cycle and writes it back, updated, in another, and these alternate with the
@@ -670,3 +670,16 @@ domain, and none ends on the first stage of a synchronizer. In ``test_mode``
 the reset synchronizers are bypassed, and the reset that each domain carries
 into the other is held inactive, so each domain is reset from its own pin
 alone.
+
+Views of the block
+------------------
+
+The block is handed off with views of its own beside those of its levels: a
+LEF abstract of ``ibe_top`` with the die outline, every signal pin as in the
+GDS, ``VDD`` and ``VSS`` on the TopMetal2 straps and obstructions on every
+layer but at the pins, a Liberty model for each mode at the slow and fast
+corners and func at typical, written on sign-off's extraction, and a table of
+the 20 scan chains with their ports, lengths, clocks and partition chains.
+The LEF must equal the GDS, the scan table must trace every chain, and each
+model's port timing must lie within a tolerance of measured terms of the
+top's sign-off run. The integration guide says how to use them.

@@ -138,7 +138,7 @@ Release 1.2 adds a LEF abstract of ``ibe_top``, a Liberty model for each mode
 at the slow and fast corners and func at typical, and a scan chain table.
 ``make handoff-check`` checks them too, and ``make handoff-check-cases``
 shows that each comparison fails on its bad input. These figures come from
-the release 1.2 layout at commit e947f00, with the top's sign-off run of the
+the release 1.2 layout of commit 77f1a19, with the top's sign-off run of the
 same layout.
 
 The LEF's outline and all 436 pins (434 signal pins on Metal3, and ``VDD``

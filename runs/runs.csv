@@ -62,3 +62,11 @@ release-1.1-channel,2026-12-23,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37
 release-1.1-top,2026-12-23,ibe_top,ihp,sign-off,0.867,0.000,0.077,0,0,132981,311920,"same run: SIGNOFF PASS ibe_top_eco, 32 checks, and its release run; flat +0.615 / +0.074 ns; drop 0.244% / 0.270% over both levels; sky130 echo output 13 of 13 runs identical; 159.1 mW"
 release-1.1-final-channel,2026-12-24,ibe_channel,ihp,sign-off,0.628,0.000,0.101,0,0,37299,885817,"make signoff on a clean clone of bccb9d4, one command, exit 0 in 50 min 49 s: SIGNOFF PASS ibe_channel_eco, 31 checks, and its release run; mutants 93.3% / 75.0% with the config run's ramp"
 release-1.1-final-top,2026-12-24,ibe_top,ihp,sign-off,0.867,0.000,0.077,0,0,132981,311920,"same run: SIGNOFF PASS ibe_top_eco, 32 checks, and its release run; flat +0.615 / +0.074 ns; sky130 echo output 13 of 13 runs identical"
+correlation-1.1-channel,2026-12-24,ibe_channel,ihp,routed timing,0.519,0.000,0.069,,,,,"release 1.1's partition timed as its flow timed routed stages (flow/correlation_1_1.tcl) against its sign-off run at bccb9d4: worst setup 109.5 ps and hold 67.5 ps off at slow, 74 of the 100 worst setup endpoints in both lists, 284 ps at one endpoint; FAIL"
+correlation-1.1-top,2026-12-24,ibe_top,ihp,routed timing,1.011,0.000,0.084,,,,,"release 1.1's top timed the same way: worst setup 143.6 ps off at slow and 118.7 ps in shift at fast, 95 of 100 endpoints in both lists, 190 ps at one endpoint; FAIL"
+flat-balance-1.1,2026-12-24,ibe_top,ihp,flat timing,,,,,,,,"make flat-summary on the flat figures and clock balance of release 1.1's make signoff at bccb9d4: partitions 0.147 to 0.170 ns before the spine at slow, 0.159 ns off the stage's own figure; FLAT TIMING FAIL as it must"
+pnr-1.2-neighbours,2026-12-24,ibe_top,ihp,routed,-0.510,-17.302,0.106,0,0,,,"first release 1.2 layout, layer capacitance with neighbours on both sides: trees 10 and 16 levels deep, partition insertion 0.4 ns longer, partitions 0.16 ns late at the top; discarded"
+pnr-1.2-channel,2026-12-24,ibe_channel,ihp,routed,0.232,0.000,0.084,0,0,37844,535270,"release 1.2 layout, e947f00: estimates +0.345 (placement) and +0.266 (global route) against +0.232 extracted; 62.6% utilization; correlation with sign-off 0.0 ps in every mode and corner"
+pnr-1.2-top,2026-12-24,ibe_top,ihp,routed,0.292,0.000,0.118,0,0,8647,168719,"release 1.2 layout, e947f00: global-route estimate +0.249 against -0.474 extracted before the ECO stage, which resized 3 cells and added 6 clock buffers (2, 1, 2, 1); partitions -0.039 to -0.025 ns slow, +0.005 to +0.044 ns fast, flat and stage within 1 ps; correlation 0.1 ps or less"
+release-1.2-channel,2026-12-24,ibe_channel,ihp,sign-off,0.232,0.000,0.084,0,0,37844,535270,"make signoff on a clean clone of 77f1a19, one command, exit 0 in 65 min 49 s: SIGNOFF PASS ibe_channel, 30 checks, and its release run; coverage 98.9% / 97.9%; mutants 93.3% / 75.0%; correlation 0.1 ps or less"
+release-1.2-top,2026-12-24,ibe_top,ihp,sign-off,0.377,0.000,0.118,0,0,8647,168719,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.231 / +0.084 ns; partitions -0.039 to +0.044 ns off the spine; drop 0.229% / 0.262% over both levels; sky130 echo output 13 of 13 identical; hand-off within 0.4 ps; Liberty models pending (182 of 5,964 port checks)"

@@ -19,7 +19,7 @@ every routed stage is extracted and timed as sign-off does and agrees with
 sign-off within 10 ps, the partitions' registers meet the spine's clock
 within 0.1 ns at both corners, and the block has its own LEF abstract,
 Liberty models and scan chain table (runs/correlation_1_2.rst,
-runs/release_1_2.rst). Both levels gave `SIGNOFF PASS` on the release 1.2 layout, 29 checks for the partition and 30 for the top, with every project check passing except the top Liberty models' own check, which is listed as pending. The design holds 132,981 cells and 18 SRAMs as placed,
+runs/release_1_2.rst). `make signoff` ran through as one command in a clean clone of commit 77f1a19 and gave `SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks), with their `--release` runs passing too. Every project check passed (scan flush, reset, the sky130 echo output in 13 of 13 runs, the summed IR drop, flat timing with the clock balance, the correlation with sign-off, and the hand-off views within 0.4 ps), except the top Liberty models' own check, which is listed as pending. The design holds 132,981 cells and 18 SRAMs as placed,
 in a die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open item.
 
 ## Releases
@@ -31,12 +31,12 @@ commit, with an empty build folder.
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `git checkout 451669c && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed (runs/release_1_0.rst) |
 | 1.1 | bccb9d4 (documents to 509c1e8) | Restart ECO on the release 1.0 layout: the window bank toggles at every shot start (runs/eco_restart.rst) | `git checkout bccb9d4 && make signoff`: release 1.0 rebuilt, the ECO applied, `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed (runs/release_1_1.rst) |
-| 1.2 | e947f00 (layout) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `make signoff`: `SIGNOFF PASS` at both levels on the layout of e947f00; the clean one-command run is recorded in runs/release_1_2.rst (runs/release_1_2.rst) |
+| 1.2 | 77f1a19 (documents later) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `make signoff` on a clean clone of 77f1a19: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
 
 ## Targets and results
 
 The figures are those of release 1.2's sign-off runs (runs/release_1_2.rst)
-at commit e947f00 (layout). "Bench" is the top-level testbench's sustained workload,
+at commit 77f1a19. "Bench" is the top-level testbench's sustained workload,
 and "own script" one of the project's checks named in the row.
 
 | Target | Limit | Partition | Top | Source |
