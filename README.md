@@ -10,17 +10,24 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 ![Top level routed, release 1.2, with the spine's signals](runs/pnr_1_2_top.png)
 
-**Status: release 1.2, a new layout of both levels from a flow that times
-with sign-off's parasitics. The design is not signed off at the top's
-utilization target (43.4% against 62%), which stays open in
-`signoff/pending`, and the top's Liberty models miss their own check at some
-ports (below).** Every layout stage now takes its wire figures from the kit,
-every routed stage is extracted and timed as sign-off does and agrees with
-sign-off within 10 ps, the partitions' registers meet the spine's clock
-within 0.1 ns at both corners, and the block has its own LEF abstract,
-Liberty models and scan chain table (runs/correlation_1_2.rst,
-runs/release_1_2.rst). `make signoff` ran through as one command in a clean clone of commit 77f1a19 and gave `SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks), with their `--release` runs passing too. Every project check passed (scan flush, reset, the sky130 echo output in 13 of 13 runs, the summed IR drop, flat timing with the clock balance, the correlation with sign-off, and the hand-off views within 0.4 ps), except the top Liberty models' own check, which is listed as pending. The design holds 132,981 cells and 18 SRAMs as placed,
-in a die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open item.
+**Status: release 1.2, a new layout of both levels from a flow that times with
+sign-off's parasitics. The design is not signed off at the top's utilization
+target (43.4% against 62%), which stays open in `signoff/pending`, and the
+top's Liberty models miss their own check at some ports (below).** Every
+layout stage now takes its wire figures from the kit, every routed stage is
+extracted and timed as sign-off does and agrees with sign-off within 10 ps,
+the partitions' registers meet the spine's clock within 0.1 ns at both
+corners, and the block has its own LEF abstract, Liberty models and scan chain
+table (runs/correlation_1_2.rst, runs/release_1_2.rst). `make signoff` ran
+through as one command in a clean clone of commit 77f1a19 and gave `SIGNOFF
+PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks), with
+their `--release` runs passing too. Every project check passed (scan flush,
+reset, the sky130 echo output in 13 of 13 runs, the summed IR drop, flat
+timing with the clock balance, the correlation with sign-off, and the hand-off
+views within 0.4 ps), except the top Liberty models' own check, which is
+listed as pending. The design holds 132,981 cells and 18 SRAMs as placed, in a
+die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open
+item.
 
 ## Releases
 
