@@ -653,7 +653,7 @@ three long nets in the spine, by 0.72 ns. The flow therefore repairs setup to
 a margin of 0.25 ns before routing, about 3% of the sample period, and repairs
 what the routed extraction still shows on the top's routed layout, to a
 margin of 0.05 ns, in its ECO stage. The clock latency estimates lie within
-0.1 ns of the routed figure at both levels. Hold is repaired with a margin of
+0.12 ns of the routed figure at both levels. Hold is repaired with a margin of
 0.1 ns, which IHP's SRAM inputs need.
 
 Test

@@ -98,7 +98,7 @@ the partition. On the top one path of the BIST collar, from
 and the extraction read it 0.72 ns slower than the global-route estimate. The
 flow keeps a setup margin of 0.25 ns before routing, and the top's ECO stage
 resized three cells on that path on the extracted wires, which took it from
--0.474 ns to +0.292 ns. The latency estimates lie within 0.1 ns of the
+-0.474 ns to +0.292 ns. The latency estimates lie within 0.12 ns of the
 routed figure.
 
 A first run that gave each layer's capacitance for neighbours on both sides
