@@ -362,7 +362,9 @@ of the commit that last changed this table.
        signed off with the ECO's configurations. The project's own checks,
        the sky130 comparison among them, run on the copy
      - ``make signoff`` (runs/release_1_1.rst)
-     - see runs/release_1_1.rst
+     - passed in release 1.1 (runs/release_1_1.rst). Release 1.2 folds the
+       patches into the sources, and its ``make signoff`` runs the same
+       checks on them (runs/release_1_2.rst)
    * - R5-5
      - The interface gave no outcome for a sample reset or ``bist_mode``
        during a shot's window or passes, or for either reset while the FIFO
