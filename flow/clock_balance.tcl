@@ -22,12 +22,8 @@ foreach input [list $results/$stage.v $results/${stage}_$corner.spef $channel_ne
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master [concat $srams(ibe_channel) $srams(ibe_top)] {
-  if {[file exists $platform/lef/$master.lef]} {
-    read_lef $platform/lef/$master.lef
-  } else {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-  }
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  read_lef [sram_lef $master]
+  read_liberty [sram_lib $master $corner]
 }
 read_liberty $cell_library_dir/sg13g2_stdcell_$cell_corner($corner).lib
 

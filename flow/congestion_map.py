@@ -9,7 +9,6 @@ import klayout.lay as lay
 design = os.environ.get("DESIGN", "ibe_top")
 stage = os.environ.get("STAGE", "6_groute")
 results = f"build/pnr/{design}"
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 def_file = f"{results}/{stage}.def" if os.path.exists(f"{results}/{stage}.def") else f"{results}/5_cts.def"
 report_file = f"{results}/6_groute.congestion.rpt"
@@ -17,8 +16,7 @@ picture = f"{results}/{stage}.congestion.png"
 
 # Read the macro sizes from their LEFs
 sizes = {}
-lefs = [f"{platform}/lef/{name}" for name in os.listdir(f"{platform}/lef") if name.startswith("RM_IHPSG13")]
-lefs += [f"{kit}/sg13g2_sram/lef/{name}" for name in os.listdir(f"{kit}/sg13g2_sram/lef") if name.endswith(".lef")]
+lefs = [f"{kit}/sg13g2_sram/lef/{name}" for name in os.listdir(f"{kit}/sg13g2_sram/lef") if name.endswith(".lef")]
 lefs.append("build/pnr/ibe_channel/ibe_channel.lef")
 for lef in lefs:
     if not os.path.exists(lef):

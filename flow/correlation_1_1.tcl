@@ -4,10 +4,10 @@
 # Liberty, as release 1.1's stages did, so that its figures can be compared with sign-off's
 source flow/settings.tcl
 set_thread_count $threads
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stage $::env(STAGE)
 set corner $::env(CORNER)
 read_db $results/$stage.odb
-set cell_library_dir $kit/sg13g2_stdcell/lib
 read_views $corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -20,7 +20,6 @@ set spef_corner(slow) slow_1p08V_125C
 set spef_corner(fast) fast_1p32V_m40C
 set top_netlist $top_run/layout/final.v
 set top_spef $top_run/parasitics/$spef_corner($corner).spef
-set cell_library_dir $kit/sg13g2_stdcell/lib
 if {[info exists ::env(CELL_LIBRARY_DIR)] && $::env(CELL_LIBRARY_DIR) ne ""} {
   set cell_library_dir $::env(CELL_LIBRARY_DIR)
 }
@@ -53,15 +52,11 @@ read_lef $tech_lef
 read_lef $cell_lef
 set masters [concat $srams(ibe_channel) $srams(ibe_top)]
 foreach master $masters {
-  if {[file exists $platform/lef/$master.lef]} {
-    read_lef $platform/lef/$master.lef
-  } else {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-  }
+  read_lef [sram_lef $master]
 }
 read_liberty $cell_library
 foreach master $masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  read_liberty [sram_lib $master $corner]
 }
 if {$partition_model eq "views"} {
   read_lef $partition_lef

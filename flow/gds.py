@@ -9,18 +9,16 @@ import klayout.db as db
 design = os.environ["DESIGN"]
 results = f"build/pnr/{design}"
 stage = os.environ.get("STAGE", "7_route")
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+layer_map = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
 srams = {
     "ibe_channel": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
     "ibe_top": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
 }[design]
 
 # Name the LEFs that the layout was made with, and the layouts of every cell it places
-lefs = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef"]
-for master in srams:
-    platform_lef = f"{platform}/lef/{master}.lef"
-    lefs.append(platform_lef if os.path.exists(platform_lef) else f"{kit}/sg13g2_sram/lef/{master}.lef")
+lefs = [f"{kit}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+lefs += [f"{kit}/sg13g2_sram/lef/{master}.lef" for master in srams]
 layouts = [f"{kit}/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 layouts += [f"{kit}/sg13g2_sram/gds/{master}.gds" for master in srams]
 if design == "ibe_top":
@@ -31,7 +29,7 @@ if design == "ibe_top":
 # finds relative paths from the DEF's folder, so every path is absolute.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.map_file = f"{platform}/sg13g2.map"
+config.map_file = layer_map
 config.lef_files = lefs
 config.read_lef_with_def = False
 config.macro_layout_files = layouts

@@ -46,7 +46,7 @@ if {$step eq "netlist"} {
 if {$step eq "parasitics"} {
   read_layout
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rc_rules
   write_spef $handoff/${design}_typ.spef
   puts "handoff: $handoff/${design}_typ.spef"
 

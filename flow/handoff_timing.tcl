@@ -10,7 +10,6 @@ set mode $::env(IBE_MODE)
 set corner $::env(CORNER)
 set figures_file $::env(FIGURES)
 set signoff_run $::env(SIGNOFF_RUN)
-set cell_library_dir $kit/sg13g2_stdcell/lib
 if {[info exists ::env(CELL_LIBRARY_DIR)] && $::env(CELL_LIBRARY_DIR) ne ""} {
   set cell_library_dir $::env(CELL_LIBRARY_DIR)
 }
@@ -25,12 +24,8 @@ set cell_library $cell_library_dir/sg13g2_stdcell_$cell_corner($corner).lib
 set sram_abstracts {}
 set sram_models {}
 foreach master $srams(ibe_top) {
-  if {[file exists $platform/lef/$master.lef]} {
-    lappend sram_abstracts $platform/lef/$master.lef
-  } else {
-    lappend sram_abstracts $kit/sg13g2_sram/lef/$master.lef
-  }
-  lappend sram_models $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  lappend sram_abstracts [sram_lef $master]
+  lappend sram_models [sram_lib $master $corner]
 }
 set manifest_file $handoff/manifest.tsv
 set report_file $signoff_run/report.json

@@ -107,7 +107,7 @@ proc write_port_figures {figures_file} {
 
 # Read the routed top from the hand-off netlist and parasitics, with the constraints given
 proc read_routed_top {sdc_file} {
-  global tech_lef cell_lef srams platform kit views cell_library sram_corner corner
+  global tech_lef cell_lef srams views cell_library sram_corner corner
   set inputs [list $tech_lef $cell_lef $views/ibe_channel/ibe_channel.lef $cell_library \
     $views/ibe_channel/ibe_channel_$corner.lib $views/ibe_top/ibe_top_ihp.v $views/ibe_top/ibe_top_$corner.spef $sdc_file]
   foreach input $inputs {
@@ -118,16 +118,12 @@ proc read_routed_top {sdc_file} {
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $srams(ibe_top) {
-    if {[file exists $platform/lef/$master.lef]} {
-      read_lef $platform/lef/$master.lef
-    } else {
-      read_lef $kit/sg13g2_sram/lef/$master.lef
-    }
+    read_lef [sram_lef $master]
   }
   read_lef $views/ibe_channel/ibe_channel.lef
   read_liberty $cell_library
   foreach master $srams(ibe_top) {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+    read_liberty [sram_lib $master $corner]
   }
   read_liberty $views/ibe_channel/ibe_channel_$corner.lib
   read_verilog $views/ibe_top/ibe_top_ihp.v

@@ -8,12 +8,11 @@ file mkdir $results
 # Threads, fixed for a machine shared by the team
 set threads 6
 
-# Kit views. The LEFs are the ones that sign-off reads: the flow platform's where it has
-# one, else the kit's.
+# Kit views, every one read from the installed kit under PDK_ROOT, as sign-off reads them
+# (specification, Kit views)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $platform/lef/sg13g2_tech.lef
-set cell_lef $platform/lef/sg13g2_stdcell.lef
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -26,9 +25,8 @@ set fifo_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set srams(ibe_channel) [list $sample_sram $mask_sram]
 set srams(ibe_top) [list $code_sram $fifo_sram]
 
-# Corners: cell library and SRAM view of each. The cell Liberty is the flow platform's revision,
-# which sign-off reads. The kit's newer revision reads paths up to 0.27 ns slower.
-set cell_library_dir $platform/lib
+# Corners: cell library and SRAM view of each, the kit's cell Liberty (revision 0.1.4)
+set cell_library_dir $kit/sg13g2_stdcell/lib
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(typ) typ_1p20V_25C
 set cell_corner(fast) fast_1p32V_m40C
@@ -134,17 +132,21 @@ proc partition_lib {corner} {
   return build/pnr/ibe_channel/ibe_channel_$corner.lib
 }
 
+# The kit's SRAM views
+proc sram_lef {master} {
+  return $::kit/sg13g2_sram/lef/$master.lef
+}
+proc sram_lib {master corner} {
+  return $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
+}
+
 # Read the LEF views of the level
 proc read_physical {} {
-  global tech_lef cell_lef kit platform srams design partition_lef
+  global tech_lef cell_lef srams design partition_lef
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $srams($design) {
-    if {[file exists $platform/lef/$master.lef]} {
-      read_lef $platform/lef/$master.lef
-    } else {
-      read_lef $kit/sg13g2_sram/lef/$master.lef
-    }
+    read_lef [sram_lef $master]
   }
   if {$design eq "ibe_top"} {
     read_lef $partition_lef
@@ -163,7 +165,7 @@ proc read_corner_views {corners} {
   foreach corner $corners {
     read_liberty -corner $corner $cell_library_dir/sg13g2_stdcell_$cell_corner($corner).lib
     foreach master $srams($design) {
-      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+      read_liberty -corner $corner [sram_lib $master $corner]
     }
     if {$design eq "ibe_top"} {
       read_liberty -corner $corner [partition_lib $corner]
