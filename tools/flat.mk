@@ -7,9 +7,9 @@ FLAT_PNR = laypnr -threads $(FLAT_THREADS) -no_splash -exit
 FLAT_CHANNEL_RUN ?= build/signoff/ibe_channel
 FLAT_TOP_RUN ?= build/signoff/ibe_top
 
-# Folder of the cell Liberty files: the platform's, which sign-off reads. Left empty, the
-# kit's own are read, as in the flow.
-FLAT_CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Folder of the cell Liberty files: the kit's, which the flow and sign-off read. Another folder
+# times a layout on another revision.
+FLAT_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 FLAT = build/flat
 FLAT_MODES = func shift bist

@@ -18,8 +18,8 @@ HANDOFF_TOP_TIMER = $(subst -threads $(PNR_THREADS),-threads 4,$(HANDOFF_EXTRACT
 HANDOFF_TOP_STA = sta -threads 4 -no_splash -exit
 HANDOFF_TOP_ENV = DESIGN=ibe_top HANDOFF=$(HANDOFF) TOP_LAYOUT=$(HANDOFF_TOP_PNR) \
   CHANNEL_LAYOUT=$(HANDOFF_TOP_CHANNEL) CELL_LIBRARY_DIR=$(HANDOFF_CELL_LIBRARY_DIR)
-HANDOFF_TOP_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-HANDOFF_TOP_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_TOP_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+HANDOFF_TOP_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: handoff-top handoff-top-check handoff-top-check-cases
 

@@ -188,8 +188,8 @@ HANDOFF_SDC_ibe_channel = $(CHANNEL_SDC)
 HANDOFF_SDC_ibe_top = $(TOP_SDC)
 HANDOFF_SKY130_ibe_channel = build/synth/sky130/channel/synth.v
 HANDOFF_SKY130_ibe_top = build/synth/sky130/channel/synth.v build/synth/sky130/top/synth.v
-# Folder of the cell Liberty files: the platform's, which sign-off reads
-HANDOFF_CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Folder of the cell Liberty files: the kit's, which the flow and sign-off read
+HANDOFF_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_RUNS = $(wildcard build/signoff/ibe_channel/report.json build/signoff/ibe_top/report.json)
 HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl flow/handoff_top.tcl flow/handoff_top_lef.py flow/scan_table.tcl \
   $(PNR_COMMON) constraints/sky130.sdc \
