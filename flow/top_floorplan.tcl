@@ -129,7 +129,7 @@ source flow/scan_swap.tcl
 # out of a guide, so the other units are left to their connections: guides for the merger at the
 # centre and the link end above the FIFO piled cells up at their edges, and global routing
 # overflowed there. A guide of 150 um piled the port registers up at its east edge in the same way.
-proc guide {name units lx ly ux uy} {
+proc guide {name prefixes lx ly ux uy} {
   global dbu
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -139,8 +139,8 @@ proc guide {name units lx ly ux uy} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    foreach unit $units {
-      if {[string match "$unit.*" [$inst getName]]} {
+    foreach prefix $prefixes {
+      if {[string match "$prefix*" [$inst getName]]} {
         $group addInst $inst
         incr count
       }
@@ -150,7 +150,16 @@ proc guide {name units lx ly ux uy} {
 }
 set core_lx [expr {[$core xMin] / $dbu}]
 set core_ux [expr {[$core xMax] / $dbu}]
-guide front_end u_frontend_ports $core_lx $spine_ly [expr {$core_lx + 300.0}] $spine_uy
+guide front_end u_frontend_ports. $core_lx $spine_ly [expr {$core_lx + 300.0}] $spine_uy
+
+# Hold the BIST collar's compare registers under the code table. Left free, the FIFO's capture
+# registers followed the FIFO's pins 1.6 mm east, while the expected bit and the fail flag
+# followed the code table's, so that the compare ran from the west to the east end and back over
+# three long nets. The capture registers' own path from the FIFO has most of a cycle to spare.
+set collar_x [expr {$code_x + $code_w / 2}]
+set collar_uy [expr {$code_y - $pin_side_keepout - 8.0}]
+guide bist_compare {u_bist_collar.fifo_capture u_bist_collar.expect_delay u_bist_collar.read_delay u_bist_collar.fail} \
+  [expr {$collar_x - 100.0}] [expr {$collar_uy - 50.0}] [expr {$collar_x + 100.0}] $collar_uy
 
 # Remove rows under the partitions and SRAMs, and those beside a partition edge, where the
 # partition's TopMetal1 leaves the rails no strap to reach
