@@ -656,6 +656,62 @@ margin of 0.05 ns, in its ECO stage. The clock latency estimates lie within
 0.12 ns of the routed figure at both levels. Hold is repaired with a margin of
 0.1 ns, which IHP's SRAM inputs need.
 
+Kit views
+---------
+
+Every IHP view is read from the installed kit under ``PDK_ROOT``, in place,
+by synthesis, the layout flow, flat timing, the hand-off views, simulation
+and both sign-off configurations, which name the kit's cell Liberty for every
+corner, its technology and cell LEFs, cell layouts and cell netlist, and the
+512x64 SRAM's LEF, layout and Liberty. Up to release 1.2 the flow and sign-off
+read the flow platform's copies. ``flow/kit_views.py`` compares the two sets;
+this table summarizes its output (run at release 1.3):
+
+==============================  ================================================
+View                            Platform's copy against the installed kit's
+==============================  ================================================
+Cell Liberty, slow, typical     Revision 0.1.3 (June 2025) against 0.1.4
+and fast                        (November 2025), 84 cells in both. The delay,
+                                setup and hold tables agree within 0.1%. The
+                                input pin capacitance of 392 of 412 pin edges
+                                is a range in 0.1.4 where it was one value, and
+                                its upper end is 11.6% larger on average and up
+                                to 63% larger at the slow corner (12.4% and
+                                13.4% at typical and fast).
+Technology LEF                  TopMetal1 pitch 2.28 against 3.28 um. TopMetal2
+                                has a width-dependent spacing table only in the
+                                kit's (5 um beside a wire of 5 um or wider over
+                                a parallel run of 50 um). The TopVia1 and
+                                TopVia2 generate rules are renamed (viagen56
+                                and viagen67 against viaTop1Array and
+                                viaTop2Array), with enclosures of 0 and 0.61 um
+                                against 0.1 and 0.42 um for TopVia1, and 0.55
+                                against 0.5 um for TopVia2. Metal2 has a wire
+                                extension of 0.1 um only in the platform's.
+Cell LEF                        Bus bit characters alone.
+Cell layout (GDS)               Identical.
+Cell Verilog                    Sixteen sequential cells: port order, and the
+                                kit's ties the models' clock and reset error
+                                input to 0. Simulation already read the kit's.
+Cell netlist (CDL)              Device and internal net names, and the order of
+                                series devices, in seven cells.
+512x64 SRAM Liberty             One ``max_capacitance`` written as a string in
+                                the platform's.
+512x64 SRAM LEF and Verilog     Identical.
+512x64 SRAM layout              The kit's adds the macro's outline on the
+                                boundary layer (189/4).
+Other three SRAMs               Only in the kit, and read from it before too.
+Extraction rules, layer map     Identical.
+==============================  ================================================
+
+No platform file is kept: the kit has every view, and every tool reads the
+kit's. The one script that still names a platform file is the one that times
+a routed stage as release 1.1's flow did, with the platform's RC script, for
+the correlation record. The wider pin capacitance range is why 0.1.4 reads
+paths slower: release 1.2's partition, laid out on 0.1.3, misses setup by
+13 ps on 0.1.4, on the path from the correlator into the peak unit's
+``candidate_clear``, and its four copies carry the miss into the top.
+
 Test
 ----
 

@@ -107,13 +107,25 @@ table, and the manifest names the release.
 
 ## RTL
 
-The RTL was frozen at commit 58143f7. It has changed once since, at commit
-f5d3836, with a reason from the layout: each partition now sends its result
-list as five beats over a 31-wire port, where the parallel result register had
-taken 147 wires from each partition across the top's spine. The change was
-reviewed on the specification and the change alone before it landed (design
-review R4-7 to R4-11), and the bench, coverage, mutants, equivalence and the
-sky130 comparison passed again on it.
+The RTL was frozen at commit 58143f7. It has changed twice since:
+
+- At commit f5d3836, with a reason from the layout: each partition now sends
+  its result list as five beats over a 31-wire port, where the parallel result
+  register had taken 147 wires from each partition across the top's spine. The
+  change was reviewed on the specification and the change alone before it
+  landed (design review R4-7 to R4-11), and the bench, coverage, mutants,
+  equivalence and the sky130 comparison passed again on it.
+- In release 1.2 (commit 77f1a19), with a reason from the interface: release
+  1.0 took a shot's window bank from the lowest bit of its shot number, so a
+  restart of `CTRL.RUN`, which numbers shots from 0 again, could give the
+  restart's first shot the bank that the last shot's third pass still read
+  (design review R3-1 and R5-1 to R5-5). The bank is now a toggle of its own at
+  every shot start. Release 1.1 carried the change as a functional ECO of the
+  routed partition (runs/eco_restart.rst), and release 1.2 folded its RTL and
+  bench patches into `rtl/` and `tb/` unchanged. The bench, coverage, mutants,
+  equivalence and the sky130 comparison (13 of 13 runs) passed on it.
+
+Release 1.3 changes no RTL.
 
 ## Open items
 
