@@ -9,7 +9,8 @@ found it, and R4-2 to R4-6 came from a review of the closed layout of both
 levels against the specification's targets. R4-7 to R4-11 came from the review
 of the result beats (R4-2), made on the specification and the change alone
 before the change landed, and R5-1 to R5-5 from the same kind of review of the
-restart ECO of release 1.1.
+restart ECO of release 1.1. R6-1 and R6-2 came from a reading of release 1.2 as
+a hand-off.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -375,3 +376,28 @@ of the commit that last changed this table.
      - ``test=reset_losses``, which the bench runs within
        ``test=reset_outcomes``
      - passed at K = 8 and K = 4
+   * - R6-1
+     - The flow and sign-off read the flow platform's copies of the IHP
+       views, not the installed kit's: cell Liberty 0.1.3 where the kit has
+       0.1.4, and a technology LEF with another TopMetal1 pitch and other
+       TopVia rules. Timed on 0.1.4, release 1.2's partition misses setup by
+       13 ps from the correlator into the peak unit's ``candidate_clear``, and
+       the top carries the miss at each partition's clock pin
+     - High
+     - Every view is read from the installed kit in every step, and both
+       sign-off configurations name the kit's views (specification, Kit
+       views). Both levels are laid out again on them
+     - ``tools/kit_liberty_1_2.sh`` (release 1.2 on 0.1.4 fails), ``make
+       signoff`` of release 1.3 (runs/release_1_3.rst)
+     - passed in release 1.3
+   * - R6-2
+     - The top's BIST compare ran from the code table at the west end of the
+       spine to the FIFO's capture registers at the east end and back, over
+       three long nets, and met setup only after the routed top's ECO stage
+       resized cells on it
+     - Low
+     - A placement guide holds the compare registers under the code table,
+       and the capture registers take the distance from the FIFO, whose path
+       is bounded at one sample period
+     - The routed top's setup before its ECO stage (runs/release_1_3.rst)
+     - passed in release 1.3
