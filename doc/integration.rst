@@ -35,6 +35,17 @@ Block timing         ``ibe_top_MODE_CORNER.lib``       each mode at slow and
 Scan chains          ``ibe_top_scan_chains.tsv``       none
 ===================  ================================  ====================
 
+Every IHP view of the block was laid out, extracted and timed on the installed
+IHP kit's own views: the ``sg13g2_stdcell`` cell Liberty revision 0.1.4
+(November 2025) at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, the kit's technology LEF ``sg13g2_tech.lef`` (TopMetal1
+pitch 3.28 um) and cell LEF, and the kit's SRAM views, whose fast corner is
+``fast_1p32V_m55C``, the only fast corner the kit characterizes. Time the
+block with the same revision. Revision 0.1.3, which the IHP platform of
+the flow scripts carry, has the same delay tables but smaller input
+pin capacitances, and reads the block's paths faster (specification, Kit
+views).
+
 The manifest lists every file with their size, SHA-256 and source file, the
 commit of the checkout and the sign-off run of the level. Before you use an
 IHP view, check that its sign-off column gives ``PASS`` for this layout. The

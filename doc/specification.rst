@@ -704,6 +704,26 @@ Other three SRAMs               Only in the kit, and read from it before too.
 Extraction rules, layer map     Identical.
 ==============================  ================================================
 
+Each step reads these views, all from the kit:
+
+====================  ==========================================================
+Step                  Views
+====================  ==========================================================
+Synthesis             cell Liberty (slow), SRAM Liberty (slow), technology and
+                      cell LEFs, SRAM LEFs
+Layout flow           cell and SRAM Liberty at each corner, technology, cell and
+                      SRAM LEFs, extraction rules, cell and SRAM layouts and the
+                      layer map for the GDS
+Flat timing           cell and SRAM Liberty, technology, cell and SRAM LEFs
+Hand-off views        as the layout flow
+Simulation            cell and SRAM Verilog models
+Sign-off              cell Liberty at each corner (``[[corner]]``), technology
+                      and cell LEFs, cell layouts and cell netlist
+                      (``[platform]``), the 512x64 SRAM's LEF, layout and
+                      Liberty (``[[macro]]``), the other SRAMs as the kit's
+                      macros
+====================  ==========================================================
+
 No platform file is kept: the kit has every view, and every tool reads the
 kit's. The one script that still names a platform file is the one that times
 a routed stage as release 1.1's flow did, with the platform's RC script, for
