@@ -216,6 +216,48 @@ ps more than rounding and interpolation allow, and their cause is not found.
 A changed arc (``tests/cases/handoff_lib_changed_arc.sed``, ``echo_valid``
 1 ns slower) failed by +0.897 ns in hold, as it must.
 
+Release 1.3
+-----------
+
+Release 1.3's views come from its layout on the kit's views (commit bbb0340),
+checked against the top's sign-off run of the same layout, in the working
+build that the clean run reproduced (runs/release_1_3.rst).
+
+The hand-off views agree with sign-off exactly at the slow corner and within
+10.6 ps at the fast corner, against a tolerance of 11.6 ps. The hand-off SDC
+of the fast corner counts its port budgets from another register than
+sign-off's (``u_code_table.read_data[29]`` against
+``u_echo_merger.g_channel[1].entries[24]``), because the router's timer and
+sign-off's find a different register nearest the mean clock arrival, and the
+two registers' clocks arrive about 10 ps apart. The reference register term
+of the tolerance covers it.
+
+The LEF (outline and 436 pins) and the scan chain table pass as before. The
+Liberty models miss their check at 556 of 5,964 port checks, against 182 in
+release 1.2, but by less: the worst is 14.4 ps against 7.3 ps, at
+``scan_out[16]`` (setup, slow).
+
+======  ======  ======  ==========  =========  ================
+Mode    Corner  Check   Worst diff  Tolerance  Port
+======  ======  ======  ==========  =========  ================
+func    slow    setup   -14.4 ps    7.3 ps     ``scan_out[16]``
+func    slow    hold    +7.6 ps     7.3 ps     ``scan_out[2]``
+func    typ     setup   -10.7 ps    8.9 ps     ``fe_gain1[1]``
+func    fast    setup   -9.0 ps     8.1 ps     ``echo_data[40]``
+func    fast    hold    -9.7 ps     10.5 ps    ``cfg_data[16]`` (passes)
+======  ======  ======  ==========  =========  ================
+
+shift and bist give the func figures. All but four of the misses are at
+outputs (``echo_data``, ``fe_gain``, ``fe_blank`` and ``scan_out``), whose
+models read them 8 to 14 ps late, and the inputs that missed in release 1.2,
+the long configuration nets, now pass. A model holds each port net as one
+lumped capacitance, and the port nets are long: the pins stand on the die
+edge in a band that reaches up to 200 um above and below the spine, beside
+the partitions, where the top has no rows, so each port's buffer sits in the
+spine at a median 350 um from its pin (the routed top's DEF, 434 ports).
+Pins within the spine's height, on two layers, would shorten those nets; that
+change of the floorplan was not made in this release.
+
 Not checked
 -----------
 
