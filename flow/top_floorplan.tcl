@@ -155,7 +155,8 @@ guide front_end u_frontend_ports. $core_lx $spine_ly [expr {$core_lx + 300.0}] $
 # Hold the BIST collar's compare registers under the code table. Left free, the FIFO's capture
 # registers followed the FIFO's pins 1.6 mm east, while the expected bit and the fail flag
 # followed the code table's, so that the compare ran from the west to the east end and back over
-# three long nets. The capture registers' own path from the FIFO has most of a cycle to spare.
+# three long nets. The capture registers' path from the FIFO, bounded at one sample period, then
+# carries the distance after the FIFO's read.
 set collar_x [expr {$code_x + $code_w / 2}]
 set collar_uy [expr {$code_y - $pin_side_keepout - 8.0}]
 guide bist_compare {u_bist_collar.fifo_capture u_bist_collar.expect_delay u_bist_collar.read_delay u_bist_collar.fail} \
