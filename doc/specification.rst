@@ -458,7 +458,7 @@ Floorplan
 ---------
 
 The outlines are set from the synthesized netlist with scan flops: a
-partition's core is its cell area plus 7.8% for the tree and repairs, plus its
+partition's core is its cell area plus 7.4% for the tree and repairs, plus its
 SRAMs, over 0.62. The partition is made as narrow as the spine allows and as
 tall as that area then needs, the die follows at 1.6:1, and the spine takes
 the height left between the two rows of partitions.
@@ -466,12 +466,20 @@ the height left between the two rows of partitions.
 ==============================  =========================  ==================
 Region                          Size (um)                  Notes
 ==============================  =========================  ==================
-Die                             3,292.32 x 2,058.00        6.78 mm2, 1.6:1
-Partition                       1,605.60 x 900.00          62% utilized
+Die                             3,295.20 x 2,059.68        6.79 mm2, 1.6:1
+Partition                       1,607.04 x 900.00          62% utilized
 Spine                           3,241 x 203.40             top logic, 2 SRAMs
 Channel between the columns     29.76                      routing and supply
 Edge margin                     about 25                   supply and pins
 ==============================  =========================  ==================
+
+Two placement guides hold groups of the top's registers: the front-end port
+registers within 300 um of the west edge, and the BIST collar's compare
+registers (the FIFO's capture registers, the expected bit's delay line, the
+read delay and the fail flag) in 200 x 50 um under the code table, so that
+the compare of both SRAMs' read data is local and the FIFO's read data
+crosses the spine instead, on a path bounded at one sample period (+0.469 ns
+in release 1.3, after the FIFO's 5.56 ns read at the slow corner).
 
 Spine height
 ~~~~~~~~~~~~
@@ -617,15 +625,16 @@ partition that is early at the slow corner and late at the fast cannot be
 brought to zero at both. The ECO takes the buffer count whose worse corner
 lies nearest the spine. The stage times the top flat, with each partition
 copy as the partition's routed netlist and extraction, so that its figure is
-the one that flat timing gives. On the routed top, ``u_channel0`` and
-``u_channel2`` were 0.21 ns early at the slow corner and 0.07 ns early at the
-fast, and took two buffers each. ``u_channel1`` and ``u_channel3`` were
-0.15 ns early at the slow corner and on time at the fast, and took one each.
-Every partition is then within 0.04 ns of the spine at the slow corner and
-0.05 ns at the fast. The slow corner binds, because a partition's tree and
-the spine's differ most there and a buffer buys only half as much delay at
-the fast corner. Flat timing then checks the figure at both corners and
-fails above 0.1 ns.
+the one that flat timing gives. On the routed top of release 1.3,
+``u_channel0`` and ``u_channel2`` were 0.13 ns early at the slow corner and
+0.01 ns late at the fast, and took one buffer each. ``u_channel1`` and
+``u_channel3`` were 0.19 ns early at the slow corner and 0.03 ns early at the
+fast, and took two each. Every partition is then within 0.05 ns of the spine
+at both corners (-0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast). A
+partition's tree and the spine's differ most at the slow corner, and a buffer
+buys only half as much delay at the fast, so one more buffer would put the
+fast corner past the limit before the slow one reached zero. Flat timing
+then checks the figure at both corners and fails above 0.1 ns.
 
 The SRAM clock pins are taken early from the tree, and their address and
 write paths absorb that skew.
@@ -646,10 +655,13 @@ stage is extracted and timed as sign-off extracts and times it, with the same
 cell Liberty, and its worst slack must agree with sign-off's within 10 ps.
 
 Before routing the estimates read the worst setup better than the routed
-extraction does. On the partition the placement estimate after the tree gave
-+0.345 ns and the global-route estimate +0.266 ns, against +0.232 ns routed.
-On the top the global-route estimate missed one path of the BIST collar, with
-three long nets in the spine, by 0.72 ns. The flow therefore repairs setup to
+extraction does. On the partition of release 1.3 the placement estimate after
+the tree gave +0.370 ns and the global-route estimate +0.288 ns, against
++0.241 ns routed. On the top of release 1.2 the global-route estimate missed
+one path of the BIST collar, with three long nets in the spine, by 0.72 ns.
+The top now holds that compare's registers in a guide under the code table
+(section Floorplan), and its routed setup before the ECO stage, +0.396 ns,
+lies within 0.11 ns of the global-route estimate. The flow therefore repairs setup to
 a margin of 0.25 ns before routing, about 3% of the sample period, and repairs
 what the routed extraction still shows on the top's routed layout, to a
 margin of 0.05 ns, in its ECO stage. The clock latency estimates lie within
