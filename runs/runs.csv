@@ -70,3 +70,8 @@ pnr-1.2-channel,2026-12-24,ibe_channel,ihp,routed,0.232,0.000,0.084,0,0,37844,53
 pnr-1.2-top,2026-12-24,ibe_top,ihp,routed,0.292,0.000,0.118,0,0,8647,168719,"release 1.2 layout, e947f00: global-route estimate +0.249 against -0.474 extracted before the ECO stage, which resized 3 cells and added 6 clock buffers (2, 1, 2, 1); partitions -0.039 to -0.025 ns slow, +0.005 to +0.044 ns fast, flat and stage within 1 ps; correlation 0.1 ps or less"
 release-1.2-channel,2026-12-24,ibe_channel,ihp,sign-off,0.232,0.000,0.084,0,0,37844,535270,"make signoff on a clean clone of 77f1a19, one command, exit 0 in 65 min 49 s: SIGNOFF PASS ibe_channel, 30 checks, and its release run; coverage 98.9% / 97.9%; mutants 93.3% / 75.0%; correlation 0.1 ps or less"
 release-1.2-top,2026-12-24,ibe_top,ihp,sign-off,0.377,0.000,0.118,0,0,8647,168719,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.231 / +0.084 ns; partitions -0.039 to +0.044 ns off the spine; drop 0.229% / 0.262% over both levels; sky130 echo output 13 of 13 identical; hand-off within 0.4 ps; Liberty models pending (182 of 5,964 port checks)"
+kit-liberty-1.2-channel,2026-12-24,ibe_channel,ihp,sign-off timing,-0.013,-0.013,0.069,,,37844,535270,"release 1.2's routed partition (77f1a19) on the kit's cell Liberty 0.1.4, views written again one corner a session, signoff --only timing by tools/kit_liberty_1_2.sh: 1 endpoint misses, u_correlator.g_lane[0].u_lane.score[0] to u_peak_unit.candidate_clear, 35 stages; SIGNOFF FAIL (slack)"
+kit-liberty-1.2-top,2026-12-24,ibe_top,ihp,sign-off timing,0.281,0.000,0.060,,,8647,168719,"same run at the top: own paths +0.281 ns (expect_delay[1] to fail), partition paths by the view's minimum period -0.014 ns; SIGNOFF FAIL (slack); flat timing -0.014 / +0.068 ns, FLAT TIMING FAIL; partitions -0.039 to -0.023 ns slow and +0.004 to +0.042 ns fast off the spine"
+pnr-1.3-no-guide-top,2026-12-24,ibe_top,ihp,routed,0.131,0.000,0.105,0,0,,,"first top layout on the kit's views, without the BIST compare guide: +0.275 ns after the tree, +0.046 ns at global route, +0.131 ns routed before the ECO stage (flow mode); the FIFO's capture registers at x = 2,374 to 3,092 um, expect_delay and fail at 846 and 1,041 um; replaced"
+pnr-1.3-channel,2026-12-24,ibe_channel,ihp,routed,0.241,0.000,0.096,0,0,36963,528146,"release 1.3 layout on the kit's views: +0.288 ns at global route, +0.241 ns extracted; 62.1% utilization; correlator to candidate_clear +0.412 ns; correlation with sign-off 0.0 ps in every mode and corner"
+pnr-1.3-top,2026-12-24,ibe_top,ihp,routed,0.469,0.000,0.082,0,0,8371,167886,"release 1.3 layout with the BIST compare guide: +0.507 ns after the tree, +0.353 ns at global route, +0.396 ns routed before the ECO stage (flow mode), sign-off func +0.469 ns before and after it; collar path +1.686 ns; partitions -0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast; correlation 0.0 ps; 43.3% utilization"
