@@ -6,8 +6,8 @@ contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.2's
-sign-off run of the top, runs/release_1_2.rst). Its function is given in the specification, and its
+edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.3's
+sign-off run of the top, runs/release_1_3.rst). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
 depend on the layout name the run that gave them.
 
@@ -76,7 +76,7 @@ Outline, orientation and pin sides
 ----------------------------------
 
 ============================  ====================================================
-Region                        Size (release 1.2)
+Region                        Size (release 1.3)
 ============================  ====================================================
 Die                           3,295.20 x 2,059.68 um, 6.787 mm2
 Core                          from (25.44, 26.46) to (3,269.76, 2,029.86) um
@@ -100,9 +100,9 @@ East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            1
 =====  ======================================================================  ====
 
 The pins of each edge lie in a band that reaches 200 um beyond the spine on
-either side. The west pins span 887.04 to 1,169.28 um above the south edge
+either side. The west pins span 887.88 to 1,167.60 um above the south edge
 and the east pins 726.60 to 1,329.72 um, with ``sample_clk`` at (0.36,
-1,017.24) um and ``link_clk`` at (3,294.84, 1,072.68) um (release 1.2). The
+1,011.36) um and ``link_clk`` at (3,294.84, 1,071.84) um (release 1.3). The
 pin placer orders the pins within a band for wire
 length, and the order can change with every layout, so take the positions
 from ``ibe_top.lef`` or the GDS of the release that you integrate.
@@ -142,8 +142,8 @@ strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
 133 mA of the sustained workload, to cover data with more activity than the
-testbench's. The workload draws 161.9 mW at 1.2 V at the typical corner
-(release 1.2's sign-off run of the top).
+testbench's. The workload draws 161.6 mW at 1.2 V at the typical corner
+(release 1.3's sign-off run of the top).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
@@ -152,14 +152,14 @@ before the strap ends adds to it and must come from the chip's budget.
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
 ===========================  ==============  ===========================  =======================
-Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.030%
-Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.199%, VSS 0.234%
-Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.229%, VSS 0.262%
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.028%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.186%, VSS 0.201%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.214%, VSS 0.228%
 Chip grid to the strap ends  the chip's own  not analysed                 none
 ===========================  ==============  ===========================  =======================
 
-The measured figures come from the sign-off runs of both levels at commit
-1.2 and their sum by ``make ir-levels``, at the workload's current. The
+The measured figures come from the sign-off runs of both levels of release
+1.3 and their sum by ``make ir-levels``, at the workload's current. The
 specification calculates about 0.3% for the top's straps at that current.
 
 Clocks and resets
@@ -175,11 +175,11 @@ Clock           Edge  func and bist      Scan shift
 Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
 two clocks need no phase or frequency relation, and every path between them
 passes a synchronizer. The block builds its own clock trees. The mean
-clock arrival at its port registers is 1.931 ns on ``sample_clk`` and
-0.630 ns on ``link_clk`` at the slow corner, and 0.797 ns and 0.296 ns at the
-fast (release 1.2's sign-off run of the top). The Liberty models carry the
+clock arrival at its port registers is 1.973 ns on ``sample_clk`` and
+0.696 ns on ``link_clk`` at the slow corner, and 0.807 ns and 0.296 ns at the
+fast (release 1.3's sign-off run of the top). The Liberty models carry the
 same latencies as clock tree paths. The partitions' registers are clocked
-within 0.04 ns of the spine's at both corners. Your tree must allow for these
+within 0.052 ns of the spine's at both corners. Your tree must allow for these
 latencies, because the port budgets count from them.
 
 Both resets are active low. They are asserted asynchronously and released
@@ -271,7 +271,7 @@ Bits        Owner                         Clock       Flops in each chain
 ==========  ============================  ==========  ====================
 
 The lengths come from the scan flush of the routed netlists in release
-1.2's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
+1.3's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
 30.2 us at 25 MHz. Each chain ends on a flop without a reset, so
 ``scan_out`` is unknown in functional mode, and you must not use it there.
 The constraints have no capture mode, and no test patterns or fault coverage
@@ -353,7 +353,7 @@ What was checked
 ----------------
 
 The whole sign-off run passed at both levels, 30 checks for the partition and
-31 for the top (release 1.2's ``make signoff``, runs/release_1_2.rst).
+31 for the top (release 1.3's ``make signoff``, runs/release_1_3.rst).
 
 =========  ===================================  =================================
 Group      Checks                               Result at the top
@@ -364,9 +364,9 @@ Netlist    size, equiv, rtl, structure,         132,981 cells in both levels
            crossings
 Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
            antenna, drc, lvs                    0 antenna nets
-Power      power, ir                            161.9 mW, drop 0.234%
-Timing     corners, parasitics, slack, clocks,  setup +0.377 ns, hold +0.118 ns,
-           electrical, sdc, constrained,        port skew 0.109 ns
+Power      power, ir                            161.6 mW, drop 0.201%
+Timing     corners, parasitics, slack, clocks,  setup +0.469 ns, hold +0.082 ns,
+           electrical, sdc, constrained,        port skew 0.067 ns
            exceptions
 Targets    levels, goals                        passed
 =========  ===================================  =================================
@@ -377,26 +377,27 @@ ran in the same ``make signoff``.
 ==============================  =================================
 Check                           Result
 ==============================  =================================
-Flat timing across the levels   setup +0.231 ns at slow, hold
-                                +0.084 ns at fast, every mode met
-Partitions' clocks against the  -0.039 to -0.025 ns at slow,
-spine's, flat                   +0.005 to +0.044 ns at fast
-Static drop of both levels      VDD 0.229%, VSS 0.262% of 3%
+Flat timing across the levels   setup +0.240 ns at slow, hold
+                                +0.068 ns at fast, every mode met
+Partitions' clocks against the  -0.048 to +0.005 ns at slow,
+spine's, flat                   +0.043 to +0.051 ns at fast
+Static drop of both levels      VDD 0.214%, VSS 0.228% of 3%
 Scan flush                      20 of 20 chains
 Reset from an unknown state     every control output known after
                                 reset
 sky130 echo output against IHP  13 of 13 runs bit-identical
-Hand-off views timed            within 0.4 ps of sign-off in every
-                                mode at slow and fast
+Hand-off views timed            exact at slow and within 10.6 ps
+                                at fast, within the tolerance
 Block LEF against the GDS       outline and 436 pins equal
-Block Liberty models            182 of 5,964 port checks over
-                                their tolerance, the worst 24 ps
+Block Liberty models            556 of 5,964 port checks over
+                                their tolerance, the worst 14 ps
 Flow's routed timing            within 0.1 ps of sign-off at both
                                 levels
 ==============================  =================================
 
-The block's Liberty models differ most at the long configuration and scan
-nets, which a model holds as one lumped capacitance at its pin. Where you
+The block's Liberty models differ most at the outputs, whose long port nets
+a model holds as one lumped capacitance at its pin (the pins stand up to
+200 um beyond the spine, a median 350 um from their buffers). Where you
 need sign-off's own figures at a port, time the block from its netlist and
 SPEF with the partition's views (runs/handoff.rst).
 
@@ -453,17 +454,20 @@ adds the largest to the 1 ps.
 ======  ======  ================  ================  ===============  =========
 Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
 ======  ======  ================  ================  ===============  =========
-func    slow    +0.376650         0                 0                2.035 ps
-func    fast    +2.031223         +0.422 ps         -0.381 ps        1.422 ps
-shift   slow    +14.496551        -0.195 ps         0                2.035 ps
-shift   fast    +17.249848        +0.098 ps         -0.381 ps        1.422 ps
+func    slow    +0.469161         0                 0                2.503 ps
+func    fast    +1.966699         +10.641 ps        +10.550 ps       11.641 ps
+shift   slow    +14.464238        0                 0                2.503 ps
+shift   fast    +17.033811        0                 +10.550 ps       11.641 ps
 ======  ======  ================  ================  ===============  =========
 
-These are the figures of release 1.2's ``make signoff``, and bist gave the
-same figures as func. The differences are the shift between two reference
-registers. ``make handoff-check-cases`` times func at the slow corner with an
-SDC stripped of its derates, and the check failed on it as it must, with
-setup 0.375 ns and hold 0.078 ns away from sign-off.
+These are the figures of release 1.3's layout, and bist gave the same
+figures as func. The differences are the shift between two reference
+registers: at the fast corner the hand-off SDC counts the port budgets from
+``u_code_table.read_data[29]`` and sign-off from
+``u_echo_merger.g_channel[1].entries[24]``, whose clocks arrive about 10 ps
+apart. ``make handoff-check-cases`` times func at the slow corner with an SDC
+stripped of its derates, and the check failed on it as it must, with setup
+0.244 ns and hold 0.087 ns away from sign-off.
 
 The same target checks the block's own views. The LEF's outline and each
 pin's name, layer and shapes must equal the GDS's. Each Liberty model, placed
