@@ -75,3 +75,5 @@ kit-liberty-1.2-top,2026-12-24,ibe_top,ihp,sign-off timing,0.281,0.000,0.060,,,8
 pnr-1.3-no-guide-top,2026-12-24,ibe_top,ihp,routed,0.131,0.000,0.105,0,0,,,"first top layout on the kit's views, without the BIST compare guide: +0.275 ns after the tree, +0.046 ns at global route, +0.131 ns routed before the ECO stage (flow mode); the FIFO's capture registers at x = 2,374 to 3,092 um, expect_delay and fail at 846 and 1,041 um; replaced"
 pnr-1.3-channel,2026-12-24,ibe_channel,ihp,routed,0.241,0.000,0.096,0,0,36963,528146,"release 1.3 layout on the kit's views: +0.288 ns at global route, +0.241 ns extracted; 62.1% utilization; correlator to candidate_clear +0.412 ns; correlation with sign-off 0.0 ps in every mode and corner"
 pnr-1.3-top,2026-12-24,ibe_top,ihp,routed,0.469,0.000,0.082,0,0,8371,167886,"release 1.3 layout with the BIST compare guide: +0.507 ns after the tree, +0.353 ns at global route, +0.396 ns routed before the ECO stage (flow mode), sign-off func +0.469 ns before and after it; collar path +1.686 ns; partitions -0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast; correlation 0.0 ps; 43.3% utilization"
+release-1.3-channel,2026-12-24,ibe_channel,ihp,sign-off,0.241,0.000,0.096,0,0,36963,528146,"make signoff on a clean clone of bbb0340, one command, exit 0 in 54 min 55 s: SIGNOFF PASS ibe_channel, 30 checks, and its release run, on the kit's views; coverage 98.9% / 97.9%; mutants 93.3% / 75.0%; correlation 0.0 ps"
+release-1.3-top,2026-12-24,ibe_top,ihp,sign-off,0.469,0.000,0.082,0,0,8371,167886,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.240 / +0.068 ns; partitions -0.048 to +0.051 ns off the spine; drop 0.214% / 0.228% over both levels; sky130 echo output 13 of 13 identical; hand-off within 10.6 ps; Liberty models pending (556 of 5,964 port checks); CI 1,409 s"

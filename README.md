@@ -8,26 +8,28 @@ passes. The top merges the four echo lists and sends them on a 100 MHz link.
 The design is built for IHP SG13G2 at 125 MHz as four hardened channel
 partitions and a top, with a sky130 reference that is only synthesized.
 
-![Top level routed, release 1.2, with the spine's signals](runs/pnr_1_2_top.png)
+![Top level routed, release 1.3, with the spine's signals](runs/pnr_1_3_top.png)
 
-**Status: release 1.2, a new layout of both levels from a flow that times with
-sign-off's parasitics. The design is not signed off at the top's utilization
-target (43.4% against 62%), which stays open in `signoff/pending`, and the
-top's Liberty models miss their own check at some ports (below).** Every
-layout stage now takes its wire figures from the kit, every routed stage is
-extracted and timed as sign-off does and agrees with sign-off within 10 ps,
-the partitions' registers meet the spine's clock within 0.1 ns at both
-corners, and the block has its own LEF abstract, Liberty models and scan chain
-table (runs/correlation_1_2.rst, runs/release_1_2.rst). `make signoff` ran
-through as one command in a clean clone of commit 77f1a19 and gave `SIGNOFF
-PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks), with
-their `--release` runs passing too. Every project check passed (scan flush,
-reset, the sky130 echo output in 13 of 13 runs, the summed IR drop, flat
-timing with the clock balance, the correlation with sign-off, and the hand-off
-views within 0.4 ps), except the top Liberty models' own check, which is
-listed as pending. The design holds 132,981 cells and 18 SRAMs as placed, in a
-die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open
-item.
+**Status: release 1.3, a new layout of both levels on the installed IHP kit's
+own views (cell Liberty revision 0.1.4, the kit's technology and cell LEFs and
+SRAM views), in the flow and in sign-off. The design is not signed off at the
+top's utilization target (43.3% against 62%), which stays open in
+`signoff/pending`, and the top's Liberty models miss their own check at some
+ports (below).** Up to release 1.2 the flow and sign-off read the flow
+platform's copies of the views; timed on the kit's Liberty, release 1.2's
+partition misses setup by 13 ps (runs/release_1_3.rst). Release 1.3 closes
+both levels on the kit's views: every routed stage agrees with sign-off
+within 10 ps, the partitions' registers meet the spine's clock within 0.1 ns
+at both corners, and the top meets setup before its ECO stage. `make signoff`
+ran through as one command in a clean clone of commit bbb0340 and gave
+`SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks),
+with their `--release` runs passing too. Every project check passed (scan
+flush, reset, the sky130 echo output in 13 of 13 runs, the summed IR drop,
+flat timing with the clock balance, the correlation with sign-off, and the
+hand-off views within 10.6 ps), except the top Liberty models' own check,
+which is listed as pending. The design holds 132,981 logic cells and 18 SRAMs
+as placed, in a die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending`
+lists every open item.
 
 ## Releases
 
@@ -38,26 +40,27 @@ commit, with an empty build folder.
 |---|---|---|---|
 | 1.0 | 451669c (layout of ab055e3) | First release | `git checkout 451669c && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed (runs/release_1_0.rst) |
 | 1.1 | bccb9d4 (documents to 509c1e8) | Restart ECO on the release 1.0 layout: the window bank toggles at every shot start (runs/eco_restart.rst) | `git checkout bccb9d4 && make signoff`: release 1.0 rebuilt, the ECO applied, `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed (runs/release_1_1.rst) |
-| 1.2 | 77f1a19 (documents later) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `make signoff` on a clean clone of 77f1a19: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
+| 1.2 | 77f1a19 (documents to 6f57b44) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `git checkout 77f1a19 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
+| 1.3 | bbb0340 (documents later) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `make signoff` on a clean clone of bbb0340: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
 
 ## Targets and results
 
-The figures are those of release 1.2's sign-off runs (runs/release_1_2.rst)
-at commit 77f1a19. "Bench" is the top-level testbench's sustained workload,
+The figures are those of release 1.3's sign-off runs (runs/release_1_3.rst)
+at commit bbb0340, on the kit's views. "Bench" is the top-level testbench's sustained workload,
 and "own script" one of the project's checks named in the row.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.232 ns | +0.377 ns; flat +0.231 ns | sign-off `slack`; own script `make flat-timing` |
-| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.084 ns | +0.118 ns; flat +0.084 ns | sign-off `slack`; `make flat-timing` |
-| Scan shift, 25 MHz, worst check | slack >= 0 | +10.23 ns | +14.50 ns | sign-off `slack` |
-| Routed timing of the flow against sign-off | within 10 ps | 0.0 ps | 0.1 ps or less, 100 of 100 endpoints in both lists | own script `make correlation` |
+| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.241 ns | +0.469 ns; flat +0.240 ns | sign-off `slack`; own script `make flat-timing` |
+| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.096 ns | +0.082 ns; flat +0.068 ns | sign-off `slack`; `make flat-timing` |
+| Scan shift, 25 MHz, worst check | slack >= 0 | +10.36 ns | +14.46 ns | sign-off `slack` |
+| Routed timing of the flow against sign-off | within 10 ps | 0.0 ps | 0.0 ps, 100 of 100 endpoints in both lists | own script `make correlation` |
 | DRC, LVS, router violations, antennas | 0, match, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| Utilization | 62% | 62.6% | 43.4% of the core less the partitions (open, see below) | own script, routed |
+| Utilization | 62% | 62.1% | 43.3% of the core less the partitions (open, see below) | own script, routed |
 | Plain channel between partitions | at most 30 um | | 29.76 um | own floorplan check |
-| Static IR drop, per level | 1.5% | 0.030% | VDD 0.199%, VSS 0.234% | sign-off `ir` |
-| Static IR drop, both levels per rail | 3% | | VDD 0.229%, VSS 0.262% | own script `make ir-levels` |
-| Partition clocks against the spine's | at most 0.1 ns | | -0.039 to -0.025 ns slow, +0.005 to +0.044 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
+| Static IR drop, per level | 1.5% | 0.028% | VDD 0.186%, VSS 0.201% | sign-off `ir` |
+| Static IR drop, both levels per rail | 3% | | VDD 0.214%, VSS 0.228% | own script `make ir-levels` |
+| Partition clocks against the spine's | at most 0.1 ns | | -0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
 | Pass gap | at most 16 cycles | 12 | | bench |
 | Pass length, K = 8 | at most 592 cycles | 523 | | bench |
 | Echo latency, K = 8 | at most 1,900 cycles | | 1,631 | bench |
@@ -69,41 +72,34 @@ and "own script" one of the project's checks named in the row.
 | Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% | 93.3%, 85.0% | sign-off `mutants` |
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
-| Hand-off views against sign-off | equal worst slack | | within 0.4 ps in every mode; the block's own Liberty models up to 24 ps off at 182 of 5,964 port checks (open, see below) | own script `make handoff-check` |
-| Power of the workload, typical corner | | 37.2 mW | 161.9 mW with the partitions | sign-off `power` |
-| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 37,844 placed | 4,250 synthesized, 132,981 in both levels | sign-off `size` |
+| Hand-off views against sign-off | equal worst slack | | within 10.6 ps (fast corner), exact at slow; the block's own Liberty models up to 14.4 ps off at 556 of 5,964 port checks (open, see below) | own script `make handoff-check` |
+| Power of the workload, typical corner | | 37.2 mW | 161.6 mW with the partitions | sign-off `power` |
+| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 36,963 placed | 4,250 synthesized, 132,981 in both levels | sign-off `size` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a new layout of both levels. The restart ECO's RTL and test
-patches of release 1.1 are folded into `rtl/` and `tb/` unchanged, with the
-sky130 run list of 13 runs, and `eco/`, the ECO configurations and their make
-rules are gone. No other RTL change went in.
+Release 1.3 reads every IHP view from the installed kit under `PDK_ROOT`:
+the cell Liberty revision 0.1.4 at every corner, the kit's technology and cell
+LEFs, its SRAM views, extraction rules and layer map, in the flow, flat
+timing, the hand-off views and both sign-off configurations
+(`[[corner]]`, `[platform]` and `[[macro]]`). The platform's copies that the
+flow and sign-off read before carried cell Liberty 0.1.3, whose tables equal
+0.1.4's but whose input pin capacitances are up to 63% smaller, and a
+technology LEF with another TopMetal1 pitch and other TopVia rules. The
+specification's section Kit views gives the table of differences, written by
+`flow/kit_views.py`.
 
-The flow no longer sources the platform's RC script. `flow/rc.tcl` reads each
-routing layer's and cut's resistance and capacitance from the kit's
-technology LEF and extraction rules. The platform's script gave the cuts
-about a tenth of the LEF's resistance, so repair, the clock trees, the
-partition's views and the top's clock balance had decided on optimistic
-figures. Each routed stage is now extracted as sign-off extracts it and timed
-with the cell Liberty that sign-off reads, and `make correlation` holds the
-worst slack of every mode and corner, and the 100 worst setup endpoints, to
-sign-off's within 10 ps. Before the change the same check on release 1.1's
-layout was off by up to 144 ps in worst slack and 284 ps at an endpoint
-(runs/correlation_1_2.rst). Setup is repaired to a 0.25 ns margin before
-routing, because the estimates read the worst setup better than the routed
-extraction, and the routed top's ECO stage repairs what remains.
-
-The top's clock balance stage times the top flat with the partition's routed
-netlist and extraction, and chooses the buffers in front of each partition's
-clock pin for both corners. `make flat-timing` prints the offset of each
-partition's registers from the spine's and fails above 0.1 ns or when the
-stage's own figure differs by more than 20 ps. On release 1.1's layout it
-fails, at 0.170 ns.
-
-`make handoff` now also writes the block's LEF abstract, a Liberty model for
-each mode at the slow and fast corners and func at typical, and a scan chain
-table, and the manifest names the release.
+Timed on 0.1.4 by `tools/kit_liberty_1_2.sh`, release 1.2's partition misses
+setup by 13 ps, from the correlator into the peak unit's `candidate_clear`,
+and flat timing fails. Both levels were laid out again on the kit's views;
+that path now has +0.412 ns. The top's BIST compare had run from the code
+table at the west end of the spine to the FIFO's capture registers at the
+east end and back; a placement guide now holds the compare's registers under
+the code table, and the routed top meets setup before its ECO stage (+0.396
+ns in the flow's own timing, where release 1.2 read -0.474 ns). runs/release_1_3.rst
+gives the runs, the ten worst paths and the table of release 1.2 on the
+platform's views, release 1.2 on the kit's Liberty and release 1.3. The RTL
+is unchanged.
 
 ## RTL
 
@@ -129,7 +125,7 @@ Release 1.3 changes no RTL.
 
 ## Open items
 
-- Utilization of the top is 43.4% of its core less the partition
+- Utilization of the top is 43.3% of its core less the partition
   footprints, against the specification's 62%. Three attempts moved the spine
   from 237.42 to 203.40 um (runs/spine_attempts.rst): the grids sized from the
   drop budget with the top's signals on TopMetal2, the partition narrowed and
@@ -139,17 +135,19 @@ Release 1.3 changes no RTL.
   allows at most about 52% at the echo FIFO's 165 um (specification, section
   Spine height). It stays in `signoff/pending`.
 - The top's Liberty models do not match the top's sign-off run at every port
-  within their derived tolerance: 182 of 5,964 port checks are over it, the
-  worst by 24 ps against 15 ps at `cfg_data[17]` (`handoff_top_liberty` in
-  `signoff/pending`, runs/handoff.rst). Each model holds a port net as one
-  lumped capacitance, which reads the long configuration and scan nets slow
-  against the routed RC net. The LEF abstract and the scan chain table pass
-  their checks, and the top timed from its netlist and SPEF with the
-  partition's views agrees with sign-off within 0.4 ps.
+  within their derived tolerance: 556 of 5,964 port checks are over it, the
+  worst by 14.4 ps against 7.3 ps at `scan_out[16]`, nearly all at outputs
+  (`handoff_top_liberty` in `signoff/pending`, runs/handoff.rst). Each model
+  holds a port net as one lumped capacitance, and the port nets are long: the
+  pins stand in a band up to 200 um above and below the spine, where the top
+  has no rows, so the port buffers sit a median 350 um from their pins. The
+  LEF abstract and the scan chain table pass their checks, and the top timed
+  from its netlist and SPEF with the partition's views agrees with sign-off
+  within 10.6 ps.
 - Equivalence with the control rule passes at the partition with `test_mode`
   held at 0, but not at the top, where the checker counts the scan inputs that
   read synchronizer first stages as readers that the RTL lacks
-  (`signoff/pending`, a limit of the checker, tried again on release 1.2). In
+  (`signoff/pending`, a limit of the checker, tried again on release 1.3). In
   its place `make equivalence` proves the rule on a copy of the top whose scan
   flops have their scan data tied to 0, after checking that each one's scan
   enable follows `scan_en`, and that proof passes (tools/README.rst). The
@@ -164,6 +162,9 @@ Release 1.3 changes no RTL.
   review R4-9).
 - Mutants that no legal input can show remain at both levels
   (runs/mutants.rst and the sign-off reports).
+- The FIFO's read data reaches the BIST capture registers over 32 nets of
+  1.6 mm, each driven by one buffer with a slew of 1.5 ns (within the cells'
+  2.5 ns limit), in the top's worst path (+0.469 ns).
 - TopMetal density rules are not run by sign-off, and the block carries no
   metal fill. The chip's fill must cover it. The block has no spare cells.
 
@@ -195,7 +196,7 @@ Other targets:
 | `make pnr` | Layout of both levels through the last stage, with the gate and floorplan check |
 | `make pnr-gds` | GDS of both levels |
 | `make netlists` | Scan flush, reset from an unknown state, and the sky130 netlist against the IHP netlist |
-| `make signoff` | Release 1.2: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
+| `make signoff` | Release 1.3: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
 | `make correlation` | The flow's routed timing of both levels against their sign-off runs, in every mode at slow and fast |
 | `make ir-levels` | Static drop of both levels summed per rail, from the sign-off runs |
 | `make flat-timing` | Flat timing of both levels against the partition's views, with clock latency at every sink and the clock balance of the partitions |
