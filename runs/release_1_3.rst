@@ -27,7 +27,9 @@ timing and its clock balance followed.
 
 The partition misses setup by 13 ps, and the top carries the miss into each
 partition's clock pin (the partition paths row, a minimum period check on the
-partition's view). The top's own paths and hold stay positive.
+partition's view). The top's own paths and hold stay positive. The worst
+setup and hold of func, shift and bist at the slow and fast corners are the
+middle column of the tables in the section Against release 1.2 below.
 
 Flat timing: setup -0.014 ns at the slow corner (the same path in all four
 partitions), hold +0.068 ns at the fast; FLAT TIMING FAIL. The partitions'
