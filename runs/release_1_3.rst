@@ -261,7 +261,9 @@ synthesized netlists are byte-identical to release 1.2's, so the sky130
 reference is untouched.
 
 A clean clone of the same commit ran ``.ci/run`` with an empty HOME to exit 0
-in 1,409 seconds, beside the run above.
+in 1,409 seconds, beside the run above, and a clean clone of bf78023, after
+the comment change in ``flow/top_floorplan.tcl`` and the documents, in 1,295
+seconds, with final DEFs byte-identical to the release run's.
 
 Before the clean run, the working build's first top sign-off was started
 while the partition's run was still going; its LVS and DRC then could not take
