@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
 .PHONY: all ci bench bench-k4 units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
-  handoff handoff-check handoff-check-cases
+  handoff handoff-check handoff-check-cases handoff-limits handoff-limits-check-cases net-report
 
 all: synth pnr
 
@@ -60,9 +60,27 @@ ir-levels-check-cases:
 # Hand-off views of both levels and their checks
 handoff: handoff-views
 
-handoff-check: handoff-views-check handoff-top-check
+handoff-check: handoff-views-check handoff-top-check handoff-limits
 
-handoff-check-cases: handoff-views-check-cases handoff-top-check-cases
+handoff-check-cases: handoff-views-check-cases handoff-top-check-cases handoff-limits-check-cases
+
+# Transition limit of every hand-off model and SDC, and its bad case
+HANDOFF_LIMIT_NS = 1.0
+HANDOFF_LIMIT_CASE = build/handoff_limit_case
+
+handoff-limits:
+	python3 flow/handoff_limits.py --views $(HANDOFF) --limit $(HANDOFF_LIMIT_NS)
+
+handoff-limits-check-cases: tests/cases/handoff_limit_raised.sed
+	rm -rf $(HANDOFF_LIMIT_CASE) && mkdir -p $(HANDOFF_LIMIT_CASE)/ibe_top
+	cp $(HANDOFF)/ibe_top/*.sdc $(HANDOFF_LIMIT_CASE)/ibe_top/
+	sed -f tests/cases/handoff_limit_raised.sed $(HANDOFF)/ibe_top/ibe_top_func_slow.lib \
+	  > $(HANDOFF_LIMIT_CASE)/ibe_top/ibe_top_func_slow.lib
+	! cmp -s $(HANDOFF)/ibe_top/ibe_top_func_slow.lib $(HANDOFF_LIMIT_CASE)/ibe_top/ibe_top_func_slow.lib
+	if python3 flow/handoff_limits.py --views $(HANDOFF_LIMIT_CASE) --limit $(HANDOFF_LIMIT_NS) \
+	    > $(HANDOFF_LIMIT_CASE)/check.log 2>&1; then echo "handoff limits passed a bad input"; exit 1; fi
+	grep 'FAIL .*allows 2.5 ns' $(HANDOFF_LIMIT_CASE)/check.log
+	@echo "handoff limits: failed on the bad input as it must"
 
 # Every check of CI, in order
 ci: function bench-k4 units synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-ci
@@ -74,8 +92,28 @@ signoff: pnr pnr-gds
 	signoff run signoff/ibe_channel.toml --out build/signoff/ibe_channel
 	signoff run signoff/ibe_top.toml --out build/signoff/ibe_top
 	$(MAKE) ir-levels ir-levels-check-cases flat-timing flat-check-cases netlists correlation \
-	  handoff handoff-check handoff-check-cases
+	  handoff handoff-check handoff-check-cases net-report
 	$(MAKE) release
+
+# Slow nets of both levels at every corner and the top's port distances, on sign-off's parasitics
+NET_REPORT = build/net_report
+NET_REPORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+net-report:
+	rm -rf $(NET_REPORT) && mkdir -p $(NET_REPORT)/tables
+	for level in $(LEVELS); do \
+	  for pair in $(NET_REPORT_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    echo "net report: $$level $$corner"; \
+	    env DESIGN=$$level CORNER=$$corner DEF=build/pnr/$$level/final.def SDC=constraints/$$level.sdc \
+	      SPEF=build/signoff/$$level/parasitics/$${pair#*:}.spef OUT=$(NET_REPORT)/tables/$${level}_$$corner.tsv \
+	      IBE_KIT=ihp IBE_MODE=func openroad -threads 4 -no_splash -exit flow/net_report.tcl \
+	      > $(NET_REPORT)/$${level}_$$corner.log 2>&1 || { tail -3 $(NET_REPORT)/$${level}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/net_report.py --tables $(NET_REPORT)/tables --title "Slow nets and port distances" \
+	  --figures $(NET_REPORT)/figures.tsv > $(NET_REPORT)/nets.rst
+	cat $(NET_REPORT)/figures.tsv
 
 release:
 	signoff run signoff/ibe_channel.toml --release --out build/signoff/ibe_channel.release

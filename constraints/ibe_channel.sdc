@@ -57,6 +57,9 @@ foreach macro $typical_only_macros {
 
 # Design rules
 set_max_fanout 8 [current_design]
+# Hold every transition to one eighth of the sample period, short of the cell tables' last and
+# coarsest step, from 1.26 to 2.51 ns
+set_max_transition 1.0 [current_design]
 
 # Port environment, without drivers for the timing views
 set_load 0.020 [all_outputs]

@@ -72,14 +72,39 @@ if {$design eq "ibe_top"} {
   }
 }
 
-# Repair setup on the routed wires as extracted. The estimates before routing missed long nets
-# in the spine by up to 0.7 ns, more than the margin kept for them.
+# Open the routed level for changes
 remove_fillers
 global_route -start_incremental
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Delay the clock pin of each early partition by buffers beside it, and route its clock again.
+# This comes ahead of the timing repair, so that the repair sees the partitions' later launch.
+foreach {name count} $delays {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin [[$inst findITerm sample_clk] getBBox]
+  set south_edge [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+  set x [expr {[$pin xMin] / $dbu}]
+  set y [expr {$south_edge ? [$box yMin] / $dbu - $partition_keepout - 2 * $row_height : [$box yMax] / $dbu + $partition_keepout + $row_height}]
+  set touched [list [[$inst findITerm sample_clk] getNet]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list [get_pins $name/sample_clk]] -location [list $x $y] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    lappend touched [[$inst findITerm sample_clk] getNet]
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Repair transitions and setup on the routed wires as extracted. The estimates before routing
+# missed long nets in the spine by up to 0.7 ns, more than the margin kept for them.
+repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 set repaired {}
 foreach inst [$block getInsts] {
@@ -104,27 +129,6 @@ foreach inst $repaired {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Delay the clock pin of each early partition by buffers beside it, and route its clock again
-foreach {name count} $delays {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set pin [[$inst findITerm sample_clk] getBBox]
-  set south_edge [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
-  set x [expr {[$pin xMin] / $dbu}]
-  set y [expr {$south_edge ? [$box yMin] / $dbu - $partition_keepout - 2 * $row_height : [$box yMax] / $dbu + $partition_keepout + $row_height}]
-  set touched [list [[$inst findITerm sample_clk] getNet]]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $balance_buffer -load_pins [list [get_pins $name/sample_clk]] -location [list $x $y] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    lappend touched [[$inst findITerm sample_clk] getNet]
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

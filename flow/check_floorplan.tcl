@@ -18,6 +18,7 @@ set plan_chain_length 1250
 set plan_chains(ibe_channel) {0 1 2 3}
 set plan_chains(ibe_top) {16 17 18 19}
 set plan_pin_span {250.0 770.0}
+set plan_port_distance 100.0
 
 set failures 0
 proc judge {ok item detail} {
@@ -228,6 +229,52 @@ if {$design eq "ibe_channel"} {
   }
   judge [expr {[llength $wrong] == 0}] pin_sides \
     "[llength $wrong] pins off their edge (front end west, link, test and BIST east)"
+
+  # Pins within the spine less the partition keep-outs, and every cell of a port's net near its pin.
+  # A clock port is judged once its tree is built, within the fanout limit of 8.
+  set band_ly [expr {$spine_ly + $partition_keepout}]
+  set band_uy [expr {$spine_uy - $partition_keepout}]
+  set outside {}
+  set far {}
+  set worst 0.0
+  set worst_port ""
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [box_um [$bterm getBBox]] lx ly ux uy
+    if {$ly < $band_ly - 0.01 || $uy > $band_uy + 0.01} {
+      lappend outside [$bterm getName]
+    }
+    set px [expr {($lx + $ux) / 2}]
+    set py [expr {($ly + $uy) / 2}]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [box_um [$iterm getBBox]] cx cy cux cuy
+      } else {
+        lassign [box_um [$inst getBBox]] cx cy cux cuy
+      }
+      set distance [expr {abs(($cx + $cux) / 2 - $px) + abs(($cy + $cuy) / 2 - $py)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_port "[$bterm getName] to [$inst getName]"
+      }
+      if {$distance > $plan_port_distance} {
+        lappend far "[$bterm getName]:[$inst getName]"
+      }
+    }
+  }
+  judge [expr {[llength $outside] == 0}] pin_spine \
+    [format "%d pins outside y = %.2f to %.2f um, the spine less its keep-outs%s" [llength $outside] \
+      $band_ly $band_uy [expr {[llength $outside] ? " ([lrange $outside 0 4])" : ""}]]
+  judge [expr {[llength $far] == 0}] port_cells \
+    [format "%d port cells over %.0f um from their pin, the furthest %.1f um (%s)%s" [llength $far] \
+      $plan_port_distance $worst $worst_port [expr {[llength $far] ? ": [lrange $far 0 4]" : ""}]]
 }
 
 # Trace the scan chains from scan_in through buffers and flops to scan_out
@@ -273,6 +320,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# A chain's hop may cross the die through a repeater every 400 um, and hold buffers besides
+set repeater_depth 40
 set chained 0
 foreach bit $plan_chains($design) {
   set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
@@ -280,7 +329,7 @@ foreach bit $plan_chains($design) {
   set last ""
   set forks 0
   while {$length <= $plan_chain_length} {
-    set next [scan_loads $net 16]
+    set next [scan_loads $net $repeater_depth]
     if {[llength $next] == 0} {
       break
     }
@@ -291,7 +340,7 @@ foreach bit $plan_chains($design) {
     incr length
     set net [[$last findITerm Q] getNet]
   }
-  set ends [scan_ports $net 16]
+  set ends [scan_ports $net $repeater_depth]
   set last [expr {$last eq "" ? "none" : [$last getName]}]
   incr chained $length
   set ends_ok [expr {"scan_out\[$bit\]" in $ends}]

@@ -49,6 +49,11 @@ foreach corner {fast slow} {
   gate [expr {$hold >= 0.0}] hold_$corner [format "worst hold slack %.3f ns at the $corner corner" $hold]
 }
 
+# Transitions, loads and fanout within the SDC's and the library's limits
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set violators [regexp -all -line {VIOLATED} $text]
+gate [expr {$violators == 0}] electrical "$violators pins over a transition, load or fanout limit"
+
 # Find endpoints that no constraint reaches. The timer also lists the synchronizer inputs whose
 # only bound is a set_max_delay from an unclocked port, so an endpoint counts only if no path
 # with a check reaches it.

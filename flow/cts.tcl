@@ -16,6 +16,30 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# Drive each of the top's clocks from a buffer beside its pin. The tree's root buffer stands among
+# its sinks, 330 to 490 um from the pin, and a timing model of the block lumps the wire before it.
+if {$design eq "ibe_top"} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  foreach port {sample_clk link_clk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] < [$core xMin]} {
+      set x [expr {[$core xMin] / $dbu + 2.0}]
+    } else {
+      set x [expr {[$core xMax] / $dbu - 8.0}]
+    }
+    set buffer [insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $balance_buffer \
+      -location [list $x $y] -buffer_name clock_port_$port -net_name ${port}_port]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    if {[$box xMin] < [$core xMin]} {
+      join_front_end_guide [sta::sta_to_db_inst $buffer]
+    }
+    puts [format "clock: %s buffered at (%.2f, %.2f) um" $port $x $y]
+  }
+}
+
 # Take the SRAM clock pins early
 source flow/sram_clocks.tcl
 
@@ -24,25 +48,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Hold the buffers at the ports, as placement sized them. Setup repair after the clock tree takes
-# out buffers, and at the 7 mm2 die it left cfg_valid driving logic directly.
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    incr port_buffers
-  }
-}
-puts "ports: $port_buffers port buffers held through repair"
-
 # Repair slew and load on the new nets, then setup at the slow corner
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
+foreach cell [get_cells -quiet clock_port_*] {
+  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement

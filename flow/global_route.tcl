@@ -24,10 +24,16 @@ foreach {layers adjustment} $layer_adjustments($design) {
 }
 global_route -congestion_report_file $results/6_groute.congestion.rpt
 
-# Repair setup and hold on the routed wires, then route the moved cells again
+# Repair transitions, setup and hold on the routed wires, then route the moved cells again. At the
+# top, the hold buffers' nets on long wires crossed 1.0 ns once routed, so their transitions are
+# repaired again. At the partition that second repair rebuilt the scan enable trees 0.3 ns slower.
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$design eq "ibe_top"} {
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $results/6_groute.congestion.rpt

@@ -17,10 +17,69 @@ if {$design eq "ibe_top"} {
 # Buffer every port, as sign-off asks of each port that switches. Repair sizes these buffers.
 buffer_ports
 
+# Keep each of the top's port buffers beside its pin. Timing-driven placement has already
+# rebuffered some port nets from their loads, up to 900 um away, so these get a buffer at the pin.
+# Repair would otherwise rebuffer the pin's net, and the front-end guide keeps cells outside its
+# group out of the west end.
+if {$design eq "ibe_top"} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set west [expr {[$pin xMax] < [$core xMin]}]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $px) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $py)}]
+    if {$distance > 50.0} {
+      set x [expr {$west ? [$core xMin] / $dbu + 2.0 : [$core xMax] / $dbu - 6.0}]
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -location [list $x $py]]
+      set inst [sta::sta_to_db_inst $buffer]
+      set net [$bterm getNet]
+      incr added
+    }
+    $net setDoNotTouch 1
+    if {$west} {
+      join_front_end_guide $inst
+    }
+  }
+  puts "ports: $added buffers added at pins whose net was rebuffered from its loads"
+}
+
 # Repair slew, capacitance and fanout, which also builds the local scan enable trees
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
+
+# Hold the port buffers as repair sized them, and at the top where they stand. Timing repair
+# otherwise takes them out for repeaters far from the pin, and at the 7 mm2 die it left cfg_valid
+# driving logic, and legalization after the tree moved them up to 126 um.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+  if {$design eq "ibe_top"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "ports: $port_buffers port buffers held through repair"
 
 # Repair setup at the slow corner, derated by the SDC
 estimate_parasitics -placement

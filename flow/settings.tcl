@@ -84,6 +84,14 @@ set cts_max_skew 0.15
 set hold_margin 0.1
 set setup_margin 0.25
 set eco_setup_margin 0.05
+# Transitions are repaired to 80% of the SDC's 1.0 ns limit before routing, so that the routed
+# wires, which read slower than the estimates, stay within it.
+set slew_margin 20
+set eco_slew_margin 10
+# Long wires get a repeater at least every 400 um. With slew repair alone, spans of 1 mm on
+# sg13g2_buf_1 read up to 0.14 ns slower routed than estimated, and the top's scan inputs missed
+# setup by 0.09 ns after its ECO stage.
+set max_wire_length 400
 set sram_clock_levels 3
 # A partition's registers may be clocked at most twice the hold uncertainty off the spine's. The
 # routed top's ECO delays an early partition's clock pin by buffers that added 0.094 ns at the
@@ -98,6 +106,9 @@ set signal_layers(ibe_channel) Metal2-TopMetal1
 set signal_layers(ibe_top) Metal2-TopMetal2
 set pin_layer(ibe_channel) Metal2
 set pin_layer(ibe_top) Metal3
+# The top's 286 west pins need two layers within the spine at two tracks apart.
+set pin_layers(ibe_channel) Metal2
+set pin_layers(ibe_top) {Metal3 Metal5}
 
 # Global routing capacity held back for detailed routing, as IHP needs at the partition's
 # density. The top keeps less back, because its spine carries long wires past few cells.
@@ -194,6 +205,15 @@ proc instances_of {master_name} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Add a cell beside a west pin to the front-end guide, which keeps other cells out of the west end
+proc join_front_end_guide {inst} {
+  set group [[ord::get_db_block] findGroup front_end]
+  if {$group eq "NULL"} {
+    error "no front_end guide for [$inst getName]"
+  }
+  $group addInst $inst
 }
 
 # Snap a coordinate to a grid that starts at origin

@@ -167,23 +167,43 @@ guide bist_compare {u_bist_collar.fifo_capture u_bist_collar.expect_delay u_bist
 cut_rows -halo_width_x $partition_keepout -halo_width_y $partition_keepout
 remove_short_rows
 
-# Place the front-end pins on the west edge and the link and test pins on the east edge,
-# both around the spine, with each clock at the middle of its group
-set pin_band 200.0
-set band_ly [expr {$spine_ly - $pin_band}]
-set band_uy [expr {$spine_uy + $pin_band}]
+# Place the front-end pins on the west edge and the link and test pins on the east edge, within
+# the spine less the partitions' keep-outs, with each clock at the middle of its edge. Beside the
+# partition rows a pin's buffer would stand hundreds of um off in the spine.
+set band_ly [expr {$spine_ly + $partition_keepout}]
+set band_uy [expr {$spine_uy - $partition_keepout}]
 set west_ports [get_ports {fe_* sample_clk sample_rst_n}]
 set east_ports [get_ports {echo_* cfg_* scan_* test_mode bist_* link_clk link_rst_n}]
 if {[llength $west_ports] + [llength $east_ports] != [llength [$block getBTerms]]} {
   error "[llength [$block getBTerms]] ports, of which [expr {[llength $west_ports] + [llength $east_ports]}] have an edge"
 }
+# Count the pin slots on each edge, every second track of each pin layer within the band
+set slots 0
+foreach layer $pin_layers($design) {
+  set grid [$block findTrackGrid [[$db getTech] findLayer $layer]]
+  set tracks 0
+  foreach y [$grid getGridY] {
+    if {$y >= $band_ly * $dbu && $y <= $band_uy * $dbu} {
+      incr tracks
+    }
+  }
+  incr slots [expr {($tracks + 1) / 2}]
+  puts [format "pins: %s has %d tracks from %.2f to %.2f um" $layer $tracks $band_ly $band_uy]
+}
+foreach {edge ports} [list west $west_ports east $east_ports] {
+  puts [format "pins: %s edge, %d pins in %d slots (%.0f%%)" $edge [llength $ports] $slots \
+    [expr {100.0 * [llength $ports] / $slots}]]
+  if {[llength $ports] > $slots} {
+    error "the $edge edge has [llength $ports] pins for $slots slots"
+  }
+}
 set spine_y [snap [expr {($spine_ly + $spine_uy) / 2}] 0 0.42 down]
 place_pin -pin_name sample_clk -layer $pin_layer($design) -location [list 0.4 $spine_y] \
-  -pin_size {0.8 0.2} -force_to_die_boundary -placed_status
+  -pin_size {0.8 0.2} -force_to_die_boundary
 place_pin -pin_name link_clk -layer $pin_layer($design) -location [list [expr {$die_width - 0.4}] $spine_y] \
-  -pin_size {0.8 0.2} -force_to_die_boundary -placed_status
+  -pin_size {0.8 0.2} -force_to_die_boundary
 set_io_pin_constraint -pin_names [delete_from_list $west_ports [get_ports sample_clk]] -region left:$band_ly-$band_uy
 set_io_pin_constraint -pin_names [delete_from_list $east_ports [get_ports link_clk]] -region right:$band_ly-$band_uy
-place_pins -hor_layers $pin_layer($design) -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers($design) -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 save_stage 1_floorplan

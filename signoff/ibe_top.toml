@@ -7,6 +7,10 @@ synth = "build/synth/ihp/top/synth.v"
 def = "build/pnr/ibe_top/final.def"
 gds = "build/pnr/ibe_top/ibe_top.gds"
 
+# The SDC's transition limit, held at every corner
+[timing]
+max_slew_ns = 1.0
+
 # Kit views: the installed kit's cell Liberty (revision 0.1.4) at every corner, its technology and
 # cell LEFs, cell layouts and cell netlist, in place of the flow platform's copies
 # (specification, Kit views)
