@@ -130,11 +130,12 @@ build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
 	env DESIGN=$(*D) STAGE=$(*F) $(PNR_PICTURE) -log build/pnr/$(*D)/picture_$(*F).log flow/picture.tcl
 
 # Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
-# less what signoff/pending lists
+# less what signoff/pending lists, and the routed top's floorplan, pins and port cells
 pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt pnr-clock-balance \
-  $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt $(TOP_PNR)/$(TOP_LAST).timing.txt
+  $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt $(TOP_PNR)/$(TOP_LAST).timing.txt $(TOP_PNR)/final.def
 	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
 	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
+	env DESIGN=ibe_top DEF=$(TOP_PNR)/final.def $(PNR) flow/check_floorplan.tcl
 
 # Clock balance of the routed top against each partition's view, at the slow and fast corners
 .PHONY: pnr-clock-balance
@@ -161,7 +162,7 @@ pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
 
 # The check must fail on each bad input in tests/cases, on the item that the case names
 CHECK_CASES = build/pnr/check_cases
-pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
+pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/floorplan_mask_unflipped.sed $(CHANNEL_PNR)/4_place.def > $(CHECK_CASES)/mask_unflipped.def
 	if env DESIGN=ibe_channel DEF=$(CHECK_CASES)/mask_unflipped.def $(PNR) flow/check_floorplan.tcl \
@@ -170,6 +171,11 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
 	if env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def SETTINGS=tests/cases/floorplan_top_layer.tcl \
 	    $(PNR) flow/check_floorplan.tcl > $(CHECK_CASES)/top_layer.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  routing_layers" $(CHECK_CASES)/top_layer.log
+	sed -f tests/cases/floorplan_pin_out_of_spine.sed $(TOP_PNR)/4_place.def > $(CHECK_CASES)/pin_out_of_spine.def
+	! cmp -s $(TOP_PNR)/4_place.def $(CHECK_CASES)/pin_out_of_spine.def
+	if env DESIGN=ibe_top DEF=$(CHECK_CASES)/pin_out_of_spine.def $(PNR) flow/check_floorplan.tcl \
+	    > $(CHECK_CASES)/pin_out_of_spine.log 2>&1; then echo "check passed a bad input"; exit 1; fi
+	grep "FAIL  pin_spine" $(CHECK_CASES)/pin_out_of_spine.log
 	sed -f tests/cases/clock_balance_slow_root.sed $(CHANNEL_PNR)/$(CHANNEL_LAST).v > $(CHECK_CASES)/slow_root.v
 	! cmp -s $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(CHECK_CASES)/slow_root.v
 	if env $(TOP_ENV) STAGE=$(TOP_LAST) CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=slow CHANNEL_NETLIST=$(CHECK_CASES)/slow_root.v \
