@@ -107,7 +107,6 @@ set signal_layers(ibe_top) Metal2-TopMetal2
 set pin_layer(ibe_channel) Metal2
 set pin_layer(ibe_top) Metal3
 # The top's 286 west pins need two layers within the spine at two tracks apart.
-set pin_layers(ibe_channel) Metal2
 set pin_layers(ibe_top) {Metal3 Metal5}
 
 # Global routing capacity held back for detailed routing, as IHP needs at the partition's
