@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--tables", required=True, help="folder of LEVEL_CORNER.tsv tables")
     parser.add_argument("--title", required=True)
     parser.add_argument("--figures", help="write the summed figures here")
+    parser.add_argument("--source", help="a sentence on where the layouts come from")
     args = parser.parse_args()
 
     tables = {}
@@ -108,7 +109,15 @@ def main():
         raise SystemExit(f"net report: unexpected tables {sorted(extra)}")
 
     figures = {}
-    out = [args.title, "=" * len(args.title), ""]
+    out = [args.title, "=" * len(args.title), "",
+           "Written by ``flow/net_report.py`` (``make net-report``) from the tables of "
+           "``flow/net_report.tcl``, func mode, on each level's routed DEF and sign-off's extraction:", ""]
+    for level in LEVELS:
+        header = tables[(level, "slow")][0]
+        out.append(f"- {level}: ``{header['def']}``, ``{os.path.dirname(header['spef'])}``")
+    out.append("")
+    if args.source:
+        out += [args.source, ""]
     out += ["Nets by worst pin slew", "-" * 22, ""]
     out += [".. list-table::", "   :header-rows: 1", "",
             "   * - Level", "     - Corner", "     - Nets"]
