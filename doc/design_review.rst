@@ -10,7 +10,11 @@ levels against the specification's targets. R4-7 to R4-11 came from the review
 of the result beats (R4-2), made on the specification and the change alone
 before the change landed, and R5-1 to R5-5 from the same kind of review of the
 restart ECO of release 1.1. R6-1 and R6-2 came from a reading of release 1.2 as
-a hand-off.
+a hand-off, and R7-1 and R7-2 from the same reading of release 1.3. R7-3 to
+R7-9 came from a review of the plan for release 1.4's pins and transition
+limit, made on the requirements, the specification's floorplan and port
+sections, the plan and its first trial layout, before the layout of the
+release.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -63,7 +67,8 @@ of the commit that last changed this table.
      - K is 4 or 8, checked at elaboration
      - Elaboration with K = 6 fails; every bench run at K = 8 and at K = 4
        (``LANES=4 tb/run_bench.sh``); trial synthesis at K = 4
-     - passed: K = 6 stops elaboration, all ten runs pass at K = 4 (37.74 kHz, pass 1,036 cycles)
+     - passed: K = 6 stops elaboration, all ten runs pass at K = 4 (37.74 kHz,
+       pass 1,036 cycles)
    * - DR-05
      - The latency budget counted 20 sample cycles for 16 beats and left out
        the front-end registers
@@ -127,7 +132,9 @@ of the commit that last changed this table.
      - Chain counts follow the register counts, and the spine is sized from
        the trial synthesis
      - The same, for the top
-     - passed: the registers fit; the spine is set by routing at 237 um, so the top stands at 37.8% of its core less the partitions, which stays open against 62%
+     - passed: the registers fit; the spine is set by routing at 237 um, so
+       the top stands at 37.8% of its core less the partitions, which stays
+       open against 62%
    * - DR-13
      - With no full-adder cell, K = 8 may synthesize far above 28,000 cells
      - High
@@ -141,7 +148,9 @@ of the commit that last changed this table.
      - Medium
      - Port registers within 300 um of their pins
      - Placed front-end paths at the slow corner; port skew in sign-off
-     - registers held within 300 um by a placement guide, paths met at the slow corner; the top's sign-off clocks check, port skew included, passed
+     - registers held within 300 um by a placement guide, paths met at the
+       slow corner; the top's sign-off clocks check, port skew included,
+       passed
    * - DR-15
      - A spine SRAM against a partition's pin edge blocks Metal2 and Metal4
        to those pins in all four copies
@@ -150,7 +159,8 @@ of the commit that last changed this table.
        stretches without pins
      - Floorplan check: no partition pin behind a spine macro; global route
        without overflow at the pin group
-     - passed: the check finds both spine SRAMs clear of partition pins, and global routing has no overflow
+     - passed: the check finds both spine SRAMs clear of partition pins, and
+       global routing has no overflow
    * - R2-1
      - Read literally, later passes correlate the subtracted samples, so an
        echo found in pass 1 vanishes from the list that is sent
@@ -246,7 +256,8 @@ of the commit that last changed this table.
        width that needs wide spacing, partition TopMetal1 pairs at 50.4 um
      - Power section of the specification; sign-off ``ir`` and ``drc`` at
        both levels, ``make ir-levels``
-     - passed: partition 0.038%, top 0.206% and 0.233%, both levels 0.244% and 0.270%
+     - passed: partition 0.038%, top 0.206% and 0.233%, both levels 0.244% and
+       0.270%
    * - R4-5
      - The top's tree clocked the partitions' registers about 0.22 ns before
        the spine's at the slow corner, and flat hold stood at +0.058 ns
@@ -259,7 +270,8 @@ of the commit that last changed this table.
      - ``make pnr-clock-balance`` (limit 0.1 ns at slow and fast); the clock
        balance of ``make flat-timing``, which fails above 0.1 ns or 20 ps off
        the stage's figure, and failed at 0.170 ns on release 1.1
-     - passed in release 1.2: -0.039 to -0.026 ns at slow, +0.005 to +0.044 ns at fast, flat and in the flow alike (runs/correlation_1_2.rst)
+     - passed in release 1.2: -0.039 to -0.026 ns at slow, +0.005 to +0.044 ns
+       at fast, flat and in the flow alike (runs/correlation_1_2.rst)
    * - R4-6
      - Equivalence ran with the control rule off at both levels, for a
        reason that was wrong: the kit has a set flop, the scan flop
@@ -401,3 +413,119 @@ of the commit that last changed this table.
        is bounded at one sample period
      - The routed top's setup before its ECO stage (runs/release_1_3.rst)
      - passed in release 1.3
+   * - R7-1
+     - The top's Liberty models missed their own check at 556 of 5,964 port
+       checks, the worst 14.4 ps against 7.3 ps at ``scan_out[16]``. The
+       pins stood in a band up to 200 um beyond the spine, beside the
+       partition rows, where the top has no rows, so each port buffer stood
+       a median 350 um from its pin (329 of 434 ports over 100 um), and a
+       model holds each port net as one lumped capacitance
+     - High
+     - The pins stand within the spine less the keep-outs, on Metal3 and
+       Metal5, with every port's first or last cell within 100 um and each
+       clock entering through a buffer beside its pin (specification,
+       section Pins)
+     - The floorplan check's ``pin_spine`` and ``port_cells`` on the placed
+       and routed top, with a case of one pin moved out; ``make
+       handoff-check``; ``make net-report``
+     - passed in release 1.4: both items pass on the placed and routed top,
+       and the models pass at all 5,964 port checks (runs/release_1_4.rst)
+   * - R7-2
+     - No SDC set a maximum transition, so repair and sign-off used the cell
+       library's 2.507 ns, the last point of its tables. At the slow corner
+       91 partition nets and 257 top nets lay over 1.0 ns, the worst at
+       1.88 ns, and each of the FIFO's 32 read-data nets ran 1.6 mm from one
+       ``sg13g2_buf_2`` at 1.5 ns
+     - Medium
+     - Every mode's SDC at both levels sets 1.0 ns, sign-off's electrical
+       check holds it, the flow repairs to 0.8 ns, and the hand-off SDCs
+       and models carry it (specification, section Transition limit)
+     - Sign-off ``electrical`` at every corner; ``make net-report``; ``make
+       handoff-limits``, which fails on release 1.3's views and on a model
+       with one pin raised to 2.5 ns
+     - passed in release 1.4: no pin over 1.0 ns at any corner at either
+       level, and the hand-off views within the limit
+   * - R7-3
+     - The front-end guide keeps every cell outside its group out of the
+       west end, so in the trial layout every west port buffer, and the
+       sample clock's new buffer, stood at x = 325 um or more, 300 um from
+       its pin
+     - High
+     - The west port buffers and the sample clock's buffer join the guide's
+       group as they are made
+     - ``port_cells`` on the placed and routed top
+     - passed in release 1.4: every port cell within 51.9 um of its pin
+   * - R7-4
+     - Holding a port buffer from repair keeps neither its place nor its
+       net. In the trial, 53 inputs kept a repeater that timing-driven
+       placement had left up to 884 um from the pin, and legalization after
+       the tree moved 292 port buffers by up to 126 um. A check of the
+       placed layout alone would pass such a final layout
+     - High
+     - A buffer is added at each pin whose net was rebuffered away from it,
+       the net from the pin to its buffer is held from repair, the port
+       buffers are fixed once sized, and the floorplan check runs on the
+       routed top too
+     - ``port_cells`` on the placed and routed top (``make pnr``)
+     - passed in release 1.4, on the placed and routed top
+   * - R7-5
+     - The 20% repair margin was not derived. Global route read no net over
+       0.8 ns, yet the routed trial top had five pins over 1.0 ns, up to
+       1.16 ns, two of them on hold buffers that repair added after the
+       transition repair. The partition has no routed repair stage
+     - Medium
+     - The top repairs transitions again after its hold repair and on the
+       routed extraction in its ECO stage, long wires get a repeater every
+       400 um, and each level's last stage fails on any pin over a limit
+     - The stage gate's ``electrical`` item; sign-off ``electrical``
+     - passed in release 1.4: the routed levels' worst transition is 0.894 ns
+       at the slow corner. The 20% margin itself was not derived from a
+       measured ratio of routed to estimated transitions
+   * - R7-6
+     - Transition repair slows the FIFO's read path. In the trial the
+       repeaters on the 1.6 mm nets took it from +0.469 ns to +0.19 ns
+     - Medium
+     - The nets are buffered along their length, within the limit. Holding the
+       capture registers along the FIFO's pin edge, so that the long wire
+       carries the registered capture, was tried and missed by 1.15 ns at
+       global route, because the RTL forms one mismatch from both SRAMs'
+       compares and the compare logic spread between both ends
+     - Sign-off ``slack``; the ten worst paths in runs/release_1_4.rst
+     - passed in release 1.4 at +0.235 ns, 0.234 ns less than release 1.3's
+   * - R7-7
+     - A library default of 1.0 ns would change no pin of the models, since
+       every pin carries its own limit, and release 1.3's output pins
+       allowed 2.507 ns and 0.300 pF
+     - Medium
+     - The models are written in a session with the SDC's limit, so the
+       writer gives every pin of both levels' models 1.0 ns or less. Each
+       output keeps its driving cell's load limit, and the transition limit
+       at the pin bounds the load
+     - ``make handoff-limits`` on every model and hand-off SDC
+     - passed in release 1.4 (10 models, 3,623 pins, 24 SDCs), and failed on
+       release 1.3's views and on the raised pin
+   * - R7-8
+     - No port budget was broken, but three were tight in release 1.3:
+       ``scan_out[11]`` at +0.562 ns, ``scan_in[9]`` at +0.695 ns and
+       ``echo_ready`` at +0.864 ns, the first two on long repeater chains
+       across the die
+     - Low
+     - The record lists the scan ports' slack, and the routed top's ECO
+       stage delays early partition clocks ahead of its timing repair, so
+       that the repair sees the partitions' later launch
+     - Sign-off ``slack``; runs/release_1_4.rst
+     - passed in release 1.4: ``scan_in[9]`` +0.401 ns, ``scan_out[11]``
+       +0.772 ns, ``echo_ready`` +0.963 ns
+   * - R7-9
+     - One layer gives 233 slots at two tracks apart, not 232. The supply's
+       via stacks at the TopMetal1 columns next to each edge cover 156 of
+       the 465 Metal5 tracks in the band, and the pin placer had moved the
+       clock pins off the spine's middle
+     - Low
+     - The specification gives 233 and the covered tracks. The clock pins
+       are fixed at the spine's middle
+     - The router's violations at the top; the pin map in the integration
+       guide
+     - passed in release 1.4: no router violation at the top, the clock pins
+       at y = 1,028.16 um
+

@@ -6,8 +6,8 @@ contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.3's
-sign-off run of the top, runs/release_1_3.rst). Its function is given in the specification, and its
+edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.4's
+sign-off run of the top, runs/release_1_4.rst). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
 depend on the layout name the run that gave them.
 
@@ -46,6 +46,12 @@ the flow scripts carry, has the same delay tables but smaller input
 pin capacitances, and reads the block's paths faster (specification, Kit
 views).
 
+Every IHP and sky130 SDC sets a maximum transition of 1.0 ns on the design,
+one eighth of the sample period, and every pin of the partition's views and
+the block's models allows 1.0 ns or less (an input a little less, for its
+internal wire). Drive the block's inputs within that limit. The SRAMs inside
+hold their own tighter limits (specification, section Transition limit).
+
 The manifest lists every file with their size, SHA-256 and source file, the
 commit of the checkout and the sign-off run of the level. Before you use an
 IHP view, check that its sign-off column gives ``PASS`` for this layout. The
@@ -76,7 +82,7 @@ Outline, orientation and pin sides
 ----------------------------------
 
 ============================  ====================================================
-Region                        Size (release 1.3)
+Region                        Size (release 1.4)
 ============================  ====================================================
 Die                           3,295.20 x 2,059.68 um, 6.787 mm2
 Core                          from (25.44, 26.46) to (3,269.76, 2,029.86) um
@@ -85,8 +91,10 @@ Partition                     1,607.04 x 900.00 um
 
 The die is a 1.6:1 rectangle within 7 mm2.
 
-All 434 signal pins are on Metal3 at the die edge, each 0.72 um by 0.20 um
-and at least two tracks from the next. The north and south edges have none.
+All 434 signal pins stand at the die edge within the spine, from y = 930.46
+to 1,125.86 um above the south edge, on Metal3 (258 pins) and Metal5 (176),
+each 0.72 um by 0.20 um and at least two tracks from the next. The north and
+south edges have none.
 
 =====  ======================================================================  ====
 Edge   Ports                                                                   Pins
@@ -99,13 +107,14 @@ East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            1
        ``bist_start``, ``bist_done``, ``bist_fail``
 =====  ======================================================================  ====
 
-The pins of each edge lie in a band that reaches 200 um beyond the spine on
-either side. The west pins span 887.88 to 1,167.60 um above the south edge
-and the east pins 726.60 to 1,329.72 um, with ``sample_clk`` at (0.36,
-1,011.36) um and ``link_clk`` at (3,294.84, 1,071.84) um (release 1.3). The
-pin placer orders the pins within a band for wire
-length, and the order can change with every layout, so take the positions
-from ``ibe_top.lef`` or the GDS of the release that you integrate.
+Each edge has 466 slots on the two layers, so the west edge uses 61% and
+the east edge 32% of them. ``sample_clk`` is at (0.40, 1,028.16) um and
+``link_clk`` at (3,294.80, 1,028.16) um, the spine's middle, and each port's
+first or last cell stands within 52 um of its pin (release 1.4). The pin
+placer orders the other pins for wire length, and the order can change with
+every layout, so take the positions from ``ibe_top.lef`` or the GDS of the
+release that you integrate. Release 1.3 and earlier put the pins in a band
+up to 200 um beyond the spine, on Metal3 alone.
 
 Place the block in orientation R0, as delivered. Every check was made in that
 orientation only, and a mirror about the vertical axis would put the front
@@ -116,8 +125,8 @@ partitions route signals on Metal2 to TopMetal1, and the top routes Metal2 to
 TopMetal2, which it shares with its supply straps. The SRAMs block Metal1 to
 Metal4. Route none of the chip's wires over the block on any layer. The
 obstructions of ``ibe_top.lef`` keep your router off it. Your only
-connections to the block are its Metal3 pins and the ends of its TopMetal2
-straps.
+connections to the block are its Metal3 and Metal5 pins and the ends of its
+TopMetal2 straps.
 
 Supply hook-up
 --------------
@@ -142,8 +151,8 @@ strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
 133 mA of the sustained workload, to cover data with more activity than the
-testbench's. The workload draws 161.6 mW at 1.2 V at the typical corner
-(release 1.3's sign-off run of the top).
+testbench's. The workload draws 162.8 mW at 1.2 V at the typical corner
+(release 1.4's sign-off run of the top).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
@@ -152,14 +161,14 @@ before the strap ends adds to it and must come from the chip's budget.
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
 ===========================  ==============  ===========================  =======================
-Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.028%
-Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.186%, VSS 0.201%
-Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.214%, VSS 0.228%
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.032%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.187%, VSS 0.219%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.219%, VSS 0.248%
 Chip grid to the strap ends  the chip's own  not analysed                 none
 ===========================  ==============  ===========================  =======================
 
 The measured figures come from the sign-off runs of both levels of release
-1.3 and their sum by ``make ir-levels``, at the workload's current. The
+1.4 and their sum by ``make ir-levels``, at the workload's current. The
 specification calculates about 0.3% for the top's straps at that current.
 
 Clocks and resets
@@ -174,12 +183,13 @@ Clock           Edge  func and bist      Scan shift
 
 Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
 two clocks need no phase or frequency relation, and every path between them
-passes a synchronizer. The block builds its own clock trees. The mean
-clock arrival at its port registers is 1.973 ns on ``sample_clk`` and
-0.696 ns on ``link_clk`` at the slow corner, and 0.807 ns and 0.296 ns at the
-fast (release 1.3's sign-off run of the top). The Liberty models carry the
-same latencies as clock tree paths. The partitions' registers are clocked
-within 0.052 ns of the spine's at both corners. Your tree must allow for these
+passes a synchronizer. The block builds its own clock trees, each behind a
+buffer beside its clock pin. The mean clock arrival at its port registers is
+2.042 ns on ``sample_clk`` and 0.803 ns on ``link_clk`` at the slow corner,
+and 0.902 ns and 0.378 ns at the fast (release 1.4's sign-off run of the
+top). The Liberty models carry the same latencies as clock tree paths. The
+partitions' registers are clocked within 0.018 ns of the spine's at both
+corners. Your tree must allow for these
 latencies, because the port budgets count from them.
 
 Both resets are active low. They are asserted asynchronously and released
@@ -271,7 +281,7 @@ Bits        Owner                         Clock       Flops in each chain
 ==========  ============================  ==========  ====================
 
 The lengths come from the scan flush of the routed netlists in release
-1.3's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
+1.4's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
 30.2 us at 25 MHz. Each chain ends on a flop without a reset, so
 ``scan_out`` is unknown in functional mode, and you must not use it there.
 The constraints have no capture mode, and no test patterns or fault coverage
@@ -353,7 +363,7 @@ What was checked
 ----------------
 
 The whole sign-off run passed at both levels, 30 checks for the partition and
-31 for the top (release 1.3's ``make signoff``, runs/release_1_3.rst).
+31 for the top (release 1.4's ``make signoff``, runs/release_1_4.rst).
 
 =========  ===================================  =================================
 Group      Checks                               Result at the top
@@ -364,10 +374,10 @@ Netlist    size, equiv, rtl, structure,         132,981 cells in both levels
            crossings
 Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
            antenna, drc, lvs                    0 antenna nets
-Power      power, ir                            161.6 mW, drop 0.201%
-Timing     corners, parasitics, slack, clocks,  setup +0.469 ns, hold +0.082 ns,
-           electrical, sdc, constrained,        port skew 0.067 ns
-           exceptions
+Power      power, ir                            162.8 mW, drop 0.219%
+Timing     corners, parasitics, slack, clocks,  setup +0.235 ns, hold +0.094 ns,
+           electrical, sdc, constrained,        port skew 0.055 ns, no pin over
+           exceptions                           the 1.0 ns transition limit
 Targets    levels, goals                        passed
 =========  ===================================  =================================
 
@@ -377,29 +387,33 @@ ran in the same ``make signoff``.
 ==============================  =================================
 Check                           Result
 ==============================  =================================
-Flat timing across the levels   setup +0.240 ns at slow, hold
-                                +0.068 ns at fast, every mode met
-Partitions' clocks against the  -0.048 to +0.005 ns at slow,
-spine's, flat                   +0.043 to +0.051 ns at fast
-Static drop of both levels      VDD 0.214%, VSS 0.228% of 3%
+Flat timing across the levels   setup +0.155 ns at slow, hold
+                                +0.094 ns at fast, every mode met
+Partitions' clocks against the  -0.018 to +0.004 ns at slow,
+spine's, flat                   +0.003 to +0.011 ns at fast
+Static drop of both levels      VDD 0.219%, VSS 0.248% of 3%
 Scan flush                      20 of 20 chains
 Reset from an unknown state     every control output known after
                                 reset
 sky130 echo output against IHP  13 of 13 runs bit-identical
-Hand-off views timed            exact at slow and within 10.6 ps
-                                at fast, within the tolerance
+Hand-off views timed            within 0.11 ps of sign-off, within
+                                the tolerance
+Hand-off transition limit       every model pin and SDC within
+                                1.0 ns
 Block LEF against the GDS       outline and 436 pins equal
-Block Liberty models            556 of 5,964 port checks over
-                                their tolerance, the worst 14 ps
+Block Liberty models            all 5,964 port checks within
+                                their tolerance, outputs within
+                                3.3 ps
 Flow's routed timing            within 0.1 ps of sign-off at both
                                 levels
 ==============================  =================================
 
-The block's Liberty models differ most at the outputs, whose long port nets
-a model holds as one lumped capacitance at its pin (the pins stand up to
-200 um beyond the spine, a median 350 um from their buffers). Where you
-need sign-off's own figures at a port, time the block from its netlist and
-SPEF with the partition's views (runs/handoff.rst).
+The block's Liberty models hold each port net as one lumped capacitance at
+its pin. With every port's buffer within 52 um of its pin, they give the
+outputs within 3.3 ps of sign-off. The largest difference, 25.9 ps, is an
+input's hold at the slow corner (``fe_sample3[1]``), within its tolerance.
+Where you need sign-off's own figures at a port, time the block from its
+netlist and SPEF with the partition's views (runs/handoff.rst).
 
 These figures are estimates:
 
@@ -454,20 +468,22 @@ adds the largest to the 1 ps.
 ======  ======  ================  ================  ===============  =========
 Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
 ======  ======  ================  ================  ===============  =========
-func    slow    +0.469161         0                 0                2.503 ps
-func    fast    +1.966699         +10.641 ps        +10.550 ps       11.641 ps
-shift   slow    +14.464238        0                 0                2.503 ps
-shift   fast    +17.033811        0                 +10.550 ps       11.641 ps
+func    slow    +0.234848         0                 0                25.393 ps
+func    fast    +1.941000         +0.110 ps         0                1.261 ps
+shift   slow    +14.563039        +0.004 ps         0                25.393 ps
+shift   fast    +17.150668        +0.001 ps         0                1.261 ps
 ======  ======  ================  ================  ===============  =========
 
-These are the figures of release 1.3's layout, and bist gave the same
-figures as func. The differences are the shift between two reference
-registers: at the fast corner the hand-off SDC counts the port budgets from
-``u_code_table.read_data[29]`` and sign-off from
-``u_echo_merger.g_channel[1].entries[24]``, whose clocks arrive about 10 ps
-apart. ``make handoff-check-cases`` times func at the slow corner with an SDC
+These are the figures of release 1.4's layout, and bist gave the same
+figures as func. The hand-off SDC counts the port budgets from other
+registers than sign-off (for ``sample_clk``,
+``u_echo_merger.g_channel[1].entries[18]`` against
+``u_code_table.read_data[25]``), whose clocks arrive up to 24.4 ps apart at
+the slow corner, early against late, and within 0.3 ps at the fast. The
+tolerance takes that in.
+``make handoff-check-cases`` times func at the slow corner with an SDC
 stripped of its derates, and the check failed on it as it must, with setup
-0.244 ns and hold 0.087 ns away from sign-off.
+0.296 ns and hold 0.076 ns away from sign-off.
 
 The same target checks the block's own views. The LEF's outline and each
 pin's name, layer and shapes must equal the GDS's. Each Liberty model, placed
@@ -476,5 +492,7 @@ give each port's slack within a tolerance of measured terms of sign-off's
 run: rounding, the reference register, the arrival at the model's clock and
 data pins against the routed nets, the two timers and the table
 interpolation (runs/handoff.rst). The scan chain table must trace every chain
-port to port. The check cases move a pin in the LEF, slow down an arc of a
-model and cut a chain, and each comparison failed on its case as it must.
+port to port. ``make handoff-limits`` reads every model and SDC for the
+1.0 ns transition limit. The check cases move a pin in the LEF, slow down an
+arc of a model, cut a chain and raise one model pin's limit to 2.5 ns, and
+each comparison failed on its case as it must.

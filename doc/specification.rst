@@ -478,8 +478,10 @@ registers within 300 um of the west edge, and the BIST collar's compare
 registers (the FIFO's capture registers, the expected bit's delay line, the
 read delay and the fail flag) in 200 x 50 um under the code table, so that
 the compare of both SRAMs' read data is local and the FIFO's read data
-crosses the spine instead, on a path bounded at one sample period (+0.469 ns
-in release 1.3, after the FIFO's 5.56 ns read at the slow corner).
+crosses the spine instead, on a path bounded at one sample period. Its 32
+nets of 1.6 mm run through repeaters that hold the transition limit, and the
+path has +0.235 ns in release 1.4, after the FIFO's 5.56 ns read at the slow
+corner (+0.469 ns in release 1.3 with one buffer a net at 1.5 ns).
 
 Spine height
 ~~~~~~~~~~~~
@@ -496,13 +498,14 @@ hold its two 784.48 um sample SRAMs side by side with a 12 um gap and its core
 margins, 1,590.72 um, where S would be about 139 um. The spine must hold the
 echo FIFO, 136.97 um high, with its keep-outs, 165 um.
 
-The top's cells and SRAMs take 161,571 um2 and 145,755 um2 when routed. Its
-free area is the spine, S by about 3,240 um, and the two channels beside the
-partition rows, about 54,000 um2 together. Utilization is therefore about 52%
-at the FIFO's 165 um and 43% at the 203.40 um of the present layout. The 62%
-of the plan would need a spine of about 136 um, below the FIFO, so this
-floorplan cannot reach it with the top's present content, and about 52% is
-the best that it can give.
+The top's cells and SRAMs take 189,068 um2 and 145,755 um2 when routed in
+release 1.4, whose transition limit and port buffers added about 27,500 um2
+of cells to release 1.3's. Its free area is the spine, S by about 3,240 um,
+and the two channels beside the partition rows, about 54,000 um2 together.
+Utilization is therefore about 57% at the FIFO's 165 um and 47% at the
+203.40 um of the present layout. The 62% of the plan would need a spine of
+about 150 um, below the FIFO, so this floorplan cannot reach it with the
+top's present content, and about 57% is the best that it can give.
 
 The spine is set by its routing, above both limits. The count of wires that
 cross each cut through the spine by bus (``build/pnr/ibe_top/4_place.cuts.txt``,
@@ -536,6 +539,43 @@ clock entry, the code table and shot sequencer west of the centre, the BIST
 controller and echo merger at the centre, then the echo FIFO, the
 configuration decoder and the link clock domain at the east end. Each spine
 SRAM stands against a stretch of partition edge that has no pins.
+
+Pins
+~~~~
+
+The top's signal pins stand on the west and east edges within the spine,
+from y = 930.46 to 1,125.86 um, which is the spine less the partitions'
+4 um keep-outs. There the spine's rows reach to 25 um from the edge, so that
+every port's first cell (an input's) or last cell (an output's) stands
+within 100 um of its pin. Beside the partition rows, where release 1.3 put
+pins up to 200 um beyond the spine, the top has no rows, and each port buffer
+stood a median 350 um from its pin. The pins are 0.72 by 0.20 um and at least
+two tracks apart, on Metal3 and Metal5, which run horizontally at a pitch of
+0.42 um. TopMetal2 carries the supply straps to the die edge and holds no
+pins.
+
+=====  =====  ==================  ===================  ======
+Edge   Pins   Tracks a layer      Slots on two layers  In use
+=====  =====  ==================  ===================  ======
+West   286    465                 466                  61%
+East   148    465                 466                  32%
+=====  =====  ==================  ===================  ======
+
+One layer gives 233 slots at two tracks apart, fewer than the west edge's 286
+pins, so both layers are used on both edges. The layout flow counts the
+slots again before it places the pins. The supply's via stacks at the
+TopMetal1 columns next to each edge cover about a third of the Metal5 tracks
+in the band, and the router still reaches every pin. ``sample_clk`` and
+``link_clk`` are fixed at the spine's middle, y = 1,028.16 um.
+
+Each port's buffer is placed at its pin and fixed there once repair has sized
+it, and repair leaves the net from the pin to the buffer alone. Where
+timing-driven placement has already put a repeater far from the pin, a
+buffer is added at the pin. The west edge's buffers join the front-end guide,
+which keeps every cell outside its group out of the west end. Each clock
+enters through a buffer beside its pin, ahead of its tree's root. The
+floorplan check holds both rules, the pins within the spine and every cell on
+a port's net within 100 um of its pin, on the placed and the routed top.
 
 The plain channel between the partition columns is at most 30 um. Partitions
 route Metal2 to TopMetal1, and the top Metal2 to TopMetal2, which it shares
@@ -606,12 +646,12 @@ array pins, and every VSS pin is crossed.
 Clocks
 ------
 
-``sample_clk`` enters at the west end of the spine and is carried east by a
-balanced trunk, with taps to each partition's clock pin and to the spine
+``sample_clk`` enters at the west end of the spine through a buffer beside
+its pin and is carried east by a balanced trunk, with taps to each partition's clock pin and to the spine
 logic. Each partition builds its own tree, and the top taps a partition's
 clock pin earlier by that partition's insertion delay, as the partition's
 timing view gives it (its max_clock_tree_path). ``link_clk`` has a small tree
-at the east end. Every net, clock nets included, has a fanout of at most 8.
+at the east end, behind a buffer beside its pin. Every net, clock nets included, has a fanout of at most 8.
 
 A partition's registers must be clocked within 0.1 ns of the spine's, which
 is twice the hold uncertainty, at the slow and the fast corner. The figure is
@@ -625,15 +665,15 @@ partition that is early at the slow corner and late at the fast cannot be
 brought to zero at both. The ECO takes the buffer count whose worse corner
 lies nearest the spine. The stage times the top flat, with each partition
 copy as the partition's routed netlist and extraction, so that its figure is
-the one that flat timing gives. On the routed top of release 1.3,
-``u_channel0`` and ``u_channel2`` were 0.13 ns early at the slow corner and
-0.01 ns late at the fast, and took one buffer each. ``u_channel1`` and
-``u_channel3`` were 0.19 ns early at the slow corner and 0.03 ns early at the
-fast, and took two each. Every partition is then within 0.05 ns of the spine
-at both corners (-0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast). A
-partition's tree and the spine's differ most at the slow corner, and a buffer
-buys only half as much delay at the fast, so one more buffer would put the
-fast corner past the limit before the slow one reached zero. Flat timing
+the one that flat timing gives. The buffers go in ahead of the stage's
+timing repair, so that the repair sees the partitions' later launch. On the
+routed top of release 1.4 every partition was 0.16 to 0.18 ns early at the
+slow corner and 0.07 ns early at the fast, and took two buffers. Every
+partition is then within 0.02 ns of the spine at both corners (-0.018 to
++0.004 ns slow, +0.003 to +0.011 ns fast). A partition's tree and the
+spine's differ most at the slow corner, and a buffer buys only half as much
+delay at the fast, so that a partition early at one corner and late at the
+other cannot be brought to zero at both. Flat timing
 then checks the figure at both corners and fails above 0.1 ns.
 
 The SRAM clock pins are taken early from the tree, and their address and
@@ -667,6 +707,31 @@ what the routed extraction still shows on the top's routed layout, to a
 margin of 0.05 ns, in its ECO stage. The clock latency estimates lie within
 0.12 ns of the routed figure at both levels. Hold is repaired with a margin of
 0.1 ns, which IHP's SRAM inputs need.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Every mode's SDC at both levels sets a maximum transition of 1.0 ns on the
+design. That is one eighth of the 8 ns sample period, and it lies below the
+cell tables' point at 1.263 ns, short of their last and coarsest step to
+2.507 ns, which is the library's own default limit. Without it, release 1.3
+had 91 partition nets and 257 top nets over 1.0 ns at the slow corner, the
+worst at 1.88 ns. The SRAMs' input limits, 0.595 ns at the slow corner, are
+tighter and stand as their Liberty gives them. Sign-off's electrical check
+holds the limit at every corner, the hand-off SDCs carry it, and every pin of
+both levels' Liberty models allows at most 1.0 ns (an input a little less,
+for its internal wire).
+
+The flow repairs transitions to 0.8 ns, a margin of 20%, at placement, after
+the tree and at global route, with a repeater at least every 400 um. The
+top's hold buffers on long wires crossed 1.0 ns once routed, so the top
+repairs transitions again after its hold repair at global route, and on the
+routed extraction, to 0.9 ns, in its ECO stage. Each level's last stage must
+show no pin over a limit. The clock tree builder aims at 92.5 ps at the
+registers, and sign-off holds clock pins to 150 ps at the typical corner, so
+the limit never binds on a clock net. In release 1.4 the worst routed
+transition is 0.894 ns in the partition and 0.880 ns at the top, at the slow
+corner (``make net-report``).
 
 Kit views
 ---------

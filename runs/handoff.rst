@@ -258,6 +258,52 @@ spine at a median 350 um from its pin (the routed top's DEF, 434 ports).
 Pins within the spine's height, on two layers, would shorten those nets; that
 change of the floorplan was not made in this release.
 
+Release 1.4
+-----------
+
+Release 1.4 puts the top's pins within the spine, on Metal3 and Metal5, with
+every port's first or last cell within 100 um of its pin (a median 34.8 um,
+the furthest 51.9 um, against 350 um and 889 um in release 1.3), and sets a
+1.0 ns transition limit in every SDC (runs/release_1_4.rst). The views come
+from its layout (commit fcc99c3), checked against the top's sign-off run of
+the same layout.
+
+The Liberty models pass their check at all 5,964 port checks, and the row
+``handoff_top_liberty`` has left ``signoff/pending``:
+
+======  ======  ======  ==========  =========  ====================
+Mode    Corner  Check   Worst diff  Tolerance  Port
+======  ======  ======  ==========  =========  ====================
+func    slow    setup   -2.9 ps     3.6 ps     ``echo_data[39]``
+func    slow    hold    -25.9 ps    26.8 ps    ``fe_sample3[1]``
+func    typ     setup   -3.3 ps     3.9 ps     ``scan_out[18]``
+func    typ     hold    -1.5 ps     3.3 ps     ``scan_in[17]``
+func    fast    setup   -1.4 ps     3.0 ps     ``scan_out[18]``
+func    fast    hold    -0.5 ps     2.0 ps     ``fe_sample2[35]``
+======  ======  ======  ==========  =========  ====================
+
+shift and bist give the func figures. The outputs now lie within 3.3 ps of
+sign-off, against 8 to 14 ps before. The largest difference is an input's
+hold at the slow corner, 25.9 ps at ``fe_sample3[1]``, whose tolerance is
+mostly the input pin term: the port's buffer drives a net to the front-end
+registers that the model holds at its pin. The LEF (outline and 436 pins, 258
+signal pins on Metal3 and 176 on Metal5) and the scan chain table pass as
+before.
+
+The hand-off views agree with sign-off within 0.11 ps at every mode and
+corner, against 10.6 ps at the fast corner in release 1.3. The two still
+count the port budgets from different registers (for ``sample_clk``,
+``u_echo_merger.g_channel[1].entries[18]`` against
+``u_code_table.read_data[25]``), whose clocks arrive within 0.3 ps of each
+other at the fast corner and up to 24.4 ps apart at the slow, early against
+late. The tolerance takes that in (25.4 ps at the slow corner), and the
+worst paths at the slow corner start at a register.
+
+``make handoff-limits`` reads every hand-off model and SDC of both levels: 10
+models with 3,623 pins and 24 SDCs, every pin within 1.0 ns and every SDC
+setting it. On release 1.3's views it failed at every pin, whose limits were
+the cells' 2.507 ns, and at every SDC.
+
 Not checked
 -----------
 

@@ -77,3 +77,14 @@ pnr-1.3-channel,2026-12-24,ibe_channel,ihp,routed,0.241,0.000,0.096,0,0,36963,52
 pnr-1.3-top,2026-12-24,ibe_top,ihp,routed,0.469,0.000,0.082,0,0,8371,167886,"release 1.3 layout with the BIST compare guide: +0.507 ns after the tree, +0.353 ns at global route, +0.396 ns routed before the ECO stage (flow mode), sign-off func +0.469 ns before and after it; collar path +1.686 ns; partitions -0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast; correlation 0.0 ps; 43.3% utilization"
 release-1.3-channel,2026-12-24,ibe_channel,ihp,sign-off,0.241,0.000,0.096,0,0,36963,528146,"make signoff on a clean clone of bbb0340, one command, exit 0 in 54 min 55 s: SIGNOFF PASS ibe_channel, 30 checks, and its release run, on the kit's views; coverage 98.9% / 97.9%; mutants 93.3% / 75.0%; correlation 0.0 ps"
 release-1.3-top,2026-12-24,ibe_top,ihp,sign-off,0.469,0.000,0.082,0,0,8371,167886,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.240 / +0.068 ns; partitions -0.048 to +0.051 ns off the spine; drop 0.214% / 0.228% over both levels; sky130 echo output 13 of 13 identical; hand-off within 10.6 ps; Liberty models pending (556 of 5,964 port checks); CI 1,409 s"
+pnr-1.4-a-top,2026-12-24,ibe_top,ihp,routed,0.396,0.000,0.082,0,0,,,"first layout with the 1.0 ns limit (repair to 0.8 ns) and the pins within the spine: partition +0.147 ns routed (flow mode); the floorplan check found 1,356 port cells over 100 um at placement: every west port buffer pushed to x = 325 um by the front-end guide, and repeaters that timing-driven placement had put on port nets up to 870 um from the pin; replaced"
+pnr-1.4-b-channel,2026-12-24,ibe_channel,ihp,routed,0.013,0.000,0.089,0,0,,,"port nets held from repair at both levels: the partition's scan_en paths fell to +0.013 ns (flow mode); the hold kept to the top; 11 top port cells still over 100 um (repeaters from timing-driven placement); replaced"
+pnr-1.4-c-top,2026-12-24,ibe_top,ihp,routed,0.161,0.000,0.082,0,0,,,"a buffer added at 29 pins whose net timing-driven placement had rebuffered; port cells within 98.5 um at placement; routed before the ECO stage 16 pins over 1.0 ns, up to 1.19 ns on hold buffers; the stage gate read -0.012 ns at scan_out[11] in the router's timer after the ECO delayed the partition clocks behind its timing repair; replaced"
+pnr-1.4-d-channel,2026-12-24,ibe_channel,ihp,routed,-0.306,-13.350,0.091,0,0,,,"a second transition repair after hold repair at global route, at both levels: the partition's scan enable trees were rebuilt 0.3 ns slower (flow mode); kept to the top; replaced"
+pnr-1.4-e-top,2026-12-24,ibe_top,ihp,routed,0.215,0.000,0.071,0,0,,,"ECO stage delays the partition clocks ahead of its timing repair; 0 pins over a limit at both levels; the routed top's floorplan check failed: scan_out_buffer_18 103.3 um from its pin after legalization; replaced"
+pnr-1.4-f-top,2026-12-24,ibe_top,ihp,routed,-0.094,-0.094,0.074,0,0,,,"port buffers and scan output buffers fixed once placed, clock pins fixed at the spine's middle: port cells within 53.3 um, but scan_in[8] to u_channel2/scan_in[0] -0.094 ns after the ECO stage, on spans of 0.6 to 0.9 mm driven by sg13g2_buf_1 and buf_2; replaced"
+pnr-1.4-h-top,2026-12-24,ibe_top,ihp,routed,-0.264,-4.116,0.093,0,0,,,"trial: the FIFO's capture registers in a guide along the FIFO's pin edge, so that the long wire carries a registered signal: -1.36 ns at global route (scan_in[3] to u_channel0) and -1.15 ns from expect_delay[1] to fail, whose compare logic spread between both ends; -0.264 ns after the ECO stage; rejected"
+pnr-1.4-channel,2026-12-24,ibe_channel,ihp,routed,0.219,0.000,0.082,0,0,37905,535413,"release 1.4 layout (trial g): a repeater at least every 400 um; +0.132 ns at global route, +0.079 ns routed in flow mode (scan_en paths), sign-off func +0.219 ns; 62.6% utilization; 0 pins over a limit; correlation with sign-off 0.0 ps"
+pnr-1.4-top,2026-12-24,ibe_top,ihp,routed,0.235,0.000,0.094,0,0,11151,193368,"release 1.4 layout (trial g): pins within the spine on Metal3 and Metal5, port cells within 51.9 um of their pins, 0 pins over a limit; +0.100 ns routed in flow mode (scan_en paths), sign-off func +0.235 ns (FIFO B_DOUT[12] to fifo_capture[12]); partitions -0.018 to +0.004 ns slow, +0.003 to +0.011 ns fast; 46.9% utilization; correlation 0.0 ps"
+release-1.4-channel,2026-12-24,ibe_channel,ihp,sign-off,0.219,0.000,0.082,0,0,37905,535413,"make signoff on a clean clone of fcc99c3, one command, exit 0 in 63 min 11 s, final DEFs byte-identical to the working build's: SIGNOFF PASS ibe_channel, 30 checks, and its release run; no pin over 1.0 ns at any corner (worst 0.894 ns); correlation 0.0 ps"
+release-1.4-top,2026-12-24,ibe_top,ihp,sign-off,0.235,0.000,0.094,0,0,11151,193368,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.155 / +0.094 ns; partitions -0.018 to +0.011 ns off the spine; drop 0.219% / 0.248% over both levels; port cells within 51.9 um; Liberty models pass at 5,964 port checks; hand-off within 0.11 ps; CI 1,646 s"

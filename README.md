@@ -8,28 +8,27 @@ passes. The top merges the four echo lists and sends them on a 100 MHz link.
 The design is built for IHP SG13G2 at 125 MHz as four hardened channel
 partitions and a top, with a sky130 reference that is only synthesized.
 
-![Top level routed, release 1.3, with the spine's signals](runs/pnr_1_3_top.png)
+![Top level routed, release 1.4, with the spine's signals](runs/pnr_1_4_top.png)
 
-**Status: release 1.3, a new layout of both levels on the installed IHP kit's
-own views (cell Liberty revision 0.1.4, the kit's technology and cell LEFs and
-SRAM views), in the flow and in sign-off. The design is not signed off at the
-top's utilization target (43.3% against 62%), which stays open in
-`signoff/pending`, and the top's Liberty models miss their own check at some
-ports (below).** Up to release 1.2 the flow and sign-off read the flow
-platform's copies of the views; timed on the kit's Liberty, release 1.2's
-partition misses setup by 13 ps (runs/release_1_3.rst). Release 1.3 closes
-both levels on the kit's views: every routed stage agrees with sign-off
-within 10 ps, the partitions' registers meet the spine's clock within 0.1 ns
-at both corners, and the top meets setup before its ECO stage. `make signoff`
-ran through as one command in a clean clone of commit bbb0340 and gave
-`SIGNOFF PASS ibe_channel` (30 checks) and `SIGNOFF PASS ibe_top` (31 checks),
-with their `--release` runs passing too. Every project check passed (scan
-flush, reset, the sky130 echo output in 13 of 13 runs, the summed IR drop,
-flat timing with the clock balance, the correlation with sign-off, and the
-hand-off views within 10.6 ps), except the top Liberty models' own check,
-which is listed as pending. The design holds 132,981 logic cells and 18 SRAMs
-as placed, in a die of 3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending`
-lists every open item.
+**Status: release 1.4, a new layout of both levels with a transition limit of
+1.0 ns in every mode's constraints at both levels and the top's pins within
+the spine, each beside its port buffer. The design is not signed off at the
+top's utilization target (46.9% against 62%), which stays open in
+`signoff/pending`.** Release 1.3's Liberty models of the top missed their own
+check at 556 of 5,964 port checks, because its pins stood up to 200 um beyond
+the spine, a median 350 um from their buffers, and no constraint bounded the
+slew, so that 257 of the top's nets and 91 of the partition's exceeded 1.0 ns
+at the slow corner (runs/release_1_4.rst). In release 1.4 every port's buffer
+stands within 52 um of its pin, the models pass at every port, and no pin of
+either level exceeds 1.0 ns at any corner. `make signoff` ran through as one
+command in a clean clone of commit fcc99c3 and gave `SIGNOFF PASS
+ibe_channel` and `SIGNOFF PASS ibe_top`, with their `--release` runs passing
+too. Every project check passed (scan flush, reset, the sky130 echo output in
+13 of 13 runs, the summed IR drop, flat timing with the clock balance, the
+correlation with sign-off, the hand-off views within 0.11 ps, the block's
+LEF, Liberty models and scan table, and the hand-off transition limit). The
+design holds 132,981 logic cells and 18 SRAMs as placed, in a die of
+3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open item.
 
 ## Releases
 
@@ -41,26 +40,29 @@ commit, with an empty build folder.
 | 1.0 | 451669c (layout of ab055e3) | First release | `git checkout 451669c && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed (runs/release_1_0.rst) |
 | 1.1 | bccb9d4 (documents to 509c1e8) | Restart ECO on the release 1.0 layout: the window bank toggles at every shot start (runs/eco_restart.rst) | `git checkout bccb9d4 && make signoff`: release 1.0 rebuilt, the ECO applied, `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed (runs/release_1_1.rst) |
 | 1.2 | 77f1a19 (documents to 6f57b44) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `git checkout 77f1a19 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
-| 1.3 | bbb0340 (documents later) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `make signoff` on a clean clone of bbb0340: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
+| 1.3 | bbb0340 (documents to 526c811) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `git checkout bbb0340 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
+| 1.4 | fcc99c3 (documents later) | A 1.0 ns transition limit at both levels; the top's pins within the spine beside their port buffers, each clock entering through a buffer at its pin; new layout of both levels | `make signoff` on a clean clone of fcc99c3: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them (runs/release_1_4.rst) |
 
 ## Targets and results
 
-The figures are those of release 1.3's sign-off runs (runs/release_1_3.rst)
-at commit bbb0340, on the kit's views. "Bench" is the top-level testbench's sustained workload,
+The figures are those of release 1.4's sign-off runs (runs/release_1_4.rst)
+at commit fcc99c3, on the kit's views. "Bench" is the top-level testbench's sustained workload,
 and "own script" one of the project's checks named in the row.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.241 ns | +0.469 ns; flat +0.240 ns | sign-off `slack`; own script `make flat-timing` |
-| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.096 ns | +0.082 ns; flat +0.068 ns | sign-off `slack`; `make flat-timing` |
-| Scan shift, 25 MHz, worst check | slack >= 0 | +10.36 ns | +14.46 ns | sign-off `slack` |
+| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.219 ns | +0.235 ns; flat +0.155 ns | sign-off `slack`; own script `make flat-timing` |
+| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.082 ns | +0.094 ns; flat +0.094 ns | sign-off `slack`; `make flat-timing` |
+| Scan shift, 25 MHz, worst check | slack >= 0 | +11.00 ns | +14.56 ns | sign-off `slack` |
+| Transition, every pin and corner | at most 1.0 ns (SDC) | 0 over, worst 0.894 ns | 0 over, worst 0.880 ns | sign-off `electrical`; own script `make net-report` |
 | Routed timing of the flow against sign-off | within 10 ps | 0.0 ps | 0.0 ps, 100 of 100 endpoints in both lists | own script `make correlation` |
 | DRC, LVS, router violations, antennas | 0, match, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| Utilization | 62% | 62.1% | 43.3% of the core less the partitions (open, see below) | own script, routed |
+| Utilization | 62% | 62.6% | 46.9% of the core less the partitions (open, see below) | own script, routed |
 | Plain channel between partitions | at most 30 um | | 29.76 um | own floorplan check |
-| Static IR drop, per level | 1.5% | 0.028% | VDD 0.186%, VSS 0.201% | sign-off `ir` |
-| Static IR drop, both levels per rail | 3% | | VDD 0.214%, VSS 0.228% | own script `make ir-levels` |
-| Partition clocks against the spine's | at most 0.1 ns | | -0.048 to +0.005 ns slow, +0.043 to +0.051 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
+| Top pins and port cells | pins within the spine, port cells within 100 um | | 434 of 434 pins, port cells within 51.9 um | own floorplan check |
+| Static IR drop, per level | 1.5% | 0.032% | VDD 0.187%, VSS 0.219% | sign-off `ir` |
+| Static IR drop, both levels per rail | 3% | | VDD 0.219%, VSS 0.248% | own script `make ir-levels` |
+| Partition clocks against the spine's | at most 0.1 ns | | -0.018 to +0.004 ns slow, +0.003 to +0.011 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
 | Pass gap | at most 16 cycles | 12 | | bench |
 | Pass length, K = 8 | at most 592 cycles | 523 | | bench |
 | Echo latency, K = 8 | at most 1,900 cycles | | 1,631 | bench |
@@ -72,9 +74,26 @@ and "own script" one of the project's checks named in the row.
 | Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% | 93.3%, 85.0% | sign-off `mutants` |
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
-| Hand-off views against sign-off | equal worst slack | | within 10.6 ps (fast corner), exact at slow; the block's own Liberty models up to 14.4 ps off at 556 of 5,964 port checks (open, see below) | own script `make handoff-check` |
-| Power of the workload, typical corner | | 37.2 mW | 161.6 mW with the partitions | sign-off `power` |
-| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 36,963 placed | 4,250 synthesized, 132,981 in both levels | sign-off `size` |
+| Hand-off views against sign-off | equal worst slack | | within 0.11 ps; the block's Liberty models within tolerance at all 5,964 port checks, outputs within 3.3 ps; every model pin and SDC within 1.0 ns | own scripts `make handoff-check`, `make handoff-limits` |
+| Power of the workload, typical corner | | 37.4 mW | 162.8 mW with the partitions | sign-off `power` |
+| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 37,905 placed | 4,250 synthesized, 11,151 placed, 132,981 logic cells in both levels | sign-off `size` |
+
+## Release 1.4
+
+A reading of release 1.3 as a hand-off found that the top's Liberty models
+missed their own check, because the port nets were long, and that no
+constraint bounded the slew. Release 1.4 sets `set_max_transition 1.0` in
+every mode's SDC at both levels, which sign-off's electrical check holds at
+every corner, and the flow repairs to 0.8 ns with a repeater at least every
+400 um. The top's pins stand within the spine on Metal3 and Metal5, where the
+spine's rows reach the edge, each port's buffer is placed and fixed at its
+pin, and each clock enters through a buffer beside its pin. A review of the
+plan before the layout found seven more faults, each fixed and covered
+(design review R7-3 to R7-9). The FIFO's read path into the BIST capture
+registers, buffered along its 1.6 mm within the limit, fell from +0.469 to
++0.235 ns and stays the top's worst path. runs/release_1_4.rst gives the
+release 1.3 measurement, the trial layouts and the before and after tables.
+The RTL is unchanged.
 
 ## Release 1.3
 
@@ -121,33 +140,24 @@ The RTL was frozen at commit 58143f7. It has changed twice since:
   bench patches into `rtl/` and `tb/` unchanged. The bench, coverage, mutants,
   equivalence and the sky130 comparison (13 of 13 runs) passed on it.
 
-Release 1.3 changes no RTL.
+Releases 1.3 and 1.4 change no RTL.
 
 ## Open items
 
-- Utilization of the top is 43.3% of its core less the partition
+- Utilization of the top is 46.9% of its core less the partition
   footprints, against the specification's 62%. Three attempts moved the spine
   from 237.42 to 203.40 um (runs/spine_attempts.rst): the grids sized from the
   drop budget with the top's signals on TopMetal2, the partition narrowed and
   the code table placed from a count of the wires across each cut, and the
   result lists sent as beats. The spine is set by routing at the front-end
   port registers and beside the code table, and the floorplan's geometry
-  allows at most about 52% at the echo FIFO's 165 um (specification, section
+  allows at most about 57% at the echo FIFO's 165 um (specification, section
   Spine height). It stays in `signoff/pending`.
-- The top's Liberty models do not match the top's sign-off run at every port
-  within their derived tolerance: 556 of 5,964 port checks are over it, the
-  worst by 14.4 ps against 7.3 ps at `scan_out[16]`, nearly all at outputs
-  (`handoff_top_liberty` in `signoff/pending`, runs/handoff.rst). Each model
-  holds a port net as one lumped capacitance, and the port nets are long: the
-  pins stand in a band up to 200 um above and below the spine, where the top
-  has no rows, so the port buffers sit a median 350 um from their pins. The
-  LEF abstract and the scan chain table pass their checks, and the top timed
-  from its netlist and SPEF with the partition's views agrees with sign-off
-  within 10.6 ps.
 - Equivalence with the control rule passes at the partition with `test_mode`
   held at 0, but not at the top, where the checker counts the scan inputs that
   read synchronizer first stages as readers that the RTL lacks
-  (`signoff/pending`, a limit of the checker, tried again on release 1.3). In
+  (`signoff/pending`, a limit of the checker, tried again on releases 1.3 and
+  1.4). In
   its place `make equivalence` proves the rule on a copy of the top whose scan
   flops have their scan data tied to 0, after checking that each one's scan
   enable follows `scan_en`, and that proof passes (tools/README.rst). The
@@ -163,8 +173,14 @@ Release 1.3 changes no RTL.
 - Mutants that no legal input can show remain at both levels
   (runs/mutants.rst and the sign-off reports).
 - The FIFO's read data reaches the BIST capture registers over 32 nets of
-  1.6 mm, each driven by one buffer with a slew of 1.5 ns (within the cells'
-  2.5 ns limit), in the top's worst path (+0.469 ns).
+  1.6 mm, now buffered within the 1.0 ns limit, in the top's worst path
+  (+0.235 ns, against +0.469 ns with one buffer a net in release 1.3). Holding
+  the capture registers at the FIFO, so that the long wire carries a
+  registered signal, missed by 1.15 ns at global route, because the RTL forms
+  one mismatch from both SRAMs' compares.
+- The 20% transition repair margin is kept from experience, not derived from
+  a measured ratio of routed to estimated transitions. The stage gate and
+  sign-off show no pin over 1.0 ns.
 - TopMetal density rules are not run by sign-off, and the block carries no
   metal fill. The chip's fill must cover it. The block has no spare cells.
 
@@ -178,10 +194,11 @@ It checks the lock, the design description, every bench run, coverage and
 mutants at both levels with the sign-off command, runs the bench at K = 4 and
 the unit benches, synthesizes both levels, runs the layout flow through
 detailed routing and the top's ECO stage with its gate (slack on sign-off's
-extraction, router violations, antennas, supplies and the clock balance of
-the partitions against the spine), holds the placed levels to their
-constraints with the sign-off command's early run and to the floorplan plan
-with the project's own check, proves the last netlists equal to the RTL (the
+extraction, transitions, router violations, antennas, supplies and the clock
+balance of the partitions against the spine), holds the placed levels to
+their constraints with the sign-off command's early run and to the floorplan
+plan with the project's own check, which also holds the routed top's pins
+within the spine and its port cells within 100 um of their pins, proves the last netlists equal to the RTL (the
 top's control rule on a copy with the scan data tied, and the check case that
 refuses a moved scan enable), flushes every scan chain and checks the reset of
 the routed netlists, compares the echo output of the sky130 and IHP netlists,
@@ -196,12 +213,13 @@ Other targets:
 | `make pnr` | Layout of both levels through the last stage, with the gate and floorplan check |
 | `make pnr-gds` | GDS of both levels |
 | `make netlists` | Scan flush, reset from an unknown state, and the sky130 netlist against the IHP netlist |
-| `make signoff` | Release 1.3: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
+| `make signoff` | Release 1.4: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
 | `make correlation` | The flow's routed timing of both levels against their sign-off runs, in every mode at slow and fast |
 | `make ir-levels` | Static drop of both levels summed per rail, from the sign-off runs |
 | `make flat-timing` | Flat timing of both levels against the partition's views, with clock latency at every sink and the clock balance of the partitions |
 | `make handoff` | Every hand-off view in `build/handoff`, the block's LEF, Liberty and scan table among them, with its manifest |
-| `make handoff-check` | The top timed from the hand-off views alone against the sign-off run, and the block's LEF and Liberty against the GDS and the sign-off run |
+| `make handoff-check` | The top timed from the hand-off views alone against the sign-off run, the block's LEF and Liberty against the GDS and the sign-off run, and every hand-off model and SDC against the 1.0 ns transition limit |
+| `make net-report` | Nets over 0.5, 0.75, 1.0 and 1.5 ns at every corner of both levels, the ten worst of each, and each top port's distance from its pin to its cells, on sign-off's extraction |
 
 The build needs the machine's synthesis, layout, simulation and equivalence
 tools, OpenROAD, OpenSTA, Verilator, KLayout, the IHP and sky130 kits in
