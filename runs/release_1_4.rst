@@ -269,7 +269,9 @@ the floorplan check's ``pin_spine``, and a model with one pin raised to
 ``# numbat-ibe release 1.4, commit fcc99c3``.
 
 A clean clone of the same commit ran ``.ci/run`` with an empty HOME to exit 0
-in 1,646 seconds, beside the run above.
+in 1,646 seconds, beside the run above, and a clean clone of 5ca676c, with
+the documents and the net report's heading, in 1,415 seconds, with final
+DEFs byte-identical to the release run's.
 
 The equivalence checker's control rule was tried again on the top
 (``make equivalence-top EQUIV_CONTROLS_top=on``): the function proof passed
