@@ -2,6 +2,7 @@
 module ibe_bist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bus_enable,
   input  logic        bus_write,
   input  logic        bus_read,
@@ -25,6 +26,7 @@ module ibe_bist_collar (
   logic [1:0]  expect_delay;
   logic [31:0] expected;
   logic        mismatch;
+  logic        capture_clk;
 
   // register the bus at the macros
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,7 +49,14 @@ module ibe_bist_collar (
 
   // In BIST the FIFO's read port runs on the sample clock, so its data is
   // taken here rather than in the link-domain flop.
-  always_ff @(posedge clk) begin
+  ibe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_delay[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     fifo_capture <= fifo_data;
   end
 

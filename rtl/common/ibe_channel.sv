@@ -142,6 +142,7 @@ module ibe_channel
   ibe_channel_regs u_regs (
     .clk             (sample_clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .cfg_write       (cfg_write),
     .cfg_address     (cfg_address),
     .cfg_data        (cfg_data),
@@ -184,6 +185,7 @@ module ibe_channel
   ibe_window_writer u_writer (
     .clk                  (sample_clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .sample_valid         (sample_valid),
     .sample_first         (sample_first),
     .sample_last          (sample_last),

@@ -31,12 +31,11 @@ module ibe_channel_input
 
   logic                 reset_retimed;
   logic                 shot_started;
-  logic [31:0]          started_code;
-  logic [SHOT_BITS-1:0] started_number;
   logic                 window_timing;
   logic [9:0]           window_cycle;
   logic                 capture_window;
   logic                 sample_clk;
+  logic                 bank_clk;
 
   // Retime the reset release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,16 +49,12 @@ module ibe_channel_input
   // Bypass the retiming flop in test mode
   assign reset_n = test_mode ? rst_n : reset_retimed;
 
-  // Register the shot broadcast
+  // Register the shot strobe
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       shot_started <= 1'b0;
-      started_code <= '0;
-      started_number <= '0;
     end else begin
       shot_started <= shot_start;
-      started_code <= shot_code;
-      started_number <= shot_number;
     end
   end
 
@@ -112,17 +107,37 @@ module ibe_channel_input
 
   // Hold the shot's code and number with its bank. The bank toggles at
   // every shot start and not with the shot number, because a restart numbers
-  // from 0 again while the last shot's passes may still read its bank.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // from 0 again while the last shot's passes may still read its bank. The
+  // code and number are taken from the ports in the cycle after the strobe,
+  // since the top holds them from one shot start to the next.
+  ibe_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (shot_started || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge reset_n) begin
     if (!reset_n) begin
       window_bank <= 1'b0;
       bank_code <= '0;
       bank_number <= '0;
-    end else if (shot_started) begin
+    end else begin
       window_bank <= !window_bank;
-      bank_code[!window_bank] <= started_code;
-      bank_number[!window_bank] <= started_number;
+      bank_code[!window_bank] <= shot_code;
+      bank_number[!window_bank] <= shot_number;
     end
   end
+
+  // Check that the top holds the broadcast through the cycle in which the bank takes it
+  hold_shot: assert property (@(posedge clk) disable iff (!reset_n)
+    !shot_started || (shot_code == $past(shot_code) && shot_number == $past(shot_number)))
+    else $error("shot_code or shot_number changed in the cycle after shot_start");
+
+  // Check that every captured word is one that the top registered with fe_blank low. The
+  // top's sample register loads only then, and fe_blank is blank_next two registers on.
+  hold_window: assert property (@(posedge clk) disable iff (!reset_n)
+    !capture_window || $past(!blank_next, 3))
+    else $error("window word captured without fe_blank low at the top");
 
 endmodule

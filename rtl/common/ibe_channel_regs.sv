@@ -4,6 +4,7 @@ module ibe_channel_regs
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        cfg_write,
   input  logic [3:0]  cfg_address,
@@ -18,25 +19,29 @@ module ibe_channel_regs
   output logic [7:0]  erase_threshold
 );
 
-  logic        write_request;
-  logic [3:0]  write_address;
-  logic [17:0] write_data;
+  logic write_request;
+  logic register_clk;
 
-  // Register the write bus at the edge
+  // Register the write strobe
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_request <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
     end else begin
       write_request <= cfg_write;
-      write_address <= cfg_address;
-      write_data <= cfg_data;
     end
   end
 
-  // Write the registers
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Write the registers in the cycle after the strobe, from the bus, which
+  // the top holds from one write to the next. The gate also runs during
+  // reset, so that the registers take their reset values in simulation too.
+  ibe_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (write_request || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge reset_n) begin
     if (!reset_n) begin
       det_margin <= RESET_DET_MARGIN;
       rise_min <= RESET_RISE_MIN;
@@ -45,18 +50,23 @@ module ibe_channel_regs
       min_chips <= RESET_MIN_CHIPS;
       score_min <= RESET_SCORE_MIN;
       erase_threshold <= RESET_ERASE_THRESHOLD;
-    end else if (write_request) begin
-      case (write_address)
-        ADDR_DET_MARGIN[3:0]:      det_margin <= write_data[7:0];
-        ADDR_RISE_MIN[3:0]:        rise_min <= write_data[7:0];
-        ADDR_WIDTH_MAX[3:0]:       width_max <= write_data[4:0];
-        ADDR_FLOOR_INIT[3:0]:      floor_init <= write_data[7:0];
-        ADDR_MIN_CHIPS[3:0]:       min_chips <= write_data[5:0];
-        ADDR_SCORE_MIN[3:0]:       score_min <= write_data;
-        ADDR_ERASE_THRESHOLD[3:0]: erase_threshold <= write_data[7:0];
+    end else begin
+      case (cfg_address)
+        ADDR_DET_MARGIN[3:0]:      det_margin <= cfg_data[7:0];
+        ADDR_RISE_MIN[3:0]:        rise_min <= cfg_data[7:0];
+        ADDR_WIDTH_MAX[3:0]:       width_max <= cfg_data[4:0];
+        ADDR_FLOOR_INIT[3:0]:      floor_init <= cfg_data[7:0];
+        ADDR_MIN_CHIPS[3:0]:       min_chips <= cfg_data[5:0];
+        ADDR_SCORE_MIN[3:0]:       score_min <= cfg_data;
+        ADDR_ERASE_THRESHOLD[3:0]: erase_threshold <= cfg_data[7:0];
         default:                   ;
       endcase
     end
   end
+
+  // Check that the top holds the bus through the cycle in which the registers take it
+  hold_bus: assert property (@(posedge clk) disable iff (!reset_n)
+    !write_request || (cfg_address == $past(cfg_address) && cfg_data == $past(cfg_data)))
+    else $error("cfg_address or cfg_data changed in the cycle after cfg_write");
 
 endmodule

@@ -1,6 +1,7 @@
 // Code table
 module ibe_code_table (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read,
   input  logic [7:0]  read_address,
   input  logic        write,
@@ -17,6 +18,8 @@ module ibe_code_table (
 
   logic [7:0]  address;
   logic [31:0] macro_data;
+  logic        read_issued;
+  logic        data_clk;
 
   // The shot read wins. A waiting write stays requested and goes in the next
   // cycle, because reads are a shot period apart.
@@ -37,8 +40,20 @@ module ibe_code_table (
     .bist_write_data (bist_write_data)
   );
 
-  // register read data under the macro pins
+  // register read data under the macro pins, only in the cycle after a
+  // read, functional or BIST
   always_ff @(posedge clk) begin
+    read_issued <= read | (bist_enable & bist_access & ~bist_write);
+  end
+
+  ibe_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     read_data <= macro_data;
   end
 

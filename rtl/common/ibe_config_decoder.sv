@@ -4,6 +4,7 @@ module ibe_config_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sample_reset,
   input  logic [31:0] cfg_data,
   input  logic        cfg_valid,
@@ -28,6 +29,7 @@ module ibe_config_decoder
   logic       code_word;
   logic       issue;
   logic       waiting;
+  logic       held_clk;
 
   // classify the word on the bus
   assign take = cfg_valid & cfg_ready;
@@ -55,16 +57,20 @@ module ibe_config_decoder
     end
   end
 
-  // Load the held write whenever ready is high, which keeps cfg_valid off
-  // this wide enable. Ready stays low from the issue to the acknowledge, so
-  // the word holds while it crosses. It has no reset, so a write that the
-  // sample side has already taken survives a link reset.
-  always_ff @(posedge clk) begin
-    if (cfg_ready) begin
-      held_code <= code_word;
-      held_address <= address;
-      held_data <= cfg_data;
-    end
+  // Load the held write with each word issued. Ready stays low from the issue
+  // to the acknowledge, so the word holds while it crosses. It has no reset,
+  // so a write that the sample side has already taken survives a link reset.
+  ibe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_code <= code_word;
+    held_address <= address;
+    held_data <= cfg_data;
   end
 
   // toggle the request

@@ -41,6 +41,7 @@ module ibe_correlator
   logic [TAP_SAMPLES-1:0]     tap_clean;
   logic [COUNT_BITS*LANES-1:0] chips;
   logic                       code_clk;
+  logic                       lane_clk;
   logic [CODE_CHIPS-1:0]      pass_code;
   logic [COUNT_BITS-1:0]      code_minus;
   logic [COUNT_BITS-1:0]      minus_chips;
@@ -138,6 +139,17 @@ module ibe_correlator
     .chips     (chips)
   );
 
+  // Clock the lane registers only while a lag group is in one of their
+  // stages. Outside those cycles the scores hold, and the peak unit reads
+  // them only with score_valid or in its tail step, whose results are cleared
+  // at the next pass start.
+  ibe_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (tap_valid || valid_a || valid_b),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // Lane j takes the chips at taps j, j+2, .. j+62
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [9*CODE_CHIPS-1:0] chip_sum;
@@ -151,7 +163,7 @@ module ibe_correlator
     assign in_range = !(last_b && lane > LAST_LAG % LANES);
 
     ibe_lane u_lane (
-      .clk         (clk),
+      .clk         (lane_clk),
       .chip_sum    (chip_sum),
       .code        (pass_code),
       .minus_chips (minus_chips),

@@ -8,6 +8,7 @@ module ibe_echo_fifo (
   output logic        room,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        scan_en,
   input  logic        read_clear,
   input  logic        read,
   output logic        read_taken,
@@ -38,6 +39,7 @@ module ibe_echo_fifo (
   logic       read_enable;
   logic [7:0] read_address;
   logic       read_stage;
+  logic       word_clk;
 
   function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
     logic [8:0] binary;
@@ -147,8 +149,15 @@ module ibe_echo_fifo (
     end
   end
 
-  // register read data under the macro pins
-  always_ff @(posedge read_clk) begin
+  // register read data under the macro pins, in the cycle that it is valid
+  ibe_clock_gate u_word_gate (
+    .clk         (read_clk),
+    .enable      (read_stage && !read_clear),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word <= macro_data;
   end
 

@@ -42,6 +42,7 @@ module ibe_echo_merger
   logic [LAG_BITS-1:0]                      lag;
   logic [SCORE_BITS-1:0]                    score;
   logic [63:0]                              record;
+  logic                                     push_clk;
 
   // Shift each partition's beats into its own part of the buffer, so that
   // after the fifth beat the header and the four entries stand in place. The
@@ -171,10 +172,15 @@ module ibe_echo_merger
   };
 
   // send the upper half first
-  always_ff @(posedge clk) begin
-    if (writing) begin
-      push_word <= index[0] ? record[31:0] : record[63:32];
-    end
+  ibe_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (writing),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    push_word <= index[0] ? record[31:0] : record[63:32];
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Front-end port registers
 module ibe_frontend_ports (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic [3:0][63:0] pin_sample,
   output logic [3:0][63:0] sample,
   input  logic [3:0][5:0]  gain,
@@ -9,9 +10,22 @@ module ibe_frontend_ports (
   output logic [3:0]       pin_blank
 );
 
-  // capture the sample buses
-  always_ff @(posedge clk) begin
-    sample <= pin_sample;
+  // Capture each sample bus only in the cycles in which its fe_blank is low
+  // at the pin. Those are the window's cycles, and the partition takes no
+  // other sample, so the bus holds still between windows.
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    logic sample_clk;
+
+    ibe_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (!pin_blank[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample[channel] <= pin_sample[channel];
+    end
   end
 
   // These copy the partitions' gain and blanking registers, which are reset,

@@ -2,6 +2,7 @@
 module ibe_link_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   output logic        read,
   input  logic        read_taken,
@@ -27,6 +28,7 @@ module ibe_link_output (
   logic                   read_full;
   logic [63:0]            read_record;
   logic                   load;
+  logic                   data_clk;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
@@ -58,16 +60,31 @@ module ibe_link_output (
   assign load = read_full & (~echo_valid | echo_ready);
   assign read = claimed < 4'(2 * SLOTS);
 
-  // fill the slots, upper word first
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (word_valid && write_slot == 2'(s)) begin
-        if (write_low) begin
-          slot_low[s] <= word;
-        end else begin
-          slot_high[s] <= word;
-        end
-      end
+  // fill the slots, upper word first, each half clocked only by its own write
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic high_clk;
+    logic low_clk;
+
+    ibe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (word_valid && write_slot == 2'(s) && !write_low),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    ibe_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (word_valid && write_slot == 2'(s) && write_low),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      slot_high[s] <= word;
+    end
+
+    always_ff @(posedge low_clk) begin
+      slot_low[s] <= word;
     end
   end
 
@@ -111,14 +128,27 @@ module ibe_link_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_valid <= 1'b0;
-      echo_data <= '0;
     end else if (clear) begin
       echo_valid <= 1'b0;
     end else if (load) begin
       echo_valid <= 1'b1;
-      echo_data <= read_record;
     end else if (echo_ready) begin
       echo_valid <= 1'b0;
+    end
+  end
+
+  ibe_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((load && !clear) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_data <= '0;
+    end else begin
+      echo_data <= read_record;
     end
   end
 

@@ -76,6 +76,8 @@ module ibe_pass_control
   logic [6:0]               extra_now;
   logic                     send_last;
   logic                     result_clk;
+  logic                     longest_clk;
+  logic                     settings_clk;
   logic [RESULT_BITS-1:0]   header_beat;
   logic [RESULT_BITS-1:0]   entry_beat;
 
@@ -169,8 +171,6 @@ module ibe_pass_control
     if (!reset_n) begin
       length_count <= '0;
       gap_count <= '0;
-      longest_extra <= '0;
-      longest_gap <= '0;
     end else begin
       if (start_first) begin
         length_count <= '0;
@@ -185,28 +185,48 @@ module ibe_pass_control
       end else if (gap_count != '1) begin
         gap_count <= gap_count + 5'd1;
       end
+    end
+  end
 
-      if (start_first) begin
-        longest_extra <= '0;
-        longest_gap <= '0;
-      end else if (start_next) begin
-        if (extra_now > longest_extra) begin
-          longest_extra <= extra_now;
-        end
-        if (gap_count > longest_gap) begin
-          longest_gap <= gap_count;
-        end
+  // Keep the longest, clocked only at pass starts
+  ibe_clock_gate u_longest_gate (
+    .clk         (clk),
+    .enable      (start_first || start_next || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (longest_clk)
+  );
+
+  always_ff @(posedge longest_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      longest_extra <= '0;
+      longest_gap <= '0;
+    end else if (start_first) begin
+      longest_extra <= '0;
+      longest_gap <= '0;
+    end else begin
+      if (extra_now > longest_extra) begin
+        longest_extra <= extra_now;
+      end
+      if (gap_count > longest_gap) begin
+        longest_gap <= gap_count;
       end
     end
   end
 
   // Sample the pass registers at pass 1 start
-  always_ff @(posedge clk or negedge reset_n) begin
+  ibe_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (start_first || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge reset_n) begin
     if (!reset_n) begin
       min_chips <= RESET_MIN_CHIPS;
       score_min <= RESET_SCORE_MIN;
       erase_threshold <= RESET_ERASE_THRESHOLD;
-    end else if (start_first) begin
+    end else begin
       min_chips <= min_chips_register;
       score_min <= score_min_register;
       erase_threshold <= erase_threshold_register;

@@ -26,6 +26,7 @@ module ibe_peak_unit
 
   logic [SCORE_BITS-1:0] incoming [LANES];
   logic                  group_clk;
+  logic                  echo_clk;
   logic [AHEAD-1:0]      candidate_valid;
   logic [AHEAD-1:0]      candidate_clear;
   logic [SCORE_BITS-1:0] candidate_score [AHEAD];
@@ -240,7 +241,16 @@ module ibe_peak_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the tested candidate only in a step, the cycles whose verdict can
+  // be an echo
+  ibe_clock_gate u_echo_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (echo_clk)
+  );
+
+  always_ff @(posedge echo_clk) begin
     echo_score <= candidate;
     echo_lag <= candidate_lag[0];
   end
@@ -310,5 +320,11 @@ module ibe_peak_unit
     assign list_score[SCORE_BITS*entry +: SCORE_BITS] = entry_score[entry];
     assign list_lag[LAG_BITS*entry +: LAG_BITS] = entry_lag[entry];
   end
+
+  // Check that a candidate taken in a tail step is never valid. Those steps read the lanes'
+  // held scores, which are stale.
+  tail_invalid: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(advance && !score_valid) || !candidate_valid[AHEAD-1])
+    else $error("a tail step left a valid candidate");
 
 endmodule

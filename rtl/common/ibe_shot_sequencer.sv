@@ -4,6 +4,7 @@ module ibe_shot_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 run,
   output logic                 code_read,
   output logic [7:0]           code_address,
@@ -23,6 +24,7 @@ module ibe_shot_sequencer
   logic                  boundary;
   logic                  start;
   logic [1:0]            read_delay;
+  logic                  shot_clk;
 
   // start shots while RUN is set
   assign boundary = !running || timer == LAST_CYCLE;
@@ -70,14 +72,25 @@ module ibe_shot_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shot_start <= 1'b0;
+    end else begin
+      shot_start <= read_delay[1];
+    end
+  end
+
+  ibe_clock_gate u_shot_gate (
+    .clk         (clk),
+    .enable      (read_delay[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shot_clk)
+  );
+
+  always_ff @(posedge shot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shot_code <= '0;
       shot_number <= '0;
     end else begin
-      shot_start <= read_delay[1];
-      if (read_delay[1]) begin
-        shot_code <= code_data;
-        shot_number <= code_address;
-      end
+      shot_code <= code_data;
+      shot_number <= code_address;
     end
   end
 

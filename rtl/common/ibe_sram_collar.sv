@@ -77,6 +77,8 @@ module ibe_sram_collar (
   logic              bist_capture_expected;
   logic              bist_check_expected;
   logic              bist_mismatch;
+  logic              bist_bus_clk;
+  logic              bist_follow_clk;
 
   // Select the functional access of each bank
   always_comb begin
@@ -106,20 +108,35 @@ module ibe_sram_collar (
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_enable_pin <= 1'b0;
+      bist_clear_request <= 1'b0;
+    end else begin
+      bist_enable_pin <= bist_enable;
+      bist_clear_request <= bist_clear;
+    end
+  end
+
+  // Clock the access registers only while BIST_EN is high at the pins or
+  // here, and during reset. The bus is only read behind bist_enable_pin.
+  ibe_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bist_enable || bist_enable_pin || !bist_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_bus_clk)
+  );
+
+  always_ff @(posedge bist_bus_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       bist_write_pin <= 1'b0;
       bist_read_pin <= 1'b0;
       bist_address_pin <= '0;
       bist_data_pin <= 1'b0;
       bist_wide_pin <= 1'b0;
-      bist_clear_request <= 1'b0;
     end else begin
-      bist_enable_pin <= bist_enable;
       bist_write_pin <= bist_write;
       bist_read_pin <= bist_read;
       bist_address_pin <= bist_address;
       bist_data_pin <= bist_data;
       bist_wide_pin <= bist_wide;
-      bist_clear_request <= bist_clear;
     end
   end
 
@@ -207,8 +224,17 @@ module ibe_sram_collar (
   assign sample_read_data = sample_data[pass_bank];
   assign mask_read_data = mask_data[pass_bank];
 
-  // Follow BIST reads to the compare
-  always_ff @(posedge clk or negedge bist_rst_n) begin
+  // Follow BIST reads to the compare, clocked until the last read has
+  // passed the compare
+  ibe_clock_gate u_follow_gate (
+    .clk         (clk),
+    .enable      (bist_enable_pin || bist_wide_capture || bist_narrow_capture
+                  || bist_wide_check || bist_narrow_check || !bist_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_follow_clk)
+  );
+
+  always_ff @(posedge bist_follow_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_wide_capture <= 1'b0;
       bist_narrow_capture <= 1'b0;
@@ -247,5 +273,10 @@ module ibe_sram_collar (
       bist_fail <= (bist_fail && !bist_clear_request) || bist_mismatch;
     end
   end
+
+  // Check that no BIST access comes without BIST_EN, since the access registers stop with it
+  bus_enabled: assert property (@(posedge clk) disable iff (!bist_rst_n)
+    bist_enable || !(bist_write || bist_read))
+    else $error("BIST access requested with bist_enable low");
 
 endmodule

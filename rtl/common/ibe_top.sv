@@ -120,6 +120,7 @@ module ibe_top
   // front-end port registers
   ibe_frontend_ports u_frontend_ports (
     .clk        (sample_clk),
+    .scan_en    (scan_en),
     .pin_sample ({fe_sample3, fe_sample2, fe_sample1, fe_sample0}),
     .sample     (channel_sample),
     .gain       (channel_gain),
@@ -132,6 +133,7 @@ module ibe_top
   ibe_shot_sequencer u_shot_sequencer (
     .clk          (sample_clk),
     .rst_n        (sample_function_rst_n),
+    .scan_en      (scan_en),
     .run          (run),
     .code_read    (code_read),
     .code_address (code_read_address),
@@ -143,6 +145,7 @@ module ibe_top
 
   ibe_code_table u_code_table (
     .clk             (sample_clk),
+    .scan_en         (scan_en),
     .read            (code_read),
     .read_address    (code_read_address),
     .write           (code_write),
@@ -161,6 +164,7 @@ module ibe_top
   ibe_config_decoder u_config_decoder (
     .clk          (link_clk),
     .rst_n        (link_function_rst_n),
+    .scan_en      (scan_en),
     .sample_reset (sample_reset_in_link),
     .cfg_data     (cfg_data),
     .cfg_valid    (cfg_valid),
@@ -175,6 +179,7 @@ module ibe_top
   ibe_top_registers u_top_registers (
     .clk          (sample_clk),
     .rst_n        (sample_function_rst_n),
+    .scan_en      (scan_en),
     .link_reset   (link_reset_in_sample),
     .request      (request),
     .held_code    (held_code),
@@ -333,6 +338,7 @@ module ibe_top
     .room               (fifo_room),
     .read_clk           (link_clk),
     .read_rst_n         (link_function_rst_n),
+    .scan_en            (scan_en),
     .read_clear         (sample_reset_in_link),
     .read               (fifo_read),
     .read_taken         (fifo_read_taken),
@@ -350,6 +356,7 @@ module ibe_top
   ibe_link_output u_link_output (
     .clk        (link_clk),
     .rst_n      (link_function_rst_n),
+    .scan_en    (scan_en),
     .clear      (sample_reset_in_link),
     .read       (fifo_read),
     .read_taken (fifo_read_taken),
@@ -382,6 +389,7 @@ module ibe_top
   ibe_bist_collar u_bist_collar (
     .clk            (sample_clk),
     .rst_n          (sample_base_rst_n),
+    .scan_en        (scan_en),
     .bus_enable     (bus_enable),
     .bus_write      (bus_write),
     .bus_read       (bus_read),

@@ -4,6 +4,7 @@ module ibe_top_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_reset,
   input  logic        request,
   input  logic        held_code,
@@ -28,6 +29,7 @@ module ibe_top_registers
   logic [7:0] write_address;
   logic [31:0] write_data;
   logic register_done;
+  logic write_clk;
 
   // A third stage keeps the request behind the reset crossing, which has
   // two, so a link reset never looks like a new request.
@@ -55,12 +57,17 @@ module ibe_top_registers
   assign code_data = write_data;
 
   // take the held write
-  always_ff @(posedge clk) begin
-    if (fresh) begin
-      write_code <= held_code;
-      write_address <= held_address;
-      write_data <= held_data;
-    end
+  ibe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fresh),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_code <= held_code;
+    write_address <= held_address;
+    write_data <= held_data;
   end
 
   // complete the handshake

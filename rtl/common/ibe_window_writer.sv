@@ -2,6 +2,7 @@
 module ibe_window_writer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic        sample_first,
@@ -25,13 +26,23 @@ module ibe_window_writer (
   logic [7:0] next_mask_word;
   logic       mask_pending;
   logic [1:0] mask_pending_bits;
+  logic       writer_clk;
 
   // Write one sample word a cycle
   assign sample_write_enable = sample_valid;
   assign sample_write_address = sample_first ? 9'd0 : next_word;
   assign window_done = sample_valid && sample_last;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Clock the writer only while a sample word, a mask bit or a pending mask
+  // word is in hand
+  ibe_clock_gate u_writer_gate (
+    .clk         (clk),
+    .enable      (sample_valid || mask_valid || mask_pending || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge reset_n) begin
     if (!reset_n) begin
       next_word <= '0;
     end else if (sample_valid) begin
@@ -41,7 +52,7 @@ module ibe_window_writer (
 
   // Pair the detector's cycles into mask words. Every sample of a cycle
   // shares its bit, so a word is built from two bits.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge writer_clk or negedge reset_n) begin
     if (!reset_n) begin
       mask_upper <= 1'b0;
       mask_lower_bit <= 1'b0;
