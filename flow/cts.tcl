@@ -49,7 +49,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # Repair slew and load on the new nets, then setup at the slow corner
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 foreach cell [get_cells -quiet clock_port_*] {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM

@@ -28,11 +28,11 @@ global_route -congestion_report_file $results/6_groute.congestion.rpt
 # top, the hold buffers' nets on long wires crossed 1.0 ns once routed, so their transitions are
 # repaired again. At the partition that second repair rebuilt the scan enable trees 0.3 ns slower.
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {$design eq "ibe_top"} {
-  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 }
 detailed_placement
 check_placement

@@ -55,7 +55,7 @@ if {$design eq "ibe_top"} {
 
 # Repair slew, capacitance and fanout, which also builds the local scan enable trees
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 
 # Hold the port buffers as repair sized them, and at the top where they stand. Timing repair

@@ -88,6 +88,9 @@ set eco_setup_margin 0.05
 # wires, which read slower than the estimates, stay within it.
 set slew_margin 20
 set eco_slew_margin 10
+# Loads are held to 80% of their limits too. A 512x64 read pin (0.06 pF) drove 0.07 pF once a
+# detailed route detoured its net to the capture flop.
+set cap_margin 20
 # Long wires get a repeater at least every 400 um. With slew repair alone, spans of 1 mm on
 # sg13g2_buf_1 read up to 0.14 ns slower routed than estimated, and the top's scan inputs missed
 # setup by 0.09 ns after its ECO stage.

@@ -172,6 +172,11 @@ remove_short_rows
 # partition rows a pin's buffer would stand hundreds of um off in the spine.
 set band_ly [expr {$spine_ly + $partition_keepout}]
 set band_uy [expr {$spine_uy - $partition_keepout}]
+# Keep the pin shapes, not only their centres, within the band: a pin on the band's last track
+# stood 0.04 um outside it once the partition outline moved.
+set pin_half_height 0.1
+set pin_ly [expr {$band_ly + $pin_half_height}]
+set pin_uy [expr {$band_uy - $pin_half_height}]
 set west_ports [get_ports {fe_* sample_clk sample_rst_n}]
 set east_ports [get_ports {echo_* cfg_* scan_* test_mode bist_* link_clk link_rst_n}]
 if {[llength $west_ports] + [llength $east_ports] != [llength [$block getBTerms]]} {
@@ -183,12 +188,12 @@ foreach layer $pin_layers($design) {
   set grid [$block findTrackGrid [[$db getTech] findLayer $layer]]
   set tracks 0
   foreach y [$grid getGridY] {
-    if {$y >= $band_ly * $dbu && $y <= $band_uy * $dbu} {
+    if {$y >= $pin_ly * $dbu && $y <= $pin_uy * $dbu} {
       incr tracks
     }
   }
   incr slots [expr {($tracks + 1) / 2}]
-  puts [format "pins: %s has %d tracks from %.2f to %.2f um" $layer $tracks $band_ly $band_uy]
+  puts [format "pins: %s has %d tracks from %.2f to %.2f um" $layer $tracks $pin_ly $pin_uy]
 }
 foreach {edge ports} [list west $west_ports east $east_ports] {
   puts [format "pins: %s edge, %d pins in %d slots (%.0f%%)" $edge [llength $ports] $slots \
@@ -202,8 +207,8 @@ place_pin -pin_name sample_clk -layer $pin_layer($design) -location [list 0.4 $s
   -pin_size {0.8 0.2} -force_to_die_boundary
 place_pin -pin_name link_clk -layer $pin_layer($design) -location [list [expr {$die_width - 0.4}] $spine_y] \
   -pin_size {0.8 0.2} -force_to_die_boundary
-set_io_pin_constraint -pin_names [delete_from_list $west_ports [get_ports sample_clk]] -region left:$band_ly-$band_uy
-set_io_pin_constraint -pin_names [delete_from_list $east_ports [get_ports link_clk]] -region right:$band_ly-$band_uy
+set_io_pin_constraint -pin_names [delete_from_list $west_ports [get_ports sample_clk]] -region left:$pin_ly-$pin_uy
+set_io_pin_constraint -pin_names [delete_from_list $east_ports [get_ports link_clk]] -region right:$pin_ly-$pin_uy
 place_pins -hor_layers $pin_layers($design) -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 save_stage 1_floorplan
