@@ -81,8 +81,9 @@ if {$mode eq "flow"} {
   # changes while the clock runs and shift is timed in its own mode.
   set_case_analysis 0 [get_ports test_mode]
   # Leave scan_en free, so that shift paths get hold repair. The top's trunk takes it across the
-  # die, so the partition keeps a quarter of the period for its own tree.
-  set_input_delay {*}$sample_outside -max [expr {0.75 * $sample_period}] [get_ports scan_en]
+  # die by 60% of the period, as for the other inputs, and the partition keeps the rest for its
+  # own tree, whose clock gates are clocked 0.6 ns ahead of the registers.
+  set_input_delay {*}$sample_outside -max [expr {0.60 * $sample_period}] [get_ports scan_en]
   set_input_delay {*}$sample_outside -min 0.0 [get_ports scan_en]
 }
 set_input_delay {*}$sample_outside -max $outside_delay $inputs

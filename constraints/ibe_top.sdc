@@ -147,8 +147,11 @@ if {$mode eq "flow"} {
 
   # Leave scan_en free, so that shift paths get hold repair. It is timed on sample_clk alone,
   # because a link_clk delay of 5 ns would leave 3 ns under the crossing bound for the tree
-  # across the die to the partitions. Its link_clk loads keep that bound from sample_clk.
-  set_input_delay {*}$sample_outside -max $sample_delay [get_ports scan_en]
+  # across the die to the partitions. Its link_clk loads keep that bound from sample_clk. Every
+  # signed-off mode but shift holds it constant, and shift runs at 40 ns, so this budget only
+  # bounds the tree. It arrives at 35% of the period: at 50% the clock gates' deeper tree left
+  # the bound to the link-domain scan flops 0.55 ns short.
+  set_input_delay {*}$sample_outside -max [expr {0.35 * $sample_period}] [get_ports scan_en]
   set_input_delay {*}$sample_outside -min 0.0 [get_ports scan_en]
 }
 

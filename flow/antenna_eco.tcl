@@ -54,7 +54,7 @@ if {$design eq "ibe_top"} {
     }
     set best 0
     set best_worst 1e9
-    for {set count 0} {$count <= 4} {incr count} {
+    for {set count 0} {$count <= 8} {incr count} {
       set slow [expr {$skews($name,slow) + $count * $balance_buffer_delay(slow)}]
       set fast [expr {$skews($name,fast) + $count * $balance_buffer_delay(fast)}]
       set worst [expr {max(abs($slow), abs($fast))}]
@@ -105,7 +105,45 @@ foreach {name count} $delays {
 # Repair transitions and setup on the routed wires as extracted. The estimates before routing
 # missed long nets in the spine by up to 0.7 ns, more than the margin kept for them.
 repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
+if {[info exists ::env(ECO_OPTIONS)]} {
+  source $::env(ECO_OPTIONS)
+}
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+
+# Give an SRAM its own clock buffer where the routed tree net passes 90% of the clock pin's
+# 0.595 ns transition limit. Repair leaves clock nets alone, and the pins are taken early from a
+# higher level of the tree, whose routed nets can run long.
+set sram_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pins {}
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend clock_pins $pin
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [expr {max($slew, [get_property $pin $property])}]
+      }
+    }
+  }
+  if {$slew > 0.9 * $sram_clock_slew_limit} {
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {[$pin_box xMin] / $dbu}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] / $dbu - $pin_side_keepout - 2 * $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] / $dbu + $pin_side_keepout + $row_height}]
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pins -location [list $x $y] \
+      -buffer_name sram_clock_$sram_clock_buffers -net_name sram_clock_$sram_clock_buffers
+    puts [format "sram clock eco: %s at %.3f ns, buffered" [$inst getName] $slew]
+    incr sram_clock_buffers
+  }
+}
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -53,6 +53,52 @@ if {$design eq "ibe_top"} {
   puts "ports: $added buffers added at pins whose net was rebuffered from its loads"
 }
 
+# Put each SRAM read flop of the partition that stands more than 100 um from its data pin under
+# that pin. Timing-driven placement drew some of them 200 um toward their loads, and the routed read
+# net then passed the macro's load limit. Moving them all drew their enables' registers off and
+# made the tree give those registers 0.45 ns of extra insertion delay, which the timing view then
+# reports as the partition's.
+if {$design eq "ibe_channel"} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set flop [$load getInst]
+        if {$flop eq $inst || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set flop_box [$flop getBBox]
+        set distance [expr {(abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $x) \
+          + abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) \
+          / double([$block getDbUnitsPerMicron])}]
+        if {$distance <= 100.0} {
+          continue
+        }
+        set step [expr {round(($pin_side_keepout + 2.0) * [$block getDbUnitsPerMicron])}]
+        if {[$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax]} {
+          set y [expr {[$macro_box yMin] - $step - [[$flop getMaster] getHeight]}]
+        } else {
+          set y [expr {[$macro_box yMax] + $step}]
+        }
+        $flop setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved SRAM read flops more than 100 um from their pins moved under them"
+}
+
 # Repair slew, capacitance and fanout, which also builds the local scan enable trees
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -96,6 +96,7 @@ set cap_margin 20
 # setup by 0.09 ns after its ECO stage.
 set max_wire_length 400
 set sram_clock_levels 3
+set sram_clock_slew_limit 0.595
 # A partition's registers may be clocked at most twice the hold uncertainty off the spine's. The
 # routed top's ECO delays an early partition's clock pin by buffers that added 0.094 ns at the
 # slow corner and 0.041 ns at the fast, with their wires, on the routed top of release 1.2.
