@@ -27,7 +27,7 @@ ENV_ibe_channel = $(CHANNEL_ENV)
 ENV_ibe_top = $(TOP_ENV)
 
 # The last stage that each level reaches, which CI gates, and the stage the abstract is taken from
-CHANNEL_LAST ?= 7_route
+CHANNEL_LAST ?= 8_antenna
 TOP_LAST ?= 8_antenna
 ABSTRACT_STAGE ?= $(CHANNEL_LAST)
 PNR_ANTENNA = openroad -threads $(PNR_THREADS) -no_splash -exit
@@ -115,11 +115,16 @@ $(TOP_PNR)/7_route.clock_balance_%.txt: $(TOP_PNR)/7_route.timing.txt flow/clock
 	env $(TOP_ENV) STAGE=7_route CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=$* REPORT_ONLY=1 $(PNR) \
 	  -log $(TOP_PNR)/7_route.clock_balance_$*.log flow/clock_balance.tcl > /dev/null
 
+# Timing ECO on the routed partition: transitions, loads and setup on its extraction, and a
+# clock buffer for an SRAM whose routed clock net is slow
+$(CHANNEL_PNR)/8_antenna.odb: flow/antenna_eco.tcl tools/eco_options.tcl $(CHANNEL_PNR)/7_route.antenna_nets.txt $(CHANNEL_PNR)/7_route.timing.txt
+	env $(CHANNEL_ENV) ECO_OPTIONS=tools/eco_options.tcl $(PNR) -log $(CHANNEL_PNR)/8_antenna.log flow/antenna_eco.tcl
+
 # Antenna and clock balance ECO on the routed top: a diode against each partition pin of the nets
 # listed, and buffers in front of each early partition's clock pin
-$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl $(TOP_PNR)/7_route.antenna_nets.txt $(TOP_PNR)/7_route.clock_balance_slow.txt \
+$(TOP_PNR)/8_antenna.odb: flow/antenna_eco.tcl tools/eco_options.tcl $(TOP_PNR)/7_route.antenna_nets.txt $(TOP_PNR)/7_route.clock_balance_slow.txt \
   $(TOP_PNR)/7_route.clock_balance_fast.txt
-	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/8_antenna.log flow/antenna_eco.tcl
+	env $(TOP_ENV) ECO_OPTIONS=tools/eco_options.tcl $(PNR) -log $(TOP_PNR)/8_antenna.log flow/antenna_eco.tcl
 
 # Wires across each cut through the top's spine, by what they carry
 $(TOP_PNR)/%.cuts.txt: $(TOP_PNR)/%.odb flow/cut_count.tcl
