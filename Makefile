@@ -4,7 +4,8 @@ SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
 .PHONY: all ci bench bench-k4 units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
-  handoff handoff-check handoff-check-cases handoff-limits handoff-limits-check-cases net-report
+  handoff handoff-check handoff-check-cases handoff-limits handoff-limits-check-cases net-report \
+  power-breakdown
 
 all: synth pnr
 
@@ -114,6 +115,29 @@ net-report:
 	python3 flow/net_report.py --tables $(NET_REPORT)/tables --title "Slow nets and port distances" \
 	  --figures $(NET_REPORT)/figures.tsv > $(NET_REPORT)/nets.rst
 	cat $(NET_REPORT)/figures.tsv
+
+# Power of both levels by group, unit, clock gate, SRAM and clock-tree level, from sign-off's
+# per-instance power and workload activity, against the breakdown of release 1.4
+POWER = build/power
+POWER_BEFORE = runs/power_1_4
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_ARGS = --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_LEF_ibe_channel = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+POWER_LEF_ibe_top = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  build/pnr/ibe_channel/ibe_channel.lef
+
+power-breakdown:
+	rm -rf $(POWER) && mkdir -p $(POWER)
+	python3 flow/power_breakdown.py --level ibe_channel --signoff build/signoff/ibe_channel \
+	  --def build/pnr/ibe_channel/final.def --lef $(POWER_LEF_ibe_channel) $(POWER_ARGS) --out $(POWER)/ibe_channel.json
+	python3 flow/power_breakdown.py --level ibe_top --signoff build/signoff/ibe_top \
+	  --def build/pnr/ibe_top/final.def --lef $(POWER_LEF_ibe_top) $(POWER_ARGS) \
+	  --partition-report build/signoff/ibe_channel/report.json --out $(POWER)/ibe_top.json
+	python3 flow/power_report.py --before $(POWER_BEFORE)/ibe_channel.json $(POWER_BEFORE)/ibe_top.json \
+	  --after $(POWER)/ibe_channel.json $(POWER)/ibe_top.json --labels 1.4 now > $(POWER)/breakdown.rst
+	echo "power breakdown: $(POWER)/breakdown.rst"
 
 release:
 	signoff run signoff/ibe_channel.toml --release --out build/signoff/ibe_channel.release

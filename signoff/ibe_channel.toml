@@ -93,3 +93,8 @@ min = 47
 [[goal]]
 figure = "bench_losses_checked"
 min = 12
+
+# Workload power of a partition at the typical corner, 10% below release 1.4
+[[goal]]
+figure = "power_mw"
+max = 33.6

@@ -323,3 +323,8 @@ min = 47
 [[goal]]
 figure = "bench_losses_checked"
 min = 12
+
+# Workload power of the die, its four partitions included at the typical corner, 10% below release 1.4
+[[goal]]
+figure = "power_mw"
+max = 146.4
