@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS := ibe_channel ibe_top
 
-.PHONY: all ci bench bench-k4 units function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
+.PHONY: all ci bench bench-k4 units assertion-cases function early equivalence netlists ir-levels ir-levels-check-cases signoff release clean \
   handoff handoff-check handoff-check-cases handoff-limits handoff-limits-check-cases net-report \
   power-breakdown
 
@@ -84,7 +84,7 @@ handoff-limits-check-cases: tests/cases/handoff_limit_raised.sed
 	@echo "handoff limits: failed on the bad input as it must"
 
 # Every check of CI, in order
-ci: function bench-k4 units synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-ci
+ci: function bench-k4 units assertion-cases synth-ihp pnr early equivalence equivalence-check-cases netlists correlation-ci
 
 # Whole sign-off of every level, the partition first, then the project's own checks across the
 # levels, the flow's timing against sign-off's, and the hand-off views with their checks. The
