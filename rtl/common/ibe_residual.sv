@@ -67,6 +67,8 @@ module ibe_residual
   logic [7:0]                         stage3_mask;
   logic [7:0]                         erase;
   logic [7:0]                         mask_lower;
+  logic                               out_gain;
+  logic                               lower_gain;
 
   // Copy the echoes when the list is final
   ibe_clock_gate u_echo_gate (
@@ -144,7 +146,7 @@ module ibe_residual
 
       // Take the eight chips around the word
       word_offset = {1'b0, stage1_word} - {1'b0, echo_lag[e][LAG_BITS-1:3]};
-      in_reach = echo_valid[e] && word_offset <= 10'd8;
+      in_reach = erase_enable && echo_valid[e] && word_offset <= 10'd8;
       window_present = '0;
       window_sign = '0;
       for (int u = 0; u <= 8; u++) begin
@@ -210,6 +212,7 @@ module ibe_residual
   always_ff @(posedge pipeline_clk) begin
     out_sample <= stage3_sample;
     out_mask <= stage3_mask | erase;
+    out_gain <= |(erase & ~stage3_mask);
   end
 
   // Note a sample erased for the first time in this pass
@@ -223,14 +226,16 @@ module ibe_residual
     end
   end
 
-  // Write each updated mask word back after its upper half
+  // Write each mask word back after its upper half, and only where one of its halves gained an
+  // erasure. The bank already holds every other word as the pass read it.
   always_ff @(posedge pipeline_clk) begin
     if (out_valid && !out_word[0]) begin
       mask_lower <= out_mask;
+      lower_gain <= out_gain;
     end
   end
 
-  assign mask_update_enable = erase_enable && out_valid && out_word[0];
+  assign mask_update_enable = erase_enable && out_valid && out_word[0] && (out_gain || lower_gain);
   assign mask_update_address = out_word[8:1];
   assign mask_update_data = {out_mask, mask_lower};
 
