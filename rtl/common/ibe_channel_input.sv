@@ -129,14 +129,16 @@ module ibe_channel_input
     end
   end
 
-  // Check that the top holds the broadcast through the cycle in which the bank takes it
-  hold_shot: assert property (@(posedge clk) disable iff (!reset_n)
+  // Check that the top holds the broadcast through the cycle in which the bank takes it. Both
+  // checks also wait for rst_n, since a start with rst_n low from the first instant leaves
+  // reset_n high until the first edge.
+  hold_shot: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     !shot_started || (shot_code == $past(shot_code) && shot_number == $past(shot_number)))
     else $error("shot_code or shot_number changed in the cycle after shot_start");
 
   // Check that every captured word is one that the top registered with fe_blank low. The
   // top's sample register loads only then, and fe_blank is blank_next two registers on.
-  hold_window: assert property (@(posedge clk) disable iff (!reset_n)
+  hold_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     !capture_window || $past(!blank_next, 3))
     else $error("window word captured without fe_blank low at the top");
 
