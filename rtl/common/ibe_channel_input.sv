@@ -36,6 +36,7 @@ module ibe_channel_input
   logic                 capture_window;
   logic                 sample_clk;
   logic                 bank_clk;
+  logic                 window_clk;
 
   // Retime the reset release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,8 +59,15 @@ module ibe_channel_input
     end
   end
 
-  // Time the window from the shot start
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Time the window from the shot start, clocked only from the strobe to the window's end
+  ibe_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shot_started || window_timing || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge reset_n) begin
     if (!reset_n) begin
       window_timing <= 1'b0;
       window_cycle <= '0;

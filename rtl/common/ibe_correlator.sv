@@ -42,6 +42,7 @@ module ibe_correlator
   logic [COUNT_BITS*LANES-1:0] chips;
   logic                       code_clk;
   logic                       lane_clk;
+  logic                       count_clk;
   logic [CODE_CHIPS-1:0]      pass_code;
   logic [COUNT_BITS-1:0]      code_minus;
   logic [COUNT_BITS-1:0]      minus_chips;
@@ -99,7 +100,14 @@ module ibe_correlator
   end
 
   // Count the output groups, moving on after each
-  always_ff @(posedge clk or negedge rst_n) begin
+  ibe_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pass_start || score_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_count <= '0;
     end else if (pass_start) begin

@@ -43,6 +43,8 @@ module ibe_residual
 
   logic                               echo_clk;
   logic                               pipeline_clk;
+  logic                               word_clk;
+  logic                               correction_clk;
 
   logic [ENTRIES-1:0]                 echo_valid;
   logic [ENTRIES-1:0][LAG_BITS-1:0]   echo_lag;
@@ -100,15 +102,28 @@ module ibe_residual
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       out_valid <= 1'b0;
-      stage1_word <= '0;
-      stage2_word <= '0;
-      stage3_word <= '0;
-      out_word <= '0;
     end else begin
       stage1_valid <= read_issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       out_valid <= stage3_valid;
+    end
+  end
+
+  ibe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_issue || stage1_valid || stage2_valid || stage3_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1_word <= '0;
+      stage2_word <= '0;
+      stage3_word <= '0;
+      out_word <= '0;
+    end else begin
       if (read_issue) begin
         stage1_word <= read_word;
       end
@@ -146,7 +161,7 @@ module ibe_residual
 
       // Take the eight chips around the word
       word_offset = {1'b0, stage1_word} - {1'b0, echo_lag[e][LAG_BITS-1:3]};
-      in_reach = erase_enable && echo_valid[e] && word_offset <= 10'd8;
+      in_reach = echo_valid[e] && word_offset <= 10'd8;
       window_present = '0;
       window_sign = '0;
       for (int u = 0; u <= 8; u++) begin
@@ -165,7 +180,15 @@ module ibe_residual
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
+  // Clock the echo terms only in passes that erase, in the stages that load them
+  ibe_clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (erase_enable && (stage1_valid || stage2_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
     echo_on <= lane_on;
     echo_sign <= lane_sign;
   end
@@ -192,8 +215,11 @@ module ibe_residual
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge correction_clk) begin
     stage3_correction <= correction;
+  end
+
+  always_ff @(posedge pipeline_clk) begin
     stage3_sample <= sample_data;
     stage3_mask <= stage2_word[0] ? mask_data[15:8] : mask_data[7:0];
   end
