@@ -192,7 +192,7 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb $(TOP_PNR)/$(
 # SPEF of each corner and the constraints of every mode for both kits, with a manifest that names
 # the layout and sign-off run of each file
 HANDOFF = build/handoff
-RELEASE = 1.4
+RELEASE = 1.5
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_MODES = func shift bist
 HANDOFF_SDC_ibe_channel = $(CHANNEL_SDC)
