@@ -14,7 +14,10 @@ a hand-off, and R7-1 and R7-2 from the same reading of release 1.3. R7-3 to
 R7-9 came from a review of the plan for release 1.4's pins and transition
 limit, made on the requirements, the specification's floorplan and port
 sections, the plan and its first trial layout, before the layout of the
-release.
+release. R8-1 to R8-4 came from a review of release 1.5's power plan, made on
+the requirements, the specification and the plan alone, before the changes
+landed. R8-5 to R8-10 were found by the bench, the layout and sign-off while
+the plan was carried out.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -528,4 +531,116 @@ of the commit that last changed this table.
        guide
      - passed in release 1.4: no router violation at the top, the clock pins
        at y = 1,028.16 um
-
+   * - R8-1
+     - The plan's partition total of 3.95 mW rested on two overstated
+       items: the peak unit's verdict registers are still clocked in the
+       67% of cycles in which the group steps (0.07 mW saved, not 0.2), and
+       the partition's 64 input buffers draw 0.115 mW in all (0.09 mW saved,
+       not 0.2). Corrected, the plan reached 33.64 mW against 33.6 mW
+     - Medium
+     - The SRAM collar's BIST bus and compare registers are gated, the
+       bank and configuration registers are removed (R8-4), and the
+       residual stage writes back only changed mask words and holds its
+       echo terms off in pass 1
+     - Sign-off ``power`` of the partition, ``make power-breakdown``
+     - see runs/release_1_5.rst
+   * - R8-2
+     - The held configuration word was to be gated by ``cfg_ready``, which
+       is high in 96.7% of the workload, so it saved 3% of the planned
+       0.5 mW
+     - Low
+     - The held word loads only on ``issue``, the one cycle whose value the
+       sample side reads; the top registers' write word loads on ``fresh``
+     - ``test=config``, ``test=resets``; sign-off ``power`` of the top
+     - passed in the bench runs of this release
+   * - R8-3
+     - The plan named no enable for the code table's read register. Gated
+       by the sequencer's own read strobe it samples the macro's output
+       before the read, so every shot takes the previous shot's code; the
+       FIFO word gated by the read strobe takes the word before
+     - Medium
+     - The code table registers its data one cycle after a functional or
+       BIST read, the FIFO word loads on ``read_stage``, the merger's push
+       word on ``writing``
+     - ``test=workload``, ``test=bist``
+     - passed in the bench runs of this release
+   * - R8-4
+     - Gating the bank and configuration registers by ``shot_start`` and
+       ``cfg_write`` puts partition input ports straight onto clock-gate
+       enables, which the builder clocks about 0.8 ns early, against the
+       interface's rule of a register at each input
+     - Medium
+     - The 62 registers are removed: the banks take ``shot_code`` and
+       ``shot_number``, and the configuration registers ``cfg_address`` and
+       ``cfg_data``, from the ports in the cycle after the strobe, which the
+       top holds from one strobe to the next. The assertions ``hold_shot``
+       and ``hold_bus`` check the hold
+     - The 12 bench runs; ``make assertion-cases``
+     - passed; both assertions fail on a top that changes the bus a cycle
+       after the strobe
+   * - R8-5
+     - The new gates stopped the clock of registers with an asynchronous
+       reset during reset. In the bench the reset is low from the first
+       instant, so it never falls, and those registers kept a random value:
+       the configuration registers came up 0 and 9 of the 12 bench runs
+       failed
+     - High
+     - Every gate in front of registers with a reset is also enabled while
+       that reset is low
+     - The 12 bench runs, gate-level runs of sign-off
+     - passed
+   * - R8-6
+     - With the deeper gated trees, the registers that drive gate enables
+       were clocked up to 0.45 ns after the others. The partition's timing
+       view gives that latest insertion, the top tapped each partition
+       0.45 to 0.50 ns early, and four clock buffers, the ECO's former
+       limit, left a partition 0.110 ns off the spine
+     - Medium
+     - Read flops more than 100 um from their data pin, and only those, are
+       moved under it, which kept the enable registers in the tree. The
+       clock ECO may use up to eight buffers
+     - ``make pnr`` clock balance, flat timing
+     - passed: two buffers a partition, see runs/release_1_5.rst
+   * - R8-7
+     - A 512x64 read pin drove 0.07 pF against 0.06 pF after a detour of its
+       net to a read flop 210 um away, and a bank's clock pin had a 0.67 ns
+       transition against 0.595 ns after the tree grew a level
+     - Medium
+     - Far read flops stand under their pins, repair keeps a 20% load
+       margin, and the partition now has the routed ECO stage, which gives
+       such an SRAM a clock buffer of its own
+     - Sign-off ``electrical``
+     - passed
+   * - R8-8
+     - In flow mode ``scan_en`` left the top 0.55 ns short of the crossing
+       bound to its link-domain scan flops and the partition 0.11 ns short
+       at its gates' test enables, once the gated trees were 0.5 ns deeper
+     - Low
+     - ``scan_en`` arrives at 35% of the period at the top and 60% at the
+       partition in flow mode. Sign-off holds it constant in every mode but
+       shift, which runs at 40 ns
+     - ``make pnr`` gate; sign-off ``slack`` in shift mode
+     - passed
+   * - R8-9
+     - The gate-level runs of the top, which simulate the partition's RTL,
+       failed ``hold_window`` from a random start: with ``rst_n`` low from
+       the first instant the retimed reset stays high until the first edge
+     - Low
+     - The input register's two assertions wait for ``rst_n`` too. The
+       assertions on the retimed reset elsewhere (``hold_bus``,
+       ``tail_invalid``) passed from all four starts but have the same
+       exposure
+     - Sign-off ``gatesim`` of the top
+     - see runs/release_1_5.rst
+   * - R8-10
+     - Mutant 94 inverts ``mask_valid`` in the window writer's gate enable
+       and survives every bench run. The writer is then stopped in a cycle
+       that brings a mask bit with no sample word and no word pending, which
+       happens only after the window's last sample, and no run was seen to
+       depend on a mask bit taken there
+     - Low
+     - None in this release, because the testbench is frozen. A run with a
+       foreign pulse in the window's last 32 cycles and a pass 2 that
+       depends on it would catch it
+     - Sign-off ``mutants`` (survivor list)
+     - open: listed miss

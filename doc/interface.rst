@@ -208,7 +208,10 @@ Partition ports
 The partition is clocked by ``sample_clk`` alone. Every input is registered at
 the partition's edge, and every output comes from a register. Each boundary
 path is therefore one register-to-register hop, with 60% of the period outside
-the partition.
+the partition. ``shot_code``, ``shot_number``, ``cfg_address`` and ``cfg_data``
+are taken in the cycle after their strobe, not with it, so the top must hold
+them from one strobe to the next. The partition's assertions ``hold_shot`` and
+``hold_bus`` check this in simulation.
 
 ======================  =====  =========  ==========================================
 Port                    Dir    Width      Function

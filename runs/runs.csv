@@ -88,3 +88,11 @@ pnr-1.4-channel,2026-12-24,ibe_channel,ihp,routed,0.219,0.000,0.082,0,0,37905,53
 pnr-1.4-top,2026-12-24,ibe_top,ihp,routed,0.235,0.000,0.094,0,0,11151,193368,"release 1.4 layout (trial g): pins within the spine on Metal3 and Metal5, port cells within 51.9 um of their pins, 0 pins over a limit; +0.100 ns routed in flow mode (scan_en paths), sign-off func +0.235 ns (FIFO B_DOUT[12] to fifo_capture[12]); partitions -0.018 to +0.004 ns slow, +0.003 to +0.011 ns fast; 46.9% utilization; correlation 0.0 ps"
 release-1.4-channel,2026-12-24,ibe_channel,ihp,sign-off,0.219,0.000,0.082,0,0,37905,535413,"make signoff on a clean clone of fcc99c3, one command, exit 0 in 63 min 11 s, final DEFs byte-identical to the working build's: SIGNOFF PASS ibe_channel, 30 checks, and its release run; no pin over 1.0 ns at any corner (worst 0.894 ns); correlation 0.0 ps"
 release-1.4-top,2026-12-24,ibe_top,ihp,sign-off,0.235,0.000,0.094,0,0,11151,193368,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; flat +0.155 / +0.094 ns; partitions -0.018 to +0.011 ns off the spine; drop 0.219% / 0.248% over both levels; port cells within 51.9 um; Liberty models pass at 5,964 port checks; hand-off within 0.11 ps; CI 1,646 s"
+pnr-1.5-a-channel,2026-12-24,ibe_channel,ihp,routed,0.045,0.000,0.082,0,0,,,"first layout with release 1.5's clock gates: one 512x64 read pin at 0.07 pF against 0.06 pF, its read flop 210 um from the pin after a detour of the route; the top's pins on the band's last track stood 0.04 um outside it; replaced"
+pnr-1.5-b-channel,2026-12-24,ibe_channel,ihp,routed,0.045,0.000,0.082,0,0,,,"a 20% load margin in repair: the same read pin at 0.07 pF, its detour made only in detailed routing; kept, replaced"
+pnr-1.5-c-channel,2026-12-24,ibe_channel,ihp,routed,-0.107,-0.690,0.093,0,0,,,"every SRAM read flop put under its pin: the gate enables' registers were clocked 0.45 ns late, the partition view's latest insertion rose to 1.85 ns, the top tapped the partitions 0.46 to 0.50 ns early and four clock buffers left -0.110 ns; scan_en paths -0.107 ns in flow mode; replaced"
+pnr-1.5-d-channel,2026-12-24,ibe_channel,ihp,routed,-0.056,-0.270,0.075,0,0,,,"only read flops more than 100 um from their pins moved (21): -0.056 ns (pass_code to the lanes) and a bank clock pin at 0.67 ns against 0.595 ns; replaced"
+pnr-1.5-e-top,2026-12-24,ibe_top,ihp,routed,-0.554,-26.600,0.078,0,0,,,"a routed ECO stage at the partition with an SRAM clock buffer (partition -0.051 ns on scan_en), up to eight clock buffers a partition; the top's scan_en short of its crossing bound to the link-domain scan flops by 0.55 ns; replaced"
+pnr-1.5-f-top,2026-12-24,ibe_top,ihp,routed,-0.543,-22.200,0.100,0,0,,,"scan_en at 35% of the period at the top and 60% at the partition in flow mode: partition +0.320 ns; the top's ECO repair stopped at -0.543 ns on the FIFO read data to the BIST capture registers, 147% of the cell area free; replaced"
+pnr-1.5-g-top,2026-12-24,ibe_top,ihp,routed,0.306,0.000,0.100,0,0,,,"the ECO's repair sized further: top +0.306 / +0.100 ns, partition +0.320 / +0.065 ns; sign-off power 34.084 mW a partition (goal 33.6), 143.34 mW the die; replaced"
+pnr-1.5-h-channel,2026-12-24,ibe_channel,ihp,routed,0.093,0.000,0.098,0,0,,,"mask words written back only where a half gained an erasure, echo terms held in pass 1: 33.740 mW a partition; top +0.172 ns; replaced"
