@@ -110,6 +110,41 @@ if {[info exists ::env(ECO_OPTIONS)]} {
 }
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 
+# Size up each weak driver of a net longer than 200 um into reset pins. Timing repair strings
+# such drivers on the reset trees, and the router's timer reads their transitions near ideal,
+# where sign-off's read 1.10 ns on one of them.
+set reset_drivers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_[12]$} $master]} {
+    continue
+  }
+  set output [lsearch -inline -all -regexp [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {.}]
+  if {[llength $output] != 1 || [[lindex $output 0] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[lindex $output 0] getNet]
+  set resets 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[string match *_B [[$iterm getMTerm] getName]] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr resets
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$resets > 0 && $span > 200.0} {
+    regsub {_[12]$} $master _4 stronger
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr reset_drivers
+  }
+}
+puts "reset eco: $reset_drivers weak drivers of long reset nets sized up"
+
 # Give an SRAM its own clock buffer where the routed tree net passes 90% of the clock pin's
 # 0.595 ns transition limit. Repair leaves clock nets alone, and the pins are taken early from a
 # higher level of the tree, whose routed nets can run long.
