@@ -5,18 +5,18 @@ ibe_channel,bench_pass_cycles,523
 ibe_channel,bench_pass_gap_cycles,12
 ibe_channel,bench_restarts_checked,47
 ibe_channel,bench_shot_rate_khz,61.04
-ibe_channel,cell_area_um2,535413
-ibe_channel,core_area_um2,1.11105e+06
-ibe_channel,die_area_um2,1.44634e+06
+ibe_channel,cell_area_um2,525795
+ibe_channel,core_area_um2,1.10335e+06
+ibe_channel,die_area_um2,1.43776e+06
 ibe_channel,excepted_endpoints,0
 ibe_channel,exceptions,4
-ibe_channel,hold_slack_ns,0.082327
+ibe_channel,hold_slack_ns,0.080031
 ibe_channel,period_ns,8
-ibe_channel,power_mw,37.3533
-ibe_channel,setup_slack_ns,0.219134
-ibe_channel,synth_cells,32899
-ibe_channel,timed_endpoints,21525
-ibe_channel,wire_length_um,1.64465e+06
+ibe_channel,power_mw,33.2438
+ibe_channel,setup_slack_ns,0.381108
+ibe_channel,synth_cells,32629
+ibe_channel,timed_endpoints,21018
+ibe_channel,wire_length_um,1.66007e+06
 ibe_channel_eco,bench_echo_latency_cycles,1631
 ibe_channel_eco,bench_losses_checked,12
 ibe_channel_eco,bench_pass_cycles,523
@@ -41,19 +41,19 @@ ibe_top,bench_pass_cycles,523
 ibe_top,bench_pass_gap_cycles,12
 ibe_top,bench_restarts_checked,47
 ibe_top,bench_shot_rate_khz,61.04
-ibe_top,cell_area_um2,193368
-ibe_top,core_area_um2,613176
-ibe_top,die_area_um2,6.78706e+06
-ibe_top,excepted_endpoints,1484
+ibe_top,cell_area_um2,186259
+ibe_top,core_area_um2,636760
+ibe_top,die_area_um2,6.7675e+06
+ibe_top,excepted_endpoints,1496
 ibe_top,exceptions,14
-ibe_top,hold_slack_ns,0.093876
+ibe_top,hold_slack_ns,0.08369
 ibe_top,max_delays_ns,48
 ibe_top,period_ns,8
-ibe_top,power_mw,162.759
-ibe_top,setup_slack_ns,0.234848
-ibe_top,synth_cells,4250
-ibe_top,timed_endpoints,14018
-ibe_top,wire_length_um,1.30837e+06
+ibe_top,power_mw,140.3820
+ibe_top,setup_slack_ns,0.42794
+ibe_top,synth_cells,3494
+ibe_top,timed_endpoints,14082
+ibe_top,wire_length_um,1.26967e+06
 ibe_top_eco,bench_echo_latency_cycles,1631
 ibe_top_eco,bench_losses_checked,12
 ibe_top_eco,bench_pass_cycles,523

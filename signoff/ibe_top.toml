@@ -58,175 +58,175 @@ vars = { IBE_KIT = "ihp", IBE_MODE = "bist" }
 [power]
 sources.VDD = [
   ["TopMetal2", 2.00, 56.00],
-  ["TopMetal2", 3290.32, 56.00],
+  ["TopMetal2", 3288.40, 56.00],
   ["TopMetal2", 2.00, 104.00],
-  ["TopMetal2", 3290.32, 104.00],
+  ["TopMetal2", 3288.40, 104.00],
   ["TopMetal2", 2.00, 152.00],
-  ["TopMetal2", 3290.32, 152.00],
+  ["TopMetal2", 3288.40, 152.00],
   ["TopMetal2", 2.00, 200.00],
-  ["TopMetal2", 3290.32, 200.00],
+  ["TopMetal2", 3288.40, 200.00],
   ["TopMetal2", 2.00, 248.00],
-  ["TopMetal2", 3290.32, 248.00],
+  ["TopMetal2", 3288.40, 248.00],
   ["TopMetal2", 2.00, 296.00],
-  ["TopMetal2", 3290.32, 296.00],
+  ["TopMetal2", 3288.40, 296.00],
   ["TopMetal2", 2.00, 344.00],
-  ["TopMetal2", 3290.32, 344.00],
+  ["TopMetal2", 3288.40, 344.00],
   ["TopMetal2", 2.00, 392.00],
-  ["TopMetal2", 3290.32, 392.00],
+  ["TopMetal2", 3288.40, 392.00],
   ["TopMetal2", 2.00, 440.00],
-  ["TopMetal2", 3290.32, 440.00],
+  ["TopMetal2", 3288.40, 440.00],
   ["TopMetal2", 2.00, 488.00],
-  ["TopMetal2", 3290.32, 488.00],
+  ["TopMetal2", 3288.40, 488.00],
   ["TopMetal2", 2.00, 536.00],
-  ["TopMetal2", 3290.32, 536.00],
+  ["TopMetal2", 3288.40, 536.00],
   ["TopMetal2", 2.00, 584.00],
-  ["TopMetal2", 3290.32, 584.00],
+  ["TopMetal2", 3288.40, 584.00],
   ["TopMetal2", 2.00, 632.00],
-  ["TopMetal2", 3290.32, 632.00],
+  ["TopMetal2", 3288.40, 632.00],
   ["TopMetal2", 2.00, 680.00],
-  ["TopMetal2", 3290.32, 680.00],
+  ["TopMetal2", 3288.40, 680.00],
   ["TopMetal2", 2.00, 728.00],
-  ["TopMetal2", 3290.32, 728.00],
+  ["TopMetal2", 3288.40, 728.00],
   ["TopMetal2", 2.00, 776.00],
-  ["TopMetal2", 3290.32, 776.00],
+  ["TopMetal2", 3288.40, 776.00],
   ["TopMetal2", 2.00, 824.00],
-  ["TopMetal2", 3290.32, 824.00],
+  ["TopMetal2", 3288.40, 824.00],
   ["TopMetal2", 2.00, 872.00],
-  ["TopMetal2", 3290.32, 872.00],
+  ["TopMetal2", 3288.40, 872.00],
   ["TopMetal2", 2.00, 920.00],
-  ["TopMetal2", 3290.32, 920.00],
+  ["TopMetal2", 3288.40, 920.00],
   ["TopMetal2", 2.00, 968.00],
-  ["TopMetal2", 3290.32, 968.00],
+  ["TopMetal2", 3288.40, 968.00],
   ["TopMetal2", 2.00, 1016.00],
-  ["TopMetal2", 3290.32, 1016.00],
+  ["TopMetal2", 3288.40, 1016.00],
   ["TopMetal2", 2.00, 1064.00],
-  ["TopMetal2", 3290.32, 1064.00],
+  ["TopMetal2", 3288.40, 1064.00],
   ["TopMetal2", 2.00, 1112.00],
-  ["TopMetal2", 3290.32, 1112.00],
+  ["TopMetal2", 3288.40, 1112.00],
   ["TopMetal2", 2.00, 1160.00],
-  ["TopMetal2", 3290.32, 1160.00],
+  ["TopMetal2", 3288.40, 1160.00],
   ["TopMetal2", 2.00, 1208.00],
-  ["TopMetal2", 3290.32, 1208.00],
+  ["TopMetal2", 3288.40, 1208.00],
   ["TopMetal2", 2.00, 1256.00],
-  ["TopMetal2", 3290.32, 1256.00],
+  ["TopMetal2", 3288.40, 1256.00],
   ["TopMetal2", 2.00, 1304.00],
-  ["TopMetal2", 3290.32, 1304.00],
+  ["TopMetal2", 3288.40, 1304.00],
   ["TopMetal2", 2.00, 1352.00],
-  ["TopMetal2", 3290.32, 1352.00],
+  ["TopMetal2", 3288.40, 1352.00],
   ["TopMetal2", 2.00, 1400.00],
-  ["TopMetal2", 3290.32, 1400.00],
+  ["TopMetal2", 3288.40, 1400.00],
   ["TopMetal2", 2.00, 1448.00],
-  ["TopMetal2", 3290.32, 1448.00],
+  ["TopMetal2", 3288.40, 1448.00],
   ["TopMetal2", 2.00, 1496.00],
-  ["TopMetal2", 3290.32, 1496.00],
+  ["TopMetal2", 3288.40, 1496.00],
   ["TopMetal2", 2.00, 1544.00],
-  ["TopMetal2", 3290.32, 1544.00],
+  ["TopMetal2", 3288.40, 1544.00],
   ["TopMetal2", 2.00, 1592.00],
-  ["TopMetal2", 3290.32, 1592.00],
+  ["TopMetal2", 3288.40, 1592.00],
   ["TopMetal2", 2.00, 1640.00],
-  ["TopMetal2", 3290.32, 1640.00],
+  ["TopMetal2", 3288.40, 1640.00],
   ["TopMetal2", 2.00, 1688.00],
-  ["TopMetal2", 3290.32, 1688.00],
+  ["TopMetal2", 3288.40, 1688.00],
   ["TopMetal2", 2.00, 1736.00],
-  ["TopMetal2", 3290.32, 1736.00],
+  ["TopMetal2", 3288.40, 1736.00],
   ["TopMetal2", 2.00, 1784.00],
-  ["TopMetal2", 3290.32, 1784.00],
+  ["TopMetal2", 3288.40, 1784.00],
   ["TopMetal2", 2.00, 1832.00],
-  ["TopMetal2", 3290.32, 1832.00],
+  ["TopMetal2", 3288.40, 1832.00],
   ["TopMetal2", 2.00, 1880.00],
-  ["TopMetal2", 3290.32, 1880.00],
+  ["TopMetal2", 3288.40, 1880.00],
   ["TopMetal2", 2.00, 1928.00],
-  ["TopMetal2", 3290.32, 1928.00],
+  ["TopMetal2", 3288.40, 1928.00],
   ["TopMetal2", 2.00, 1976.00],
-  ["TopMetal2", 3290.32, 1976.00],
+  ["TopMetal2", 3288.40, 1976.00],
   ["TopMetal2", 2.00, 2024.00],
-  ["TopMetal2", 3290.32, 2024.00],
+  ["TopMetal2", 3288.40, 2024.00],
 ]
 sources.VSS = [
   ["TopMetal2", 2.00, 32.00],
-  ["TopMetal2", 3290.32, 32.00],
+  ["TopMetal2", 3288.40, 32.00],
   ["TopMetal2", 2.00, 80.00],
-  ["TopMetal2", 3290.32, 80.00],
+  ["TopMetal2", 3288.40, 80.00],
   ["TopMetal2", 2.00, 128.00],
-  ["TopMetal2", 3290.32, 128.00],
+  ["TopMetal2", 3288.40, 128.00],
   ["TopMetal2", 2.00, 176.00],
-  ["TopMetal2", 3290.32, 176.00],
+  ["TopMetal2", 3288.40, 176.00],
   ["TopMetal2", 2.00, 224.00],
-  ["TopMetal2", 3290.32, 224.00],
+  ["TopMetal2", 3288.40, 224.00],
   ["TopMetal2", 2.00, 272.00],
-  ["TopMetal2", 3290.32, 272.00],
+  ["TopMetal2", 3288.40, 272.00],
   ["TopMetal2", 2.00, 320.00],
-  ["TopMetal2", 3290.32, 320.00],
+  ["TopMetal2", 3288.40, 320.00],
   ["TopMetal2", 2.00, 368.00],
-  ["TopMetal2", 3290.32, 368.00],
+  ["TopMetal2", 3288.40, 368.00],
   ["TopMetal2", 2.00, 416.00],
-  ["TopMetal2", 3290.32, 416.00],
+  ["TopMetal2", 3288.40, 416.00],
   ["TopMetal2", 2.00, 464.00],
-  ["TopMetal2", 3290.32, 464.00],
+  ["TopMetal2", 3288.40, 464.00],
   ["TopMetal2", 2.00, 512.00],
-  ["TopMetal2", 3290.32, 512.00],
+  ["TopMetal2", 3288.40, 512.00],
   ["TopMetal2", 2.00, 560.00],
-  ["TopMetal2", 3290.32, 560.00],
+  ["TopMetal2", 3288.40, 560.00],
   ["TopMetal2", 2.00, 608.00],
-  ["TopMetal2", 3290.32, 608.00],
+  ["TopMetal2", 3288.40, 608.00],
   ["TopMetal2", 2.00, 656.00],
-  ["TopMetal2", 3290.32, 656.00],
+  ["TopMetal2", 3288.40, 656.00],
   ["TopMetal2", 2.00, 704.00],
-  ["TopMetal2", 3290.32, 704.00],
+  ["TopMetal2", 3288.40, 704.00],
   ["TopMetal2", 2.00, 752.00],
-  ["TopMetal2", 3290.32, 752.00],
+  ["TopMetal2", 3288.40, 752.00],
   ["TopMetal2", 2.00, 800.00],
-  ["TopMetal2", 3290.32, 800.00],
+  ["TopMetal2", 3288.40, 800.00],
   ["TopMetal2", 2.00, 848.00],
-  ["TopMetal2", 3290.32, 848.00],
+  ["TopMetal2", 3288.40, 848.00],
   ["TopMetal2", 2.00, 896.00],
-  ["TopMetal2", 3290.32, 896.00],
+  ["TopMetal2", 3288.40, 896.00],
   ["TopMetal2", 2.00, 944.00],
-  ["TopMetal2", 3290.32, 944.00],
+  ["TopMetal2", 3288.40, 944.00],
   ["TopMetal2", 2.00, 992.00],
-  ["TopMetal2", 3290.32, 992.00],
+  ["TopMetal2", 3288.40, 992.00],
   ["TopMetal2", 2.00, 1040.00],
-  ["TopMetal2", 3290.32, 1040.00],
+  ["TopMetal2", 3288.40, 1040.00],
   ["TopMetal2", 2.00, 1088.00],
-  ["TopMetal2", 3290.32, 1088.00],
+  ["TopMetal2", 3288.40, 1088.00],
   ["TopMetal2", 2.00, 1136.00],
-  ["TopMetal2", 3290.32, 1136.00],
+  ["TopMetal2", 3288.40, 1136.00],
   ["TopMetal2", 2.00, 1184.00],
-  ["TopMetal2", 3290.32, 1184.00],
+  ["TopMetal2", 3288.40, 1184.00],
   ["TopMetal2", 2.00, 1232.00],
-  ["TopMetal2", 3290.32, 1232.00],
+  ["TopMetal2", 3288.40, 1232.00],
   ["TopMetal2", 2.00, 1280.00],
-  ["TopMetal2", 3290.32, 1280.00],
+  ["TopMetal2", 3288.40, 1280.00],
   ["TopMetal2", 2.00, 1328.00],
-  ["TopMetal2", 3290.32, 1328.00],
+  ["TopMetal2", 3288.40, 1328.00],
   ["TopMetal2", 2.00, 1376.00],
-  ["TopMetal2", 3290.32, 1376.00],
+  ["TopMetal2", 3288.40, 1376.00],
   ["TopMetal2", 2.00, 1424.00],
-  ["TopMetal2", 3290.32, 1424.00],
+  ["TopMetal2", 3288.40, 1424.00],
   ["TopMetal2", 2.00, 1472.00],
-  ["TopMetal2", 3290.32, 1472.00],
+  ["TopMetal2", 3288.40, 1472.00],
   ["TopMetal2", 2.00, 1520.00],
-  ["TopMetal2", 3290.32, 1520.00],
+  ["TopMetal2", 3288.40, 1520.00],
   ["TopMetal2", 2.00, 1568.00],
-  ["TopMetal2", 3290.32, 1568.00],
+  ["TopMetal2", 3288.40, 1568.00],
   ["TopMetal2", 2.00, 1616.00],
-  ["TopMetal2", 3290.32, 1616.00],
+  ["TopMetal2", 3288.40, 1616.00],
   ["TopMetal2", 2.00, 1664.00],
-  ["TopMetal2", 3290.32, 1664.00],
+  ["TopMetal2", 3288.40, 1664.00],
   ["TopMetal2", 2.00, 1712.00],
-  ["TopMetal2", 3290.32, 1712.00],
+  ["TopMetal2", 3288.40, 1712.00],
   ["TopMetal2", 2.00, 1760.00],
-  ["TopMetal2", 3290.32, 1760.00],
+  ["TopMetal2", 3288.40, 1760.00],
   ["TopMetal2", 2.00, 1808.00],
-  ["TopMetal2", 3290.32, 1808.00],
+  ["TopMetal2", 3288.40, 1808.00],
   ["TopMetal2", 2.00, 1856.00],
-  ["TopMetal2", 3290.32, 1856.00],
+  ["TopMetal2", 3288.40, 1856.00],
   ["TopMetal2", 2.00, 1904.00],
-  ["TopMetal2", 3290.32, 1904.00],
+  ["TopMetal2", 3288.40, 1904.00],
   ["TopMetal2", 2.00, 1952.00],
-  ["TopMetal2", 3290.32, 1952.00],
+  ["TopMetal2", 3288.40, 1952.00],
   ["TopMetal2", 2.00, 2000.00],
-  ["TopMetal2", 3290.32, 2000.00],
+  ["TopMetal2", 3288.40, 2000.00],
 ]
 
 # Code table and echo FIFO
