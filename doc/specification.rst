@@ -597,9 +597,11 @@ on the west and east edges. The 3% static drop per rail is split evenly,
 levels add.
 
 The grids are sized for three times the current that the sustained workload
-draws, to cover data with more activity than the bench's. That workload
-draws 36.8 mW in a partition and 160 mW in the whole die at 1.2 V, which
-gives design currents of 92 mA and 400 mA.
+drew when they were planned, to cover data with more activity than the
+bench's. That workload drew 36.8 mW in a partition and 160 mW in the whole
+die at 1.2 V, which gives design currents of 92 mA and 400 mA. The grids are
+kept at that size. Since release 1.5 the workload draws 33.2 mW and
+140.4 mW, so they now carry 3.3 and 3.4 times its current.
 
 =====================  ==========  ========  =========================  =========
 Grid                   Width (um)  Pitch     Share of TopMetal layer    Set by
@@ -680,7 +682,25 @@ The SRAM clock pins are taken early from the tree, and their address and
 write paths absorb that skew.
 
 Clock gates are ``ibe_clock_gate`` wrappers, one per enable group, with their
-test enable on ``scan_en``.
+test enable on ``scan_en``. A register is gated wherever the breakdown of the
+workload's power showed it loaded in cycles whose data no one uses, or data
+that does not change. A gate in front of registers with an asynchronous reset
+is also enabled while that reset is low, so that the registers take their
+reset values in a simulation whose reset never falls. The gates and their
+enables:
+
+the top's front-end sample registers (while the channel's ``fe_blank`` is
+low), the correlator lanes (while a lag group is in a stage), the tap line (a
+shift), the residual stage (a word in the pipeline, its echo terms only in
+erasing passes), the peak unit (a step, an insertion), the input register
+(the capture window, the bank strobe, the window timer), the configuration
+registers (the cycle after a write), the pass control (pass starts, result
+beats), the window writer, the SRAM read flops (a read), the SRAM collar's
+BIST registers (BIST_EN), and at the top the link output's slots and beat,
+the echo merger, the FIFO word, the shot code, the code table data, the held
+configuration word and the BIST capture registers (each on its own load).
+runs/release_1_5.rst gives the share of registers behind a gate and each
+gate's enable duty on the workload.
 
 Timing closure
 --------------

@@ -10,25 +10,16 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 ![Top level routed, release 1.4, with the spine's signals](runs/pnr_1_4_top.png)
 
-**Status: release 1.4, a new layout of both levels with a transition limit of
-1.0 ns in every mode's constraints at both levels and the top's pins within
-the spine, each beside its port buffer. The design is not signed off at the
-top's utilization target (46.9% against 62%), which stays open in
-`signoff/pending`.** Release 1.3's Liberty models of the top missed their own
-check at 556 of 5,964 port checks, because its pins stood up to 200 um beyond
-the spine, a median 350 um from their buffers, and no constraint bounded the
-slew, so that 257 of the top's nets and 91 of the partition's exceeded 1.0 ns
-at the slow corner (runs/release_1_4.rst). In release 1.4 every port's buffer
-stands within 52 um of its pin, the models pass at every port, and no pin of
-either level exceeds 1.0 ns at any corner. `make signoff` ran through as one
-command in a clean clone of commit fcc99c3 and gave `SIGNOFF PASS
-ibe_channel` and `SIGNOFF PASS ibe_top`, with their `--release` runs passing
-too. Every project check passed (scan flush, reset, the sky130 echo output in
-13 of 13 runs, the summed IR drop, flat timing with the clock balance, the
-correlation with sign-off, the hand-off views within 0.11 ps, the block's
-LEF, Liberty models and scan table, and the hand-off transition limit). The
-design holds 132,981 logic cells and 18 SRAMs as placed, in a die of
-3,295.20 x 2,059.68 um (6.787 mm2). `signoff/pending` lists every open item.
+**Status: release 1.5 in progress, power recovery at both levels with the
+testbench unchanged. On the final layouts sign-off's power check gives
+33.24 mW a partition (37.35 mW in release 1.4, goal 33.6) and 140.38 mW the
+die (162.76 mW, goal 146.4), with setup +0.381 / +0.428 ns and hold +0.080 /
++0.084 ns (partition / top) and no pin over the 1.0 ns limit, from partial
+sign-off runs at commit 2bdc350. The clean `make signoff` of this commit had
+not finished when this was written, so release 1.5 is not yet signed off;
+release 1.4 (commit fcc99c3) is the signed-off release.** runs/release_1_5.rst
+gives the breakdown before, the plan, the review and what is open. The
+top's utilization target stays open in `signoff/pending`.
 
 ## Releases
 
@@ -41,7 +32,8 @@ commit, with an empty build folder.
 | 1.1 | bccb9d4 (documents to 509c1e8) | Restart ECO on the release 1.0 layout: the window bank toggles at every shot start (runs/eco_restart.rst) | `git checkout bccb9d4 && make signoff`: release 1.0 rebuilt, the ECO applied, `SIGNOFF PASS` at both levels with the ECO's configurations, `--release` runs passed (runs/release_1_1.rst) |
 | 1.2 | 77f1a19 (documents to 6f57b44) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `git checkout 77f1a19 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
 | 1.3 | bbb0340 (documents to 526c811) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `git checkout bbb0340 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
-| 1.4 | fcc99c3 (documents later) | A 1.0 ns transition limit at both levels; the top's pins within the spine beside their port buffers, each clock entering through a buffer at its pin; new layout of both levels | `make signoff` on a clean clone of fcc99c3: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them (runs/release_1_4.rst) |
+| 1.4 | fcc99c3 (documents to 0a66165) | A 1.0 ns transition limit at both levels; the top's pins within the spine beside their port buffers, each clock entering through a buffer at its pin; new layout of both levels | `make signoff` on a clean clone of fcc99c3: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them (runs/release_1_4.rst) |
+| 1.5 (in progress) | 2bdc350 | Clock gating and SRAM write-back from a breakdown of the workload's power; partition ECO stage | clean `make signoff` started, not finished; `git checkout fcc99c3 && make signoff` rebuilds 1.4 (runs/release_1_5.rst) |
 
 ## Targets and results
 
@@ -75,7 +67,7 @@ and "own script" one of the project's checks named in the row.
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
 | Hand-off views against sign-off | equal worst slack | | within 0.11 ps; the block's Liberty models within tolerance at all 5,964 port checks, outputs within 3.3 ps; every model pin and SDC within 1.0 ns | own scripts `make handoff-check`, `make handoff-limits` |
-| Power of the workload, typical corner | | 37.4 mW | 162.8 mW with the partitions | sign-off `power` |
+| Power of the workload, typical corner (release 1.5, partial runs at 2bdc350) | at most 33.6 mW a partition, 146.4 mW the die | 33.24 mW | 140.38 mW with the partitions | sign-off `power`, goals |
 | Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 37,905 placed | 4,250 synthesized, 11,151 placed, 132,981 logic cells in both levels | sign-off `size` |
 
 ## Release 1.4
@@ -140,7 +132,33 @@ The RTL was frozen at commit 58143f7. It has changed twice since:
   bench patches into `rtl/` and `tb/` unchanged. The bench, coverage, mutants,
   equivalence and the sky130 comparison (13 of 13 runs) passed on it.
 
-Releases 1.3 and 1.4 change no RTL.
+Releases 1.3 and 1.4 change no RTL. Release 1.5 changes it for power, each
+change with a reason from the breakdown of release 1.4's workload power
+(runs/release_1_5.rst), reviewed on the requirements, the specification and
+the plan before it landed (design review R8-1 to R8-4). The bench, coverage,
+mutants, equivalence and the sky130 comparison passed on it, and the
+testbench is unchanged:
+
+- The top's front-end sample registers load only while their channel's
+  `fe_blank` is low (256 registers loaded the bench's random data in every
+  cycle, 2.4 mW, with 2.4 mW more in the nets into the partitions).
+- The correlator lanes' registers are clocked only while a lag group is in
+  their stages (688 registers in every cycle, 67% of them carrying a group).
+- The link output's record slots load on their own writes and its beat on a
+  load (256 registers clocked in every link cycle, 1.0 mW).
+- The bank code and number and the configuration registers take the top's
+  held buses in the cycle after their strobes, which removes 62 registers,
+  and load only then (216 registers that loaded unchanged data, 1.0 mW).
+- The top's shot code, code-table data, merger push word, FIFO word, held
+  configuration word and BIST capture registers load only when their data is
+  used (each loaded unchanged data in nearly every cycle).
+- The pass control's settings and pass maxima, the peak unit's verdict, the
+  window writer, the SRAM collar's BIST registers, the residual's word
+  registers, the input's window counter and the correlator's group counter
+  are clocked only in their active cycles.
+- A pass writes a mask word back only where a half gained an erasure (256
+  writes a pass, most of them unchanged, 1.25 mW in the mask banks).
+- The residual stage's echo terms load only in the passes that erase.
 
 ## Open items
 
