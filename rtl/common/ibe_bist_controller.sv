@@ -42,7 +42,7 @@ module ibe_bist_controller (
   logic [3:0] count;
   logic       wide;
   logic       background;
-  logic [1:0] element;
+  logic [2:0] element;
   logic [8:0] address;
   logic       second;
   logic       descending;
@@ -52,7 +52,7 @@ module ibe_bist_controller (
   logic       at_end;
   logic       operation_write;
   logic       operation_data;
-  logic [1:0] next_element;
+  logic [2:0] next_element;
 
   // synchronize the test pins
   ibe_sync #(
@@ -79,15 +79,17 @@ module ibe_bist_controller (
     end
   end
 
-  // March C-: up(w0), up(r0, w1), down(r1, w0), down(r0)
-  assign descending = element[1];
-  assign two_operations = element == 2'd1 || element == 2'd2;
+  // March C-: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0),
+  // ten operations a word, run with each background over the 512-word SRAMs, then the
+  // 256-word ones. Data 0 is the background, 1 its complement.
+  assign descending = element == 3'd3 || element == 3'd4;
+  assign two_operations = element != 3'd0 && element != 3'd5;
   assign last_operation = !two_operations || second;
   assign last_address = wide ? 9'd511 : 9'd255;
   assign at_end = address == (descending ? 9'd0 : last_address);
-  assign operation_write = element == 2'd0 || second;
-  assign operation_data = background ^ (element == 2'd2) ^ second;
-  assign next_element = element + 2'd1;
+  assign operation_write = element == 3'd0 || second;
+  assign operation_data = background ^ (element == 3'd2 || element == 3'd4) ^ second;
+  assign next_element = element + 3'd1;
 
   // sequence the mode and march
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,8 +140,9 @@ module ibe_bist_controller (
           end
           if (last_operation && at_end) begin
             element <= next_element;
-            address <= next_element[1] ? last_address : 9'd0;
-            if (element == 2'd3) begin
+            address <= next_element == 3'd3 || next_element == 3'd4 ? last_address : 9'd0;
+            if (element == 3'd5) begin
+              element <= '0;
               background <= ~background;
               address <= 9'd0;
               if (background && wide) begin
