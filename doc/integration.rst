@@ -219,8 +219,10 @@ can leave the other domain's side of a crossing uncleared.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cfg_ready`` is low while the link domain is in reset and while the sample
-domain's reset is seen in the link domain, and no record leaves while the
-sample domain is in reset. Once ``cfg_ready`` is high again, the first
+domain's reset is seen in the link domain. ``echo_valid`` falls with
+``cfg_ready``, on the third or fourth ``link_clk`` edge after ``sample_rst_n``
+falls. A record taken on an earlier edge is whole, and none leaves after it
+until the reset has ended. Once ``cfg_ready`` is high again, the first
 access is handled as any other, and the first beat after any reset is a
 whole record. A reset of the link alone keeps the registers, which sit in the
 sample domain. A reset of the sample domain returns them to their reset
@@ -292,13 +294,12 @@ their functional rates.
 
 #. Raise ``bist_mode``. The functional logic of both domains is then held in
    reset, the shot in progress is lost and the FIFO is emptied.
-#. Give ``bist_start`` a rising edge. A March C- test runs over all 18 SRAMs
-   with a background of zeros and then of ones. A start edge while it runs is
-   ignored.
-#. Wait for ``bist_done``. The test took 9,235 sample cycles, 73.9 us
-   (testbench run ``test=bist`` in the sign-off run of the top, commit
-   56e3137). ``bist_fail`` is then valid and high if any compare failed.
-   ``bist_done`` stays high until ``bist_mode`` falls or a new test starts.
+#. Give ``bist_start`` a rising edge. A March C- test, ten operations a word,
+   runs over all 18 SRAMs with a background of zeros and then of ones. A start
+   edge while it runs is ignored, and so is an edge while ``bist_mode`` is low.
+#. Wait for ``bist_done``. The test takes 15,379 sample cycles, 123.0 us
+   (testbench run ``test=bist`` of release 1.5, at K = 8 and at K = 4).
+   ``bist_fail`` is then valid and high if any compare failed. ``bist_done`` stays high until ``bist_mode`` falls or a new test starts.
 #. Lower ``bist_mode``. The block runs as after a reset, with the FIFO empty.
 
 The test writes every SRAM, the code table among them, and the registers are
@@ -324,7 +325,7 @@ description gives in full.
   which the decoder counts, so send every packet whole. A link reset also
   resets the decoder, so send a packet that it cut short again from its
   header. Writes are performed in the order in which they were taken.
-- After reset, write the registers and the code table, and then set
+- After power-up, write the registers and the code table, and then set
   ``CTRL.RUN``. Write the code of every shot number before that shot starts.
 - A register write takes effect at the next window or shot, and one taken
   within 40 sample cycles of a window's start or a pass 1 start may take

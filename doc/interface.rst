@@ -88,6 +88,8 @@ the four channels, and each channel holds its own copy.
 
 When a write takes effect:
 
+- A write reaches the sample domain at most 40 sample cycles after its
+  transfer on the link.
 - ``GAIN<n>`` appears at ``fe_gain<n>`` within three sample cycles of the
   write reaching the sample domain.
 - The detector samples ``DET_MARGIN``, ``RISE_MIN``, ``WIDTH_MAX`` and
@@ -134,10 +136,12 @@ Bits        Field         Meaning
 35:18       SCORE         Normalized score of the echo
 17:11       PASS_EXTRA    Longest pass of the shot on this channel, first read to
                           the next pass's first read, less 4,096/K cycles, or 0
-                          for a single pass
+                          for a single pass, counted as the difference of the
+                          two reads' cycle numbers
 10:6        PASS_GAP      Longest gap of the shot on this channel from a pass's
                           last read to the next pass's first read, or 0 for a
-                          single pass
+                          single pass, counted as the difference of the two
+                          reads' cycle numbers
 5:0         DROP_COUNT    Shots dropped since the previous shot that was sent,
                           saturating at 63
 ==========  ============  ======================================================
@@ -149,43 +153,46 @@ of a shot when DROP_COUNT is not 0.
 Colliding requests
 ------------------
 
-====================================================  =========================================
-Case                                                  Outcome
-====================================================  =========================================
-Code table write in the cycle of the shot's read      The read goes first and returns the old
-                                                      code, and the write follows one cycle later
-Register write during a window or a pass              Takes effect at the next window or shot,
-                                                      as given under Registers
-Two writes to one address                             The later word wins
-Packet word during either reset                       Not taken, because ``cfg_ready`` is low
-Register write waiting to cross when a reset comes    Dropped. The packet's framing is kept,
-                                                      so the next words are still decoded
-Fewer than 32 FIFO words free when a shot is ready    The whole shot is dropped and counted
-Results of several partitions in one cycle            Each partition's beats go to its own part
-                                                      of the merger's buffer, and none is lost
-A newer shot's result before an older shot is whole   The older shot is left out and not counted,
-                                                      unless the newer beats fall in the span
-                                                      given under Result beats
-Sample reset during a partition's result beats        The cut result is never written, and the
-                                                      partition's next result arrives whole
-FIFO reset (either reset) during a shot's writes      That shot is abandoned and counted, and
-                                                      the next beat is a whole record
-``echo_ready`` low for many shots                     The FIFO holds eight shots, and later
-                                                      shots are dropped and counted
-``bist_mode`` rising during a shot                    The shot is lost. Both domains are reset,
-                                                      and the FIFO is empty after ``bist_mode``
-                                                      falls
-``bist_start`` while a test runs                      Ignored
-``CTRL.RUN`` cleared during a shot                    The shot finishes and is sent
-``CTRL.RUN`` cleared and set across a boundary        Shot 0 starts when the set arrives, and
-                                                      the last shot's records are all sent
-``CTRL.RUN`` written within 40 cycles of a boundary   The write is seen at that boundary or at
-                                                      the next
-Sample reset or ``bist_mode`` in a window or pass     The shot gives no record and is not
-                                                      counted. ``CTRL.RUN`` is 0 after the reset
-Either reset while the FIFO holds records             The records in the FIFO are lost and not
-                                                      counted
-====================================================  =========================================
+========================================================================  =========================================
+Case                                                                      Outcome
+========================================================================  =========================================
+Code table write in the cycle of the shot's read                          The read goes first and returns the old
+                                                                          code, and the write follows one cycle later
+Register write during a window or a pass                                  Takes effect at the next window or shot,
+                                                                          as given under Registers
+Two writes to one address                                                 The later word wins
+Packet word during either reset                                           Not taken, because ``cfg_ready`` is low
+Register or code write taken before a reset while ``cfg_ready`` is low    Performed if it has reached the sample
+                                                                          domain, else dropped, so write it again.
+                                                                          A sample reset keeps the packet's
+                                                                          framing, and a link reset starts it
+                                                                          again at a header
+Fewer than 32 FIFO words free when a shot is ready                        The whole shot is dropped and counted
+Results of several partitions in one cycle                                Each partition's beats go to its own part
+                                                                          of the merger's buffer, and none is lost
+A newer shot's result before an older shot is whole                       The older shot is left out and not counted,
+                                                                          unless the newer beats fall in the span
+                                                                          given under Result beats
+Sample reset during a partition's result beats                            The cut result is never written, and the
+                                                                          partition's next result arrives whole
+FIFO reset (either reset) during a shot's writes                          That shot is abandoned and counted, and
+                                                                          the next beat is a whole record
+``echo_ready`` low for many shots                                         The FIFO holds eight shots, and later
+                                                                          shots are dropped and counted
+``bist_mode`` rising during a shot                                        The shot is lost. Both domains are reset,
+                                                                          and the FIFO is empty after ``bist_mode``
+                                                                          falls
+``bist_start`` while a test runs                                          Ignored
+``CTRL.RUN`` cleared during a shot                                        The shot finishes and is sent
+``CTRL.RUN`` cleared and set across a boundary                            Shot 0 starts when the set arrives, and
+                                                                          the last shot's records are all sent
+``CTRL.RUN`` written within 40 cycles of a boundary                       The write is seen at that boundary or at
+                                                                          the next
+Sample reset or ``bist_mode`` in a window or pass                         The shot gives no record and is not
+                                                                          counted. ``CTRL.RUN`` is 0 after the reset
+Either reset while the FIFO holds records                                 The records in the FIFO are lost and not
+                                                                          counted
+========================================================================  =========================================
 
 Resets and the ports
 --------------------
@@ -198,8 +205,10 @@ after ``sample_rst_n`` falls, since the reset crosses into the link domain
 through a two-flop synchronizer and ``cfg_ready`` is a registered output. It
 stays 0 until the sample domain's release has crossed back the same way. A
 word taken in those first edges is handled by the decoder as usual, and a
-register write in it is dropped as given under Colliding requests. No record
-leaves while the sample domain is in reset. The first access after a reset
+register or code write in it is performed or dropped as given under Colliding
+requests. ``echo_valid`` falls with ``cfg_ready``, on the third or fourth
+``link_clk`` edge after ``sample_rst_n`` falls. A record taken on an earlier
+edge is whole, and none leaves after it until the reset has ended. The first access after a reset
 ends is handled as any other, once ``cfg_ready`` is high again.
 
 Partition ports

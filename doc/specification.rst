@@ -260,13 +260,15 @@ At K = 4 it reads one word every second cycle. The read data is registered
 (1 cycle after the read), goes through the residual stage (2 cycles) and
 enters the tap line K samples a cycle. One further shift with masked samples
 completes the last lag group. The correlator, the echo rule and the insertion
-then take the rest of the 14-cycle budget from the last read to the final
-insertion, two of those cycles for the 7-lag neighbourhood.
+then take the remaining cycles up to the final insertion, two of those cycles
+for the 7-lag neighbourhood.
 
 The next pass needs the final list of the previous one in its residual stage,
 which takes its own copy of the four echoes in the cycle after the final
-insertion. Its first read can therefore issue 13 cycles after the previous
-pass's last read. The limits are:
+insertion. The next pass's first read, whose data reaches that stage a cycle
+after the read, issues in the cycle of the final insertion. Its first read
+issues 12 cycles after the previous pass's last read at K = 8 and 14 at K = 4.
+The limits are:
 
 =====================================================  ==========================
 Figure                                                 Limit
@@ -368,7 +370,7 @@ The code table is single-port. The sequencer's read at a shot start has
 priority. A configuration write that meets it in the same cycle is held and
 performed in the next cycle, and its handshake completes only then, so no
 write is lost. A read of the entry that a held write will change returns the
-old code.
+old code. Neither reset changes the code table.
 
 Echo merger and FIFO
 ~~~~~~~~~~~~~~~~~~~~
@@ -388,7 +390,8 @@ of a newer shot arrives is left out, and is not counted as dropped. Shots that
 complete while a FIFO reset holds the write pointer are dropped and counted
 like any other.
 
-The FIFO holds 256 words, eight shots. An echo record is two words, the upper
+The FIFO holds 256 words, eight shots. The link output holds up to four
+records taken from the FIFO, three waiting and one on ``echo_data``. An echo record is two words, the upper
 half of the beat first. The link output presents a beat when it holds both
 words of a record, and holds ``echo_data`` steady while ``echo_valid`` is high
 and ``echo_ready`` is low.
@@ -446,9 +449,12 @@ is clocked from ``sample_clk`` through its BIST clock pin, and its read data is
 compared in a ``sample_clk`` flop.
 
 A rising edge of ``bist_start`` runs a March C- test over every SRAM, first
-the 512-word memories and then the 256-word ones. The four elements
-up(w0), up(r0, w1), down(r1, w0) and down(r0) run with the data background
-all zeros, and then again with every bit inverted. Each partition's collar compares
+the 512-word memories and then the 256-word ones. The six elements
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0), ten
+operations a word at one operation a cycle, run with the data background all
+zeros, and then again with every bit inverted. An edge of ``bist_start`` while
+``bist_mode`` is low is ignored, and ``bist_start`` already high when
+``bist_mode`` rises is no rising edge. Each partition's collar compares
 its own read data and keeps a sticky fail bit, and ``bist_fail`` is the OR of
 all of them and of the top's. ``bist_done`` rises when the test ends and stays
 high until ``bist_mode`` falls or a new start. After ``bist_mode`` falls, the
