@@ -17,7 +17,8 @@ sections, the plan and its first trial layout, before the layout of the
 release. R8-1 to R8-4 came from a review of release 1.5's power plan, made on
 the requirements, the specification and the plan alone, before the changes
 landed. R8-5 to R8-10 were found by the bench, the layout and sign-off while
-the plan was carried out.
+the plan was carried out. R9-1 and R9-2 came from a reading of release 1.5's
+test logic against the specification's sections BIST mode and Test.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -644,3 +645,28 @@ of the commit that last changed this table.
        depends on it would catch it
      - Sign-off ``mutants`` (survivor list)
      - open: listed miss
+   * - R9-1
+     - The memory BIST ran four elements and six operations a word,
+       up(w0), up(r0, w1), down(r1, w0), down(r0), which is March X, under
+       the name March C-. It misses the idempotent and state coupling faults
+       that March C- detects. ``bist_done`` rose 9,235 cycles after the start
+     - High
+     - The controller runs the six elements of March C-, up(w0), up(r0, w1),
+       up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with each background
+       over the 512-word and then the 256-word SRAMs
+     - ``test=bist``, which fails when the test ends in fewer than 15,360
+       cycles, at K = 8 and K = 4
+     - passed: 15,379 cycles at both K
+   * - R9-2
+     - The scan stitcher and the floorplan and scan check found a
+       synchronizer's first stage by the name pattern ``*sync*first*``, which
+       no flop's name matches, so neither held a chain's end to the rule
+     - Medium
+     - The first stages are the ``first`` flops of every ``ibe_sync`` and
+       ``ibe_reset_sync`` instance, listed from each level's RTL hierarchy.
+       The stitcher moves such a flop from a chain's end, and the check fails
+       a chain that ends on one
+     - ``make pnr-check`` (29 first stages of 12 synchronizers at the top,
+       none at the partition); ``make pnr-check-cases``, where chain 19 ending
+       on ``u_reset_control.u_hold_link.first`` fails
+     - passed

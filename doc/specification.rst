@@ -845,7 +845,12 @@ top has four of its own, three on ``sample_clk`` and one on ``link_clk``. The
 top's ``scan_in`` and ``scan_out`` carry all 20 chains, partition n on bits
 4n to 4n+3 and the top's own on bits 16 to 19, of which bit 19 is the
 ``link_clk`` chain. No chain crosses a clock
-domain, and none ends on the first stage of a synchronizer. In ``test_mode``
+domain, and none ends on the first stage of a synchronizer. The first stages
+are the ``first`` flops of every ``ibe_sync`` and ``ibe_reset_sync`` instance,
+listed from the RTL hierarchy of each level: the top has 29 in 12
+synchronizers, and the partition has none. The stitcher moves such a flop away
+from a chain's end, and the floorplan and scan check fails a chain that ends
+on one. In ``test_mode``
 the reset synchronizers are bypassed, and the reset that each domain carries
 into the other is held inactive, so each domain is reset from its own pin
 alone.

@@ -320,6 +320,14 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# The first stages of the level's synchronizers, found from its RTL hierarchy
+set sync_paths [read_sync_list $sync_list($design)]
+if {[catch {sync_first_flops $block $sync_paths} first_stages]} {
+  judge 0 sync_stages $first_stages
+  set first_stages [dict create]
+} else {
+  judge 1 sync_stages "[dict size $first_stages] first-stage flops of [dict size $sync_paths] synchronizers"
+}
 # A chain's hop may cross the die through a repeater every 400 um, and hold buffers besides
 set repeater_depth 40
 set chained 0
@@ -344,9 +352,9 @@ foreach bit $plan_chains($design) {
   set last [expr {$last eq "" ? "none" : [$last getName]}]
   incr chained $length
   set ends_ok [expr {"scan_out\[$bit\]" in $ends}]
-  set sync_end [string match $sync_first_pattern $last]
+  set sync_end [dict exists $first_stages $last]
   judge [expr {$length > 0 && $length <= $plan_chain_length && $ends_ok && !$sync_end && !$forks}] chain/$bit \
-    "$length flops, $forks forks, at most $plan_chain_length, [expr {$ends_ok ? {ends on} : {does not reach}}] scan_out\[$bit\], last $last"
+    "$length flops, $forks forks, at most $plan_chain_length, [expr {$ends_ok ? {ends on} : {does not reach}}] scan_out\[$bit\], last $last[expr {$sync_end ? {, the first stage of a synchronizer} : {}}]"
 }
 judge [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flops in the chains"
 set plain 0

@@ -47,6 +47,11 @@ proc snake {flops band direction} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
+# The first stages of the level's synchronizers, which must not end a chain
+set sync_paths [read_sync_list $sync_list($design)]
+set first_stages [sync_first_flops $block $sync_paths]
+puts "scan: [dict size $first_stages] first-stage flops of [dict size $sync_paths] synchronizers"
+
 # Split each clock's flops into stripes by x, one chain each, up the west half and down the east
 set chain_band 20.0
 set chains {}
@@ -78,7 +83,7 @@ foreach group $scan_chains($design) {
       set inst [lindex $order $index]
       set q_net [[$inst findITerm Q] getNet]
       set drives_port [expr {$q_net ne "NULL" && [llength [$q_net getBTerms]] > 0}]
-      if {![string match $sync_first_pattern [$inst getName]] && !$drives_port} {
+      if {![dict exists $first_stages [$inst getName]] && !$drives_port} {
         break
       }
     }
@@ -87,6 +92,7 @@ foreach group $scan_chains($design) {
     }
     if {$index != $last} {
       set end [lindex $order $index]
+      puts "scan: chain $bit ended on [[lindex $order $last] getName], now on [$end getName]"
       set order [lreplace $order $index $index]
       lappend order $end
     }

@@ -138,7 +138,70 @@ set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 set scan_chains(ibe_channel) {{sample_clk 0 1 2 3}}
 set scan_chains(ibe_top) {{sample_clk 16 17 18} {link_clk 19}}
-set sync_first_pattern {*sync*first*}
+
+# Synchronizers of each level, listed from its RTL hierarchy by flow/sync_stages.py. The
+# first stage of each is its register 'first', whose flops are named <path>.first or
+# <path>.first[<bit>], with the suffix that synthesis gives a flop.
+set sync_list(ibe_channel) build/sync/ibe_channel.txt
+set sync_list(ibe_top) build/sync/ibe_top.txt
+
+# Read a level's list of synchronizers into a dict of path to module
+proc read_sync_list {file} {
+  if {![file exists $file]} {
+    error "no list of synchronizers $file"
+  }
+  set handle [open $file]
+  set paths [dict create]
+  set stated -1
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^# ([0-9]+) synchronizers } $line -> count]} {
+      set stated $count
+    } elseif {[regexp {^([^ #]+) (ibe_sync|ibe_reset_sync)$} $line -> path module]} {
+      dict set paths $path $module
+    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+      close $handle
+      error "$file: line not understood: $line"
+    }
+  }
+  close $handle
+  if {$stated != [dict size $paths]} {
+    error "$file: states $stated synchronizers and lists [dict size $paths]"
+  }
+  return $paths
+}
+
+# The synchronizer path of a first-stage flop's name, or "" for any other flop
+proc sync_first_path {paths name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(.+)\.first(\[[0-9]+\])?(\$.*)?$} $name -> path]} {
+    if {[dict exists $paths $path]} {
+      return $path
+    }
+  }
+  return ""
+}
+
+# The first-stage flops of a block, as a dict of instance name to synchronizer path. Every
+# listed synchronizer must have at least one, or the list and the layout disagree.
+proc sync_first_flops {block paths} {
+  set flops [dict create]
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      set path [sync_first_path $paths [$inst getName]]
+      if {$path ne ""} {
+        dict set flops [$inst getName] $path
+        dict incr seen $path
+      }
+    }
+  }
+  foreach path [dict keys $paths] {
+    if {![dict exists $seen $path]} {
+      error "synchronizer $path has no first-stage flop in the layout"
+    }
+  }
+  return $flops
+}
 
 # Partition views for the top
 set partition_lef build/pnr/ibe_channel/ibe_channel.lef
