@@ -54,6 +54,22 @@ CHANNEL_ABSTRACT = $(CHANNEL_PNR)/ibe_channel.lef $(foreach corner,$(PNR_CORNERS
 
 pnr-abstract: $(CHANNEL_ABSTRACT)
 
+# Synchronizers of each level from its RTL hierarchy, whose first stages the scan stitcher
+# keeps from the end of a chain and the floorplan check looks for there
+SYNC_RTL = rtl/common/ibe_pkg.sv $(filter-out rtl/common/ibe_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/ihp/*.sv)))
+SYNC_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNC_LIBS = $(SYNC_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+    $(SYNC_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+SYNC_ARGS_ibe_channel = --least 0
+SYNC_ARGS_ibe_top = --least 1 --blackbox ibe_channel
+
+build/sync/%.txt: flow/sync_stages.py $(SYNC_RTL)
+	mkdir -p build/sync
+	printf '%s\n' $(SYNC_RTL) > build/sync/$*.files.f
+	python3 flow/sync_stages.py --top $* $(SYNC_ARGS_$*) --files build/sync/$*.files.f \
+	  $(foreach lib,$(SYNC_LIBS),--lib $(lib)) --out $@
+
 # Channel partition
 $(CHANNEL_PNR)/1_floorplan.odb: flow/channel_floorplan.tcl flow/scan_swap.tcl $(CHANNEL_NETLIST) $(CHANNEL_SDC) $(PNR_COMMON)
 	mkdir -p $(CHANNEL_PNR)
@@ -62,7 +78,7 @@ $(CHANNEL_PNR)/1_floorplan.odb: flow/channel_floorplan.tcl flow/scan_swap.tcl $(
 $(CHANNEL_PNR)/2_power.odb: flow/channel_power.tcl $(CHANNEL_PNR)/1_floorplan.odb
 	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/2_power.log flow/channel_power.tcl
 
-$(CHANNEL_PNR)/3_scan.odb: flow/scan.tcl $(CHANNEL_PNR)/2_power.odb
+$(CHANNEL_PNR)/3_scan.odb: flow/scan.tcl build/sync/ibe_channel.txt $(CHANNEL_PNR)/2_power.odb
 	env $(CHANNEL_ENV) $(PNR) -log $(CHANNEL_PNR)/3_scan.log flow/scan.tcl
 
 $(CHANNEL_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl $(CHANNEL_PNR)/3_scan.odb
@@ -83,7 +99,7 @@ $(TOP_PNR)/1_floorplan.odb: flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_NETL
 $(TOP_PNR)/2_power.odb: flow/top_power.tcl $(TOP_PNR)/1_floorplan.odb
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/2_power.log flow/top_power.tcl
 
-$(TOP_PNR)/3_scan.odb: flow/scan.tcl $(TOP_PNR)/2_power.odb
+$(TOP_PNR)/3_scan.odb: flow/scan.tcl build/sync/ibe_top.txt $(TOP_PNR)/2_power.odb
 	env $(TOP_ENV) $(PNR) -log $(TOP_PNR)/3_scan.log flow/scan.tcl
 
 $(TOP_PNR)/4_place.odb: flow/place.tcl flow/utilization.tcl flow/scan_enable.tcl $(TOP_PNR)/3_scan.odb
@@ -137,7 +153,7 @@ build/pnr/%.png: build/pnr/%.odb flow/picture.tcl
 # Gate the last stage of each level: slack, router violations, constraints, macros and supplies,
 # less what signoff/pending lists, and the routed top's floorplan, pins and port cells
 pnr-gate: $(CHANNEL_PNR)/$(CHANNEL_LAST).antenna_nets.txt $(TOP_PNR)/$(TOP_LAST).antenna_nets.txt pnr-clock-balance \
-  $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt $(TOP_PNR)/$(TOP_LAST).timing.txt $(TOP_PNR)/final.def
+  $(CHANNEL_PNR)/$(CHANNEL_LAST).timing.txt $(TOP_PNR)/$(TOP_LAST).timing.txt $(TOP_PNR)/final.def build/sync/ibe_top.txt
 	env $(CHANNEL_ENV) STAGE=$(CHANNEL_LAST) $(PNR) flow/check_stage.tcl
 	env $(TOP_ENV) STAGE=$(TOP_LAST) $(PNR) flow/check_stage.tcl
 	env DESIGN=ibe_top DEF=$(TOP_PNR)/final.def $(PNR) flow/check_floorplan.tcl
@@ -161,13 +177,13 @@ $(TOP_PNR)/ibe_top.gds: flow/gds.py $(TOP_PNR)/$(TOP_LAST).odb $(CHANNEL_PNR)/ib
 	env DESIGN=ibe_top STAGE=$(TOP_LAST) $(PYTHON_EXE) flow/gds.py
 
 # Floorplan and scan check of both placed levels
-pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb
+pnr-check: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb build/sync/ibe_channel.txt build/sync/ibe_top.txt
 	env DESIGN=ibe_channel DEF=$(CHANNEL_PNR)/4_place.def $(PNR) flow/check_floorplan.tcl
 	env DESIGN=ibe_top DEF=$(TOP_PNR)/4_place.def $(PNR) flow/check_floorplan.tcl
 
 # The check must fail on each bad input in tests/cases, on the item that the case names
 CHECK_CASES = build/pnr/check_cases
-pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt
+pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb $(TOP_PNR)/$(TOP_LAST).timing.txt build/sync/ibe_top.txt
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/floorplan_mask_unflipped.sed $(CHANNEL_PNR)/4_place.def > $(CHECK_CASES)/mask_unflipped.def
 	if env DESIGN=ibe_channel DEF=$(CHECK_CASES)/mask_unflipped.def $(PNR) flow/check_floorplan.tcl \
@@ -181,6 +197,13 @@ pnr-check-cases: $(CHANNEL_PNR)/4_place.odb $(TOP_PNR)/4_place.odb $(TOP_PNR)/$(
 	if env DESIGN=ibe_top DEF=$(CHECK_CASES)/pin_out_of_spine.def $(PNR) flow/check_floorplan.tcl \
 	    > $(CHECK_CASES)/pin_out_of_spine.log 2>&1; then echo "check passed a bad input"; exit 1; fi
 	grep "FAIL  pin_spine" $(CHECK_CASES)/pin_out_of_spine.log
+	env DESIGN=ibe_top DEF=$(TOP_PNR)/4_place.def OUT=$(CHECK_CASES)/chain_ends_on_sync.def \
+	  $(PNR) tests/cases/floorplan_chain_ends_on_sync.tcl > $(CHECK_CASES)/chain_ends_on_sync.case.log 2>&1 \
+	  || { tail -3 $(CHECK_CASES)/chain_ends_on_sync.case.log; exit 1; }
+	grep "^case: " $(CHECK_CASES)/chain_ends_on_sync.case.log
+	if env DESIGN=ibe_top DEF=$(CHECK_CASES)/chain_ends_on_sync.def $(PNR) flow/check_floorplan.tcl \
+	    > $(CHECK_CASES)/chain_ends_on_sync.log 2>&1; then echo "check passed a bad input"; exit 1; fi
+	grep "FAIL  chain/19: .*the first stage of a synchronizer" $(CHECK_CASES)/chain_ends_on_sync.log
 	sed -f tests/cases/clock_balance_slow_root.sed $(CHANNEL_PNR)/$(CHANNEL_LAST).v > $(CHECK_CASES)/slow_root.v
 	! cmp -s $(CHANNEL_PNR)/$(CHANNEL_LAST).v $(CHECK_CASES)/slow_root.v
 	if env $(TOP_ENV) STAGE=$(TOP_LAST) CHANNEL_STAGE=$(CHANNEL_LAST) CORNER=slow CHANNEL_NETLIST=$(CHECK_CASES)/slow_root.v \
