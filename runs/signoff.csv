@@ -41,19 +41,19 @@ ibe_top,bench_pass_cycles,523
 ibe_top,bench_pass_gap_cycles,12
 ibe_top,bench_restarts_checked,47
 ibe_top,bench_shot_rate_khz,61.04
-ibe_top,cell_area_um2,186259
+ibe_top,cell_area_um2,184677
 ibe_top,core_area_um2,636760
 ibe_top,die_area_um2,6.7675e+06
-ibe_top,excepted_endpoints,1496
+ibe_top,excepted_endpoints,1498
 ibe_top,exceptions,14
-ibe_top,hold_slack_ns,0.08369
+ibe_top,hold_slack_ns,0.086886
 ibe_top,max_delays_ns,48
 ibe_top,period_ns,8
-ibe_top,power_mw,140.3820
-ibe_top,setup_slack_ns,0.42794
-ibe_top,synth_cells,3494
-ibe_top,timed_endpoints,14082
-ibe_top,wire_length_um,1.26967e+06
+ibe_top,power_mw,140.263
+ibe_top,setup_slack_ns,0.392085
+ibe_top,synth_cells,3481
+ibe_top,timed_endpoints,14091
+ibe_top,wire_length_um,1.26211e+06
 ibe_top_eco,bench_echo_latency_cycles,1631
 ibe_top_eco,bench_losses_checked,12
 ibe_top_eco,bench_pass_cycles,523
