@@ -92,7 +92,7 @@ foreach group $scan_chains($design) {
     }
     if {$index != $last} {
       set end [lindex $order $index]
-      puts "scan: chain $bit ended on [[lindex $order $last] getName], now on [$end getName]"
+      puts "scan: end of chain $bit moved from [[lindex $order $last] getName] to [$end getName]"
       set order [lreplace $order $index $index]
       lappend order $end
     }
