@@ -97,3 +97,51 @@ mutant's change failed the run with PASSES 3 in place of 2 in all 16 of shot
 0's records, and the sign-off run of commit ea97ae4 caught the mutant with
 ``test=config``. The partition's control sample went from 14 to 15 of 20
 (75.0%). The top's figures stayed at 93.3% and 85.0%.
+
+Survivors of release 1.5
+------------------------
+
+The RTL of release 1.5 (clock gates and the March C- test) changes the
+sampled mutants. The sign-off runs of both levels at release 1.5 (``make
+function`` and the whole runs, the figures in runs/release_1_5.rst) caught
+29 of 30 and 14 of 20 at the partition (96.7% and 70.0%) and 26 of 30 and 16
+of 20 at the top (86.7% and 80.0%, one more proved equivalent). The testbench
+is locked for this release, so no test was added. Each survivor was read in
+the RTL and judged without simulation; two are weaknesses of the testbench
+and stay listed misses.
+
+=========================================  ==========================================
+Survivor (level, sign-off number)          Reading
+=========================================  ==========================================
+Partition 11: ``busy <= 1'b0`` stuck at 0  Equivalent: the value is 0 already
+Partition 94: ``mask_valid`` inverted in   Listed miss (design review R8-10): shown
+the window writer's gate enable            only by a foreign pulse in the window's
+                                           last 32 cycles that a later pass depends
+                                           on, which no run has
+Partition 96, 97, 100, 104; top 102        The correlator's ``tap_last`` compare, the
+                                           bank 0 sample enable, the detector's
+                                           ``level_valid`` reset and ``pending_bank``,
+                                           read as above for earlier releases
+Partition 103: ``busy`` inverted at a      ``busy`` is only read when a window ends
+pass 1 start                               while passes still run, which the
+                                           2,048-cycle shot period never allows at
+                                           K = 8
+Top 14 and 96: the ``!rst_n`` term of the  Equivalent: the shot registers have an
+shot sequencer's gate enable, stuck either asynchronous reset, so the term only
+way                                        clocks them in reset, where they are
+                                           already held
+Top 20: the code table's read capture      Captures after BIST writes too. The
+also after BIST writes                     compare reads the register only in the
+                                           cycle after a read, which reloads it
+Top 24: ``drop_count`` bit 3 inverted in   Listed miss: shown only when 63 shots in a
+the saturated branch of the drop counter   row are dropped, and no run drops more than
+                                           a few
+Top 26: the mask bank's read enable        Read as above for earlier releases
+stuck on writes
+Top 94: the collar's narrow BIST capture   Read as above for earlier releases
+stuck at 1
+Top 108: the collar's ``bist_wide`` pin    Listed miss: the narrow phase then tests
+stuck at 1                                 the sample banks again instead of the mask
+                                           banks, which only a faulty mask SRAM would
+                                           show, and the bench has none
+=========================================  ==========================================

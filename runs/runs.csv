@@ -96,3 +96,4 @@ pnr-1.5-e-top,2026-12-24,ibe_top,ihp,routed,-0.554,-26.600,0.078,0,0,,,"a routed
 pnr-1.5-f-top,2026-12-24,ibe_top,ihp,routed,-0.543,-22.200,0.100,0,0,,,"scan_en at 35% of the period at the top and 60% at the partition in flow mode: partition +0.320 ns; the top's ECO repair stopped at -0.543 ns on the FIFO read data to the BIST capture registers, 147% of the cell area free; replaced"
 pnr-1.5-g-top,2026-12-24,ibe_top,ihp,routed,0.306,0.000,0.100,0,0,,,"the ECO's repair sized further: top +0.306 / +0.100 ns, partition +0.320 / +0.065 ns; sign-off power 34.084 mW a partition (goal 33.6), 143.34 mW the die; replaced"
 pnr-1.5-h-channel,2026-12-24,ibe_channel,ihp,routed,0.093,0.000,0.098,0,0,,,"mask words written back only where a half gained an erasure, echo terms held in pass 1: 33.740 mW a partition; top +0.172 ns; replaced"
+pnr-1.5-i-top,2026-12-25,ibe_top,ihp,routed,0.392,0.000,0.087,0,0,10143,184677,"March C- in the BIST controller and first stages found from the RTL in the stitcher: no chain of the top ended on one; the partition, whose RTL is unchanged, gave the recorded figures again (+0.381 / +0.080 ns, 33.244 mW); before the ECO the partitions stood 0.44 to 0.46 ns early at slow and took four or five clock buffers each; sign-off 140.263 mW; kept, release 1.5"
