@@ -6,8 +6,8 @@ contains four copies of the hardened channel partition ``ibe_channel`` in a 2x2
 array around a horizontal spine, which carries the top's logic, the code
 table and the echo FIFO. The front end of the four receiver channels connects
 on the west edge, and the link, configuration and test ports are on the east
-edge. The block contains 132,981 cells and 18 SRAMs as placed (release 1.4's
-sign-off run of the top, runs/release_1_4.rst). Its function is given in the specification, and its
+edge. The block contains 131,429 cells and 18 SRAMs as placed (release 1.5's
+sign-off run of the top, runs/release_1_5.rst). Its function is given in the specification, and its
 ports, registers and records in the interface description. Figures that
 depend on the layout name the run that gave them.
 
@@ -82,17 +82,17 @@ Outline, orientation and pin sides
 ----------------------------------
 
 ============================  ====================================================
-Region                        Size (release 1.4)
+Region                        Size (release 1.5)
 ============================  ====================================================
-Die                           3,295.20 x 2,059.68 um, 6.787 mm2
-Core                          from (25.44, 26.46) to (3,269.76, 2,029.86) um
-Partition                     1,607.04 x 900.00 um
+Die                           3,290.40 x 2,056.74 um, 6.767 mm2
+Core                          from (25.44, 26.46) to (3,264.48, 2,029.86) um
+Partition                     1,604.64 x 896.00 um
 ============================  ====================================================
 
 The die is a 1.6:1 rectangle within 7 mm2.
 
-All 434 signal pins stand at the die edge within the spine, from y = 930.46
-to 1,125.86 um above the south edge, on Metal3 (258 pins) and Metal5 (176),
+All 434 signal pins stand at the die edge within the spine, from y = 926.46
+to 1,129.86 um above the south edge, on Metal3 (258 pins) and Metal5 (176),
 each 0.72 um by 0.20 um and at least two tracks from the next. The north and
 south edges have none.
 
@@ -107,10 +107,10 @@ East   ``link_clk``, ``link_rst_n``, ``echo_data``, ``echo_valid``,            1
        ``bist_start``, ``bist_done``, ``bist_fail``
 =====  ======================================================================  ====
 
-Each edge has 466 slots on the two layers, so the west edge uses 61% and
-the east edge 32% of them. ``sample_clk`` is at (0.40, 1,028.16) um and
-``link_clk`` at (3,294.80, 1,028.16) um, the spine's middle, and each port's
-first or last cell stands within 52 um of its pin (release 1.4). The pin
+Each edge has 484 slots on the two layers, so the west edge uses 59% and
+the east edge 31% of them (release 1.5). ``sample_clk`` is at (0.40, 1,028.16) um and
+``link_clk`` at (3,290.00, 1,028.16) um, the spine's middle, and each port's
+first or last cell stands within 53 um of its pin (release 1.5). The pin
 placer orders the other pins for wire length, and the order can change with
 every layout, so take the positions from ``ibe_top.lef`` or the GDS of the
 release that you integrate. Release 1.3 and earlier put the pins in a band
@@ -150,9 +150,10 @@ west and east edges. The grid was sized and analysed with that feed, and a
 strap fed at one end only drops four times as much at its far end.
 
 Your grid must carry the design current of 400 mA. That is three times the
-133 mA of the sustained workload, to cover data with more activity than the
-testbench's. The workload draws 162.8 mW at 1.2 V at the typical corner
-(release 1.4's sign-off run of the top).
+133 mA that the sustained workload drew when the grids were planned, to cover
+data with more activity than the testbench's. The workload now draws
+140.3 mW, 117 mA, at 1.2 V at the typical corner (release 1.5's sign-off run
+of the top).
 
 The 3% static drop per rail is shared by the block's two levels and counted
 from the strap ends, with ideal supplies there. Whatever your grid drops
@@ -161,14 +162,14 @@ before the strap ends adds to it and must come from the chip's budget.
 ===========================  ==============  ===========================  =======================
 Part of the path             Budget          Analysed with                Measured
 ===========================  ==============  ===========================  =======================
-Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.032%
-Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.187%, VSS 0.219%
-Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.219%, VSS 0.248%
+Inside a partition           1.5% (18 mV)    feed at its TopMetal1 pins   0.026%
+Top, from the strap ends     1.5% (18 mV)    ideal supplies at both ends  VDD 0.122%, VSS 0.120%
+Both levels, per rail        3% (36 mV)      sum of the two levels        VDD 0.148%, VSS 0.145%
 Chip grid to the strap ends  the chip's own  not analysed                 none
 ===========================  ==============  ===========================  =======================
 
 The measured figures come from the sign-off runs of both levels of release
-1.4 and their sum by ``make ir-levels``, at the workload's current. The
+1.5 and their sum by ``make ir-levels``, at the workload's current. The
 specification calculates about 0.3% for the top's straps at that current.
 
 Clocks and resets
@@ -185,10 +186,10 @@ Setup is timed with 3% of the period as uncertainty and hold with 50 ps. The
 two clocks need no phase or frequency relation, and every path between them
 passes a synchronizer. The block builds its own clock trees, each behind a
 buffer beside its clock pin. The mean clock arrival at its port registers is
-2.042 ns on ``sample_clk`` and 0.803 ns on ``link_clk`` at the slow corner,
-and 0.902 ns and 0.378 ns at the fast (release 1.4's sign-off run of the
+2.354 ns on ``sample_clk`` and 1.349 ns on ``link_clk`` at the slow corner,
+and 1.034 ns and 0.553 ns at the fast (release 1.5's sign-off run of the
 top). The Liberty models carry the same latencies as clock tree paths. The
-partitions' registers are clocked within 0.018 ns of the spine's at both
+partitions' registers are clocked within 0.067 ns of the spine's at both
 corners. Your tree must allow for these
 latencies, because the port budgets count from them.
 
@@ -277,15 +278,17 @@ to ``scan_out``, and no chain crosses a clock domain.
 ==========  ============================  ==========  ====================
 Bits        Owner                         Clock       Flops in each chain
 ==========  ============================  ==========  ====================
-4n to 4n+3  ``u_channel<n>``, n = 0 to 3  sample_clk  756, 756, 756, 753
-16 to 18    top                           sample_clk  419, 419, 418
+4n to 4n+3  ``u_channel<n>``, n = 0 to 3  sample_clk  741, 741, 741, 738
+16 to 18    top                           sample_clk  420, 420, 418
 19          top                           link_clk    424
 ==========  ============================  ==========  ====================
 
 The lengths come from the scan flush of the routed netlists in release
-1.4's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The longest chain takes 756 shift cycles,
-30.2 us at 25 MHz. Each chain ends on a flop without a reset, so
-``scan_out`` is unknown in functional mode, and you must not use it there.
+1.5's ``make signoff``, and ``ibe_top_scan_chains.tsv`` gives the same. The
+longest chain takes 741 shift cycles, 29.6 us at 25 MHz. No chain ends on the
+first stage of a synchronizer. Most chains end on a flop without a reset,
+so ``scan_out`` can be unknown in functional mode, and you must not use it
+there.
 The constraints have no capture mode, and no test patterns or fault coverage
 are delivered.
 
@@ -364,20 +367,20 @@ What was checked
 ----------------
 
 The whole sign-off run passed at both levels, 30 checks for the partition and
-31 for the top (release 1.4's ``make signoff``, runs/release_1_4.rst).
+31 for the top (release 1.5's ``make signoff``, runs/release_1_5.rst).
 
 =========  ===================================  =================================
 Group      Checks                               Result at the top
 =========  ===================================  =================================
-Function   lock, design, bench, coverage,       lines 99.1%, branches 98.1%,
-           mutants, gatesim                     mutants 93.3%
-Netlist    size, equiv, rtl, structure,         132,981 cells in both levels
+Function   lock, design, bench, coverage,       lines 99.1%, branches 97.5%,
+           mutants, gatesim                     mutants 86.7%
+Netlist    size, equiv, rtl, structure,         131,429 cells in both levels
            crossings
 Layout     placement, macros, grid, routing,    0 DRC markers, LVS match,
            antenna, drc, lvs                    0 antenna nets
-Power      power, ir                            162.8 mW, drop 0.219%
-Timing     corners, parasitics, slack, clocks,  setup +0.235 ns, hold +0.094 ns,
-           electrical, sdc, constrained,        port skew 0.055 ns, no pin over
+Power      power, ir                            140.3 mW, drop 0.122%
+Timing     corners, parasitics, slack, clocks,  setup +0.392 ns, hold +0.087 ns,
+           electrical, sdc, constrained,        port skew 0.117 ns, no pin over
            exceptions                           the 1.0 ns transition limit
 Targets    levels, goals                        passed
 =========  ===================================  =================================
@@ -388,38 +391,43 @@ ran in the same ``make signoff``.
 ==============================  =================================
 Check                           Result
 ==============================  =================================
-Flat timing across the levels   setup +0.155 ns at slow, hold
-                                +0.094 ns at fast, every mode met
-Partitions' clocks against the  -0.018 to +0.004 ns at slow,
-spine's, flat                   +0.003 to +0.011 ns at fast
-Static drop of both levels      VDD 0.219%, VSS 0.248% of 3%
+Flat timing across the levels   setup +0.380 ns at slow, hold
+                                +0.060 ns at fast, every mode met
+Partitions' clocks against the  -0.035 to +0.054 ns at slow,
+spine's, flat                   +0.028 to +0.067 ns at fast
+Static drop of both levels      VDD 0.148%, VSS 0.145% of 3%
 Scan flush                      20 of 20 chains
 Reset from an unknown state     every control output known after
                                 reset
 sky130 echo output against IHP  13 of 13 runs bit-identical
-Hand-off views timed            within 0.11 ps of sign-off, within
+Hand-off views timed            within 0.98 ps of sign-off, within
                                 the tolerance
 Hand-off transition limit       every model pin and SDC within
                                 1.0 ns
 Block LEF against the GDS       outline and 436 pins equal
-Block Liberty models            all 5,964 port checks within
-                                their tolerance, outputs within
-                                3.3 ps
+Block Liberty models            5,925 of 5,964 port checks within
+                                their tolerance; 13 long
+                                ``sample_clk`` outputs up to
+                                10.4 ps pessimistic at slow setup
+                                (open)
 Flow's routed timing            within 0.1 ps of sign-off at both
                                 levels
 ==============================  =================================
 
 The block's Liberty models hold each port net as one lumped capacitance at
-its pin. With every port's buffer within 52 um of its pin, they give the
-outputs within 3.3 ps of sign-off. The largest difference, 25.9 ps, is an
-input's hold at the slow corner (``fe_sample3[1]``), within its tolerance.
+its pin. Every port's buffer stands within 53 um of its pin. At the slow
+corner the models give the setup of 13 ``sample_clk`` outputs that end long
+repeater chains up to 10.4 ps pessimistic against sign-off, over their
+tolerance of about 4 ps: ``scan_out[0]`` to ``[4]``, ``[8]`` to ``[11]``,
+``[16]`` to ``[18]`` and ``bist_fail``. Every other port check lies within
+its tolerance.
 Where you need sign-off's own figures at a port, time the block from its
 netlist and SPEF with the partition's views (runs/handoff.rst).
 
 These figures are estimates:
 
 - Power, taken at the typical corner from activity without cell delays, so
-  that glitch power is left out. Each partition counts with the 36.7 mW of
+  that glitch power is left out. Each partition counts with the 33.2 mW of
   its sign-off run.
 - The top's sign-off slack, which rests on the partition's Liberty abstract.
   Flat timing confirms it, with boundary pins 25 to 90 ps apart between the
@@ -469,22 +477,22 @@ adds the largest to the 1 ps.
 ======  ======  ================  ================  ===============  =========
 Mode    Corner  Worst setup (ns)  Setup difference  Hold difference  Tolerance
 ======  ======  ================  ================  ===============  =========
-func    slow    +0.234848         0                 0                25.393 ps
-func    fast    +1.941000         +0.110 ps         0                1.261 ps
-shift   slow    +14.563039        +0.004 ps         0                25.393 ps
-shift   fast    +17.150668        +0.001 ps         0                1.261 ps
+func    slow    +0.392085         0                 0                2.104 ps
+func    fast    +1.851782         +0.304 ps         0                1.982 ps
+shift   slow    +14.035646        +0.919 ps         0                2.104 ps
+shift   fast    +16.920453        +0.981 ps         0                1.982 ps
 ======  ======  ================  ================  ===============  =========
 
-These are the figures of release 1.4's layout, and bist gave the same
+These are the figures of release 1.5's layout, and bist gave the same
 figures as func. The hand-off SDC counts the port budgets from other
-registers than sign-off (for ``sample_clk``,
-``u_echo_merger.g_channel[1].entries[18]`` against
-``u_code_table.read_data[25]``), whose clocks arrive up to 24.4 ps apart at
-the slow corner, early against late, and within 0.3 ps at the fast. The
+registers than sign-off (for ``sample_clk`` at the slow corner,
+``u_echo_merger.g_channel[2].entries[23]`` against
+``u_echo_merger.g_channel[2].entries[47]``), whose clocks arrive within
+0.8 ps of each other at the slow corner and within 1.0 ps at the fast. The
 tolerance takes that in.
 ``make handoff-check-cases`` times func at the slow corner with an SDC
 stripped of its derates, and the check failed on it as it must, with setup
-0.296 ns and hold 0.076 ns away from sign-off.
+0.346 ns and hold 0.117 ns away from sign-off.
 
 The same target checks the block's own views. The LEF's outline and each
 pin's name, layer and shapes must equal the GDS's. Each Liberty model, placed

@@ -472,9 +472,9 @@ the height left between the two rows of partitions.
 ==============================  =========================  ==================
 Region                          Size (um)                  Notes
 ==============================  =========================  ==================
-Die                             3,295.20 x 2,059.68        6.79 mm2, 1.6:1
-Partition                       1,607.04 x 900.00          62% utilized
-Spine                           3,241 x 203.40             top logic, 2 SRAMs
+Die                             3,290.40 x 2,056.74        6.77 mm2, 1.6:1
+Partition                       1,604.64 x 896.00          62% utilized
+Spine                           3,240 x 211.40             top logic, 2 SRAMs
 Channel between the columns     29.76                      routing and supply
 Edge margin                     about 25                   supply and pins
 ==============================  =========================  ==================
@@ -486,8 +486,9 @@ read delay and the fail flag) in 200 x 50 um under the code table, so that
 the compare of both SRAMs' read data is local and the FIFO's read data
 crosses the spine instead, on a path bounded at one sample period. Its 32
 nets of 1.6 mm run through repeaters that hold the transition limit, and the
-path has +0.235 ns in release 1.4, after the FIFO's 5.56 ns read at the slow
-corner (+0.469 ns in release 1.3 with one buffer a net at 1.5 ns).
+path has +0.392 ns in release 1.5 (+0.235 ns in release 1.4), after the
+FIFO's 5.56 ns read at the slow corner (+0.469 ns in release 1.3 with one
+buffer a net at 1.5 ns).
 
 Spine height
 ~~~~~~~~~~~~
@@ -509,9 +510,11 @@ release 1.4, whose transition limit and port buffers added about 27,500 um2
 of cells to release 1.3's. Its free area is the spine, S by about 3,240 um,
 and the two channels beside the partition rows, about 54,000 um2 together.
 Utilization is therefore about 57% at the FIFO's 165 um and 47% at the
-203.40 um of the present layout. The 62% of the plan would need a spine of
-about 150 um, below the FIFO, so this floorplan cannot reach it with the
-top's present content, and about 57% is the best that it can give.
+203.40 um of that layout. The 62% of the plan would need a spine of about
+150 um, below the FIFO, so this floorplan cannot reach it with the top's
+content, and about 57% is the best that it can give. In release 1.5 the
+clock gating took the top's routed cells down to 180,426 um2, and the
+smaller partition left a spine of 211.40 um, which gives 44.1%.
 
 The spine is set by its routing, above both limits. The count of wires that
 cross each cut through the spine by bus (``build/pnr/ibe_top/4_place.cuts.txt``,
@@ -522,7 +525,8 @@ result registers sent as beats over a 31-wire port, about 380 wires pass the
 code table, against 500 with the 147-wire parallel port. The spine then
 routed at 191 um with one partition outline and overflowed at 195 um with the
 next, so it is held at 200 um or more (``minimum_spine`` in the layout
-settings), which gives 203.40 um. At 184 um global routing overflowed at both
+settings), which gave 203.40 um in release 1.4. In release 1.5 the smaller
+partition leaves 211.40 um. At 184 um global routing overflowed at both
 places.
 
 The die is a 1.6:1 rectangle, the partitions form a 2x2 array around a
@@ -550,7 +554,7 @@ Pins
 ~~~~
 
 The top's signal pins stand on the west and east edges within the spine,
-from y = 930.46 to 1,125.86 um, which is the spine less the partitions'
+from y = 926.46 to 1,129.86 um, which is the spine less the partitions'
 4 um keep-outs. There the spine's rows reach to 25 um from the edge, so that
 every port's first cell (an input's) or last cell (an output's) stands
 within 100 um of its pin. Beside the partition rows, where release 1.3 put
@@ -563,11 +567,11 @@ pins.
 =====  =====  ==================  ===================  ======
 Edge   Pins   Tracks a layer      Slots on two layers  In use
 =====  =====  ==================  ===================  ======
-West   286    465                 466                  61%
-East   148    465                 466                  32%
+West   286    483                 484                  59%
+East   148    483                 484                  31%
 =====  =====  ==================  ===================  ======
 
-One layer gives 233 slots at two tracks apart, fewer than the west edge's 286
+One layer gives 242 slots at two tracks apart, fewer than the west edge's 286
 pins, so both layers are used on both edges. The layout flow counts the
 slots again before it places the pins. The supply's via stacks at the
 TopMetal1 columns next to each edge cover about a third of the Metal5 tracks
@@ -675,10 +679,11 @@ lies nearest the spine. The stage times the top flat, with each partition
 copy as the partition's routed netlist and extraction, so that its figure is
 the one that flat timing gives. The buffers go in ahead of the stage's
 timing repair, so that the repair sees the partitions' later launch. On the
-routed top of release 1.4 every partition was 0.16 to 0.18 ns early at the
-slow corner and 0.07 ns early at the fast, and took two buffers. Every
-partition is then within 0.02 ns of the spine at both corners (-0.018 to
-+0.004 ns slow, +0.003 to +0.011 ns fast). A partition's tree and the
+routed top of release 1.5, whose spine tree holds the top's clock gates,
+every partition was 0.44 to 0.46 ns early at the slow corner and 0.14 to
+0.16 ns early at the fast, and took four or five buffers. Every partition is
+then within 0.07 ns of the spine at both corners (-0.035 to +0.054 ns slow,
++0.028 to +0.067 ns fast, flat timing of release 1.5). A partition's tree and the
 spine's differ most at the slow corner, and a buffer buys only half as much
 delay at the fast, so that a partition early at one corner and late at the
 other cannot be brought to zero at both. Flat timing
@@ -755,8 +760,8 @@ repairs transitions again after its hold repair at global route, and on the
 routed extraction, to 0.9 ns, in its ECO stage. Each level's last stage must
 show no pin over a limit. The clock tree builder aims at 92.5 ps at the
 registers, and sign-off holds clock pins to 150 ps at the typical corner, so
-the limit never binds on a clock net. In release 1.4 the worst routed
-transition is 0.894 ns in the partition and 0.880 ns at the top, at the slow
+the limit never binds on a clock net. In release 1.5 the worst routed
+transition is 0.857 ns in the partition and 0.849 ns at the top, at the slow
 corner (``make net-report``).
 
 Kit views
