@@ -311,3 +311,47 @@ The partition's views are not timed by a target. Timed once by hand against
 the partition's sign-off run, func at slow agreed exactly and at fast setup
 differed by 0.4 ps. The sky130 SDCs were read back with the reference
 netlists without errors or warnings, and their slack was not judged.
+
+Release 1.5
+-----------
+
+The views of release 1.5 (commit 8709d55) were written and checked on its
+layout against the top's sign-off run of the same layout. The hand-off
+netlist, SPEF and SDC time within 0.98 ps of sign-off in every mode and
+corner (tolerances 1.98 and 2.10 ps), the reference registers of the two SDCs
+now arriving within 0.8 ps at the slow corner and 1.0 ps at the fast. Every
+model pin and SDC holds the 1.0 ns limit. The LEF (outline and 436 pins) and
+the scan chain table pass.
+
+The Liberty models miss their check at 39 of 5,964 port checks, and the row
+``handoff_top_liberty`` is back in ``signoff/pending``. Every miss is a setup
+check at the slow corner, at 13 ``sample_clk`` outputs that end long repeater
+chains, the same 13 in func, shift and bist:
+
+======  ======  ======  ==========  =========  ====================
+Mode    Corner  Check   Worst diff  Tolerance  Port
+======  ======  ======  ==========  =========  ====================
+func    slow    setup   -10.4 ps    4.0 ps     ``scan_out[18]``
+func    slow    hold    -3.0 ps     4.3 ps     ``bist_fail``
+func    typ     setup   -2.9 ps     3.8 ps     ``scan_out[18]``
+func    typ     hold    -1.0 ps     2.9 ps     ``fe_sample1[10]``
+func    fast    setup   -2.6 ps     3.1 ps     ``bist_fail``
+func    fast    hold    -2.8 ps     3.1 ps     ``bist_fail``
+======  ======  ======  ==========  =========  ====================
+
+The models are pessimistic there. At a clock slew of 0 and no load beyond the
+port's own net, sign-off's timer without derates gives ``scan_out[18]``
+4.8551 ns from ``sample_clk``, and the model's two rising arcs give 4.7684 and
+4.8646 ns; the larger, which setup takes, is 9.5 ps above. The model's
+falling arc of the early set matches sign-off's early path within 1 ps. Over
+eight outputs the late arcs stand 2.9 to 3.2 ps above sign-off on short paths
+(``fe_gain1[4]``, ``fe_blank[2]``), 4 to 5 ps on ``scan_out[5]`` and
+``scan_out[12]``, and 8 to 10 ps on ``bist_fail`` and the scan outputs that
+cross the die through long repeater chains (``scan_out[18]`` through 14
+buffers, ``bist_fail`` through 10). The writer gave the same
+tables with the SDC's derates set to 1.0, so the derates play no part, and
+none of the timer's delay calculators reproduces the late arcs. OpenROAD's
+own model writer, tried on func slow, gave every output 26 to 27 ps
+optimistic, which a hand-off model must not be, and was not taken. In
+release 1.4 the same check passed with the outputs within 3.3 ps.
+

@@ -110,38 +110,28 @@ is locked for this release, so no test was added. Each survivor was read in
 the RTL and judged without simulation; two are weaknesses of the testbench
 and stay listed misses.
 
-=========================================  ==========================================
-Survivor (level, sign-off number)          Reading
-=========================================  ==========================================
-Partition 11: ``busy <= 1'b0`` stuck at 0  Equivalent: the value is 0 already
-Partition 94: ``mask_valid`` inverted in   Listed miss (design review R8-10): shown
-the window writer's gate enable            only by a foreign pulse in the window's
-                                           last 32 cycles that a later pass depends
-                                           on, which no run has
-Partition 96, 97, 100, 104; top 102        The correlator's ``tap_last`` compare, the
-                                           bank 0 sample enable, the detector's
-                                           ``level_valid`` reset and ``pending_bank``,
-                                           read as above for earlier releases
-Partition 103: ``busy`` inverted at a      ``busy`` is only read when a window ends
-pass 1 start                               while passes still run, which the
-                                           2,048-cycle shot period never allows at
-                                           K = 8
-Top 14 and 96: the ``!rst_n`` term of the  Equivalent: the shot registers have an
-shot sequencer's gate enable, stuck either asynchronous reset, so the term only
-way                                        clocks them in reset, where they are
-                                           already held
-Top 20: the code table's read capture      Captures after BIST writes too. The
-also after BIST writes                     compare reads the register only in the
-                                           cycle after a read, which reloads it
-Top 24: ``drop_count`` bit 3 inverted in   Listed miss: shown only when 63 shots in a
-the saturated branch of the drop counter   row are dropped, and no run drops more than
-                                           a few
-Top 26: the mask bank's read enable        Read as above for earlier releases
-stuck on writes
-Top 94: the collar's narrow BIST capture   Read as above for earlier releases
-stuck at 1
-Top 108: the collar's ``bist_wide`` pin    Listed miss: the narrow phase then tests
-stuck at 1                                 the sample banks again instead of the mask
-                                           banks, which only a faulty mask SRAM would
-                                           show, and the bench has none
-=========================================  ==========================================
+- Partition 11, ``busy <= 1'b0`` stuck at 0: equivalent, since the value is
+  0 already.
+- Partition 94, ``mask_valid`` inverted in the window writer's gate enable:
+  listed miss (design review R8-10), shown only by a foreign pulse in the
+  window's last 32 cycles that a later pass depends on, which no run has.
+- Partition 96, 97, 100 and 104, and top 102: the correlator's ``tap_last``
+  compare, the bank 0 sample enable, the detector's ``level_valid`` reset and
+  ``pending_bank``, read as above for earlier releases.
+- Partition 103, ``busy`` inverted at a pass 1 start: ``busy`` is only read
+  when a window ends while passes still run, which the 2,048-cycle shot
+  period never allows at K = 8.
+- Top 14 and 96, the ``!rst_n`` term of the shot sequencer's gate enable
+  stuck either way: equivalent, since the shot registers have an asynchronous
+  reset, so the term only clocks them in reset, where they are already held.
+- Top 20, the code table's read capture also after BIST writes: the compare
+  reads the register only in the cycle after a read, which reloads it.
+- Top 24, ``drop_count`` bit 3 inverted in the saturated branch of the drop
+  counter: listed miss, shown only when 63 shots in a row are dropped, and no
+  run drops more than a few.
+- Top 26, the mask bank's read enable stuck on writes, and top 94, the
+  collar's narrow BIST capture stuck at 1: read as above for earlier
+  releases.
+- Top 108, the collar's ``bist_wide`` pin stuck at 1: listed miss. The narrow
+  phase then tests the sample banks again instead of the mask banks, which
+  only a faulty mask SRAM would show, and the bench has none.

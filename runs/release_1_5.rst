@@ -5,13 +5,18 @@ Release 1.5
    :width: 600
 
 Release 1.5 recovers power on the sustained workload at both levels, with the
-testbench and the reference model byte-equal to release 1.4's. Sign-off's
-``power`` check, on the workload at the typical corner, gives 33.24 mW for
-a partition against release 1.4's 37.35 mW (-11.0%), and 140.38 mW for
-the die against 162.76 mW (-13.7%). The goals are 33.6 mW and 146.4 mW.
-The function is unchanged: every bench run passes against the model, both
-levels' netlists are proved equal to the RTL, and the sky130 reference's echo
-output is identical in 13 of 13 runs.
+power workload of the testbench and the reference model byte-equal to release
+1.4's. Sign-off's ``power`` check, on the workload at the typical corner,
+gives 33.24 mW for a partition against release 1.4's 37.35 mW (-11.0%), and
+140.26 mW for the die against 162.76 mW (-13.8%). The goals are 33.6 mW and
+146.4 mW. The function is unchanged but for the memory test: every bench run
+passes against the model, both levels' netlists are proved equal to the RTL,
+and the sky130 reference's echo output is identical in 13 of 13 runs.
+
+The release also runs the memory BIST as March C-, which the specification
+names, where it had run March X, and finds the first stages of the
+synchronizers from the RTL hierarchy in the scan stitcher and the floorplan
+and scan check (section Memory test and chain ends below).
 
 Before: release 1.4 measured
 ----------------------------
@@ -132,43 +137,126 @@ trial layouts (runs/runs.csv, pnr-1.5-a to -h):
   partition at 60%, since the gated trees are 0.5 ns deeper. Sign-off holds
   ``scan_en`` constant in every mode but shift.
 
+Memory test and chain ends
+--------------------------
+
+The BIST controller sequenced four elements, up(w0), up(r0, w1), down(r1,
+w0), down(r0), six operations a word: March X, which misses the idempotent
+and state coupling faults that March C- detects. ``bist_done`` rose 9,235
+cycles after the start edge. A three-bit element counter now runs the six
+elements of March C-, up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1,
+w0), up(r0), with each background over the 512-word and then the 256-word
+SRAMs; the collars compare each read with the broadcast data as before.
+``bist_done`` rises 15,379 cycles after the start edge with ``bist_fail`` low,
+at K = 8 and K = 4 (``make bench``, ``make bench-k4``), and the locked
+bench's ``test=bist``, which fails under 15,360 cycles, passes. The bad copy of
+the controller in ``make assertion-cases`` still fails ``bus_enabled``.
+
+The scan stitcher and the floorplan and scan check matched the name pattern
+``*sync*first*``, and no flop's name matches it: the first stages are the
+``first`` flops of the ``ibe_sync`` and ``ibe_reset_sync`` instances, such as
+``u_echo_fifo.u_write_gray.first[7]``. ``flow/sync_stages.py`` now lists every
+synchronizer of a level from its RTL, elaborated in Yosys with the hierarchy
+kept, and both scripts find each one's first-stage flops by that list, and
+fail where a listed synchronizer has none. The top has 29 first stages in 12
+synchronizers and the partition none. No chain of this layout ended on one,
+so the stitcher moved none; the channel's chain 1 still has its port-driving
+last flop moved, as before. The new bad case rewires the placed top so that
+chain 19 ends on ``u_reset_control.u_hold_link.first``, and the check fails
+``chain/19`` on it and on nothing else.
+
+The first layout run with the new stitcher printed a line that the scan-flush
+target's chain-length reader took for a chain, and ``make netlists`` stopped
+on five channel chains. The line was reworded (commit 37ba207); the layout
+was byte-identical.
+
 Before and after
 ----------------
 
-Figures of the working build at commit 2bdc350 (sign-off's partial runs with
-``--record`` on the final layouts, and the routed flow):
+Figures of release 1.5 at commit 37ba207 (whole sign-off runs with
+``--record`` on the working build, the project's checks, the routed flow):
 
-==========================================  ===============  ===============
-Figure                                      1.4              1.5
-==========================================  ===============  ===============
-Partition power, typical, workload          37.35 mW         33.24 mW
-Top's own cells                             13.35 mW         7.41 mW
-Die power (top with four partitions)        162.76 mW        140.38 mW
-Partition setup slow / hold fast            +0.219 / +0.082  +0.381 / +0.080
-Top setup slow / hold fast                  +0.235 / +0.094  +0.428 / +0.084
-Partition cell area                         535,413 um2      525,795 um2
-==========================================  ===============  ===============
+==========================================  ===================  ===================
+Figure                                      1.4                  1.5
+==========================================  ===================  ===================
+Partition power, typical, workload          37.35 mW             33.24 mW
+Top's own cells                             13.35 mW             7.29 mW
+Die power (top with four partitions)        162.76 mW            140.26 mW
+Partition setup slow / hold fast / shift    +0.219 / +0.082 /    +0.381 / +0.080 /
+                                            +11.00 ns            +11.02 ns
+Top setup slow / hold fast / shift          +0.235 / +0.094 /    +0.392 / +0.087 /
+                                            +14.56 ns            +14.03 ns
+Flat setup / hold                           +0.155 / +0.094 ns   +0.380 / +0.060 ns
+Partitions against the spine, slow / fast   -0.018..+0.004 /     -0.035..+0.054 /
+                                            +0.003..+0.011 ns    +0.028..+0.067 ns
+Clock ECO buffers a partition               2                    4 or 5
+Worst transition, partition / top           0.894 / 0.880 ns     0.857 / 0.849 ns
+Drop, both levels, VDD / VSS                0.219% / 0.248%      0.148% / 0.145%
+Utilization, partition / top                62.6% / 46.9%        62.3% / 44.1%
+Partition cell area                         535,413 um2          525,795 um2
+Placed cells, partition / top               37,905 / 11,151      37,135 / 10,143
+Logic cells in both levels                  132,981              131,429
+Memory BIST, start to ``bist_done``         9,235 cycles         15,379 cycles
+Coverage, lines / branches, partition       98.9% / 97.9%        98.9% / 97.0%
+Coverage, lines / branches, top             99.1% / 98.1%        99.1% / 97.5%
+Mutants, all / control, partition           93.3% / 75.0%        96.7% / 70.0%
+Mutants, all / control, top                 93.3% / 85.0%        86.7% / 80.0%
+==========================================  ===================  ===================
+
+The top's worst path is still the FIFO's read data into the BIST capture
+registers, now with 1,008 fewer placed cells in the spine. Before its ECO
+stage the routed top had its partitions 0.44 to 0.46 ns early at the slow
+corner and 0.14 to 0.16 ns at the fast (0.16 to 0.18 and 0.07 ns in release
+1.4), with the spine's tree, which now holds the top's clock gates, at 16
+levels where it had 12. The ECO put four or five buffers in front of each
+partition, and each then stands within 0.07 ns of the spine at both corners. The mutant samples
+changed with the RTL; runs/mutants.rst reads every survivor, and three are
+listed misses of the locked testbench.
 
 Records
 -------
 
-runs/power_1_4 (the breakdown of release 1.4, written by
-``make power-breakdown``), runs/runs.csv (pnr-1.5-a to -h), runs/signoff.csv
-(recorded), the pictures runs/pnr_1_5_top.png and runs/pnr_1_5_channel.png.
+runs/power_1_4 and runs/power_1_5 (the breakdowns, written by ``make
+power-breakdown``), runs/power_1_5.rst (its tables before and after),
+runs/runs.csv (pnr-1.5-a to -i and the release rows), runs/signoff.csv
+(recorded), runs/mutants.rst (survivors of release 1.5), runs/handoff.rst
+(the hand-off views of release 1.5), the pictures
+runs/pnr_1_5_top.png and runs/pnr_1_5_channel.png of the final layouts.
+
+Clean sign-off
+--------------
+
+``make signoff`` ran on a clean clone of commit 8709d55 with an empty build
+folder and an empty HOME, as one command, and ended with exit 0 after
+2,505 s (41 min 45 s):
+
+- ``SIGNOFF PASS ibe_channel`` (30 checks) and ``SIGNOFF PASS ibe_top`` (31
+  checks), the record check among them against runs/signoff.csv. Both
+  ``--release`` runs gave ``SIGNOFF PASS``.
+- The project's checks passed, each bad case failing as it must: the layout
+  gate, the floorplan and scan check of the placed and routed levels with the
+  new chain-end case, the drop of both levels, flat timing with the clock
+  balance, scan flush (4 and 20 chains), reset from an unknown state, the
+  sky130 echo output (13 of 13 identical), the flow's routed timing against
+  sign-off (0.0 ps), the hand-off views (within 0.98 ps), the LEF, the scan
+  table and the transition limit of every model. The block's Liberty models
+  ended ``HANDOFF TOP CHECK PENDING`` on the row ``handoff_top_liberty``.
+- The final DEFs of both levels are byte-identical to the working build's,
+  from which runs/signoff.csv was recorded and runs/power_1_5.rst written.
 
 Still open
 ----------
 
-- The clean ``make signoff`` of this release and its ``--release`` runs were
-  started on commit 2bdc350 and had not finished when this record was
-  written. Whole sign-off runs were made on an earlier layout of this
-  release (partition 34.08 mW): the partition passed every check but the
-  power goal and the record, and the top failed ``gatesim`` (fixed since,
-  R8-9) and ``ir`` (feed points of the old die, rewritten since). The final
-  layouts have passed only the partial runs named above, and the layout gate
-  of the flow.
-- runs/power_1_5.rst (the after breakdown of the release run) is not written.
-- The top's utilization target stays open (signoff/pending), and the
-  controls proof of the top stays undecided ('tool:' row, tried again).
-- Mutant 94 on the window writer's gate enable survives (R8-10); the bench
-  is frozen in this release.
+- The top's utilization target stays open (signoff/pending, 44.1% against
+  62%), and the controls proof of the top stays undecided ('tool:' row, tried
+  again on the final layout, tools/logs/equiv_controls.txt). The proof on the
+  copy with the scan data tied passes.
+- The block's Liberty models are up to 10.4 ps pessimistic at 13 long
+  ``sample_clk`` outputs, over their tolerance at 39 of 5,964 port checks
+  (``handoff_top_liberty`` in signoff/pending, runs/handoff.rst). The hand-off
+  netlist, SPEF and SDC time within 0.98 ps of sign-off.
+- Mutant 94 of the partition on the window writer's gate enable (R8-10), the
+  top's drop-counter saturation (24) and a collar's ``bist_wide`` stuck at 1
+  (108) survive; the testbench is locked in this release.
+- Carried over: R4-9 (the no-beat rule is not enforced), the 20% transition
+  repair margin not derived, no fill or density check, no spare cells.

@@ -8,18 +8,18 @@ passes. The top merges the four echo lists and sends them on a 100 MHz link.
 The design is built for IHP SG13G2 at 125 MHz as four hardened channel
 partitions and a top, with a sky130 reference that is only synthesized.
 
-![Top level routed, release 1.4, with the spine's signals](runs/pnr_1_4_top.png)
+![Top level routed, release 1.5, with the spine's signals](runs/pnr_1_5_top.png)
 
-**Status: release 1.5 in progress, power recovery at both levels with the
-testbench unchanged. On the final layouts sign-off's power check gives
-33.24 mW a partition (37.35 mW in release 1.4, goal 33.6) and 140.38 mW the
-die (162.76 mW, goal 146.4), with setup +0.381 / +0.428 ns and hold +0.080 /
-+0.084 ns (partition / top) and no pin over the 1.0 ns limit, from partial
-sign-off runs at commit 2bdc350. The clean `make signoff` of this commit had
-not finished when this was written, so release 1.5 is not yet signed off;
-release 1.4 (commit fcc99c3) is the signed-off release.** runs/release_1_5.rst
-gives the breakdown before, the plan, the review and what is open. The
-top's utilization target stays open in `signoff/pending`.
+**Status: release 1.5 (commit 8709d55) is signed off at both levels:
+`make signoff` on a clean clone with an empty build folder and an empty HOME
+ended with exit 0 in 41 min 45 s, `SIGNOFF PASS` at both levels and in both
+`--release` runs.** It recovers power on the sustained workload (33.24 mW a
+partition against 37.35 mW in release 1.4, 140.26 mW the die against
+162.76 mW), runs the memory BIST as March C-, and keeps scan chains off the
+synchronizers' first stages by finding them from the RTL. The top's
+utilization target, the top's controls proof ('tool:') and the block's
+Liberty models at 13 long `sample_clk` outputs stay open in
+`signoff/pending` (see Open items).
 
 ## Releases
 
@@ -33,42 +33,63 @@ commit, with an empty build folder.
 | 1.2 | 77f1a19 (documents to 6f57b44) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `git checkout 77f1a19 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
 | 1.3 | bbb0340 (documents to 526c811) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `git checkout bbb0340 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
 | 1.4 | fcc99c3 (documents to 0a66165) | A 1.0 ns transition limit at both levels; the top's pins within the spine beside their port buffers, each clock entering through a buffer at its pin; new layout of both levels | `make signoff` on a clean clone of fcc99c3: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them (runs/release_1_4.rst) |
-| 1.5 (in progress) | 2bdc350 | Clock gating and SRAM write-back from a breakdown of the workload's power; partition ECO stage | clean `make signoff` started, not finished; `git checkout fcc99c3 && make signoff` rebuilds 1.4 (runs/release_1_5.rst) |
+| 1.5 | 8709d55 (later commits change documents and records only) | Clock gating and SRAM write-back from a breakdown of the workload's power; the partition's routed ECO stage; March C- in the memory BIST; synchronizer first stages found from the RTL in the stitcher and the scan check; new layout of both levels | `make signoff` on a clean clone of 8709d55: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending; `git checkout fcc99c3 && make signoff` rebuilds 1.4 (runs/release_1_5.rst) |
 
 ## Targets and results
 
-The figures are those of release 1.4's sign-off runs (runs/release_1_4.rst)
-at commit fcc99c3, on the kit's views. "Bench" is the top-level testbench's sustained workload,
-and "own script" one of the project's checks named in the row.
+The figures are those of release 1.5's sign-off runs (runs/release_1_5.rst)
+at commit 8709d55, on the kit's views. "Bench" is the top-level testbench's
+sustained workload, and "own script" one of the project's checks named in the
+row.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.219 ns | +0.235 ns; flat +0.155 ns | sign-off `slack`; own script `make flat-timing` |
-| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.082 ns | +0.094 ns; flat +0.094 ns | sign-off `slack`; `make flat-timing` |
-| Scan shift, 25 MHz, worst check | slack >= 0 | +11.00 ns | +14.56 ns | sign-off `slack` |
-| Transition, every pin and corner | at most 1.0 ns (SDC) | 0 over, worst 0.894 ns | 0 over, worst 0.880 ns | sign-off `electrical`; own script `make net-report` |
+| Setup, slow corner, 125 MHz and 100 MHz | slack >= 0, 3% uncertainty, 5% OCV | +0.381 ns | +0.392 ns; flat +0.380 ns | sign-off `slack`; own script `make flat-timing` |
+| Hold, fast and slow corners | slack >= 0, 50 ps uncertainty | +0.080 ns | +0.087 ns; flat +0.060 ns | sign-off `slack`; `make flat-timing` |
+| Scan shift, 25 MHz, worst check | slack >= 0 | +11.02 ns | +14.03 ns | sign-off `slack` |
+| Transition, every pin and corner | at most 1.0 ns (SDC) | 0 over, worst 0.857 ns | 0 over, worst 0.849 ns | sign-off `electrical`; own script `make net-report` |
 | Routed timing of the flow against sign-off | within 10 ps | 0.0 ps | 0.0 ps, 100 of 100 endpoints in both lists | own script `make correlation` |
 | DRC, LVS, router violations, antennas | 0, match, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| Utilization | 62% | 62.6% | 46.9% of the core less the partitions (open, see below) | own script, routed |
+| Utilization | 62% | 62.3% | 44.1% of the core less the partitions (open, see below) | own script, routed |
 | Plain channel between partitions | at most 30 um | | 29.76 um | own floorplan check |
-| Top pins and port cells | pins within the spine, port cells within 100 um | | 434 of 434 pins, port cells within 51.9 um | own floorplan check |
-| Static IR drop, per level | 1.5% | 0.032% | VDD 0.187%, VSS 0.219% | sign-off `ir` |
-| Static IR drop, both levels per rail | 3% | | VDD 0.219%, VSS 0.248% | own script `make ir-levels` |
-| Partition clocks against the spine's | at most 0.1 ns | | -0.018 to +0.004 ns slow, +0.003 to +0.011 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
+| Top pins and port cells | pins within the spine, port cells within 100 um | | 434 of 434 pins, port cells within 52.9 um | own floorplan check |
+| Scan chain ends | no chain ends on a synchronizer's first stage | 4 chains, no synchronizer | 4 chains, none on the 29 first stages | own floorplan and scan check |
+| Static IR drop, per level | 1.5% | 0.026% | VDD 0.122%, VSS 0.120% | sign-off `ir` |
+| Static IR drop, both levels per rail | 3% | | VDD 0.148%, VSS 0.145% | own script `make ir-levels` |
+| Partition clocks against the spine's | at most 0.1 ns | | -0.035 to +0.054 ns slow, +0.028 to +0.067 ns fast, flat and in the flow alike | own scripts `make pnr-clock-balance`, `make flat-timing` |
 | Pass gap | at most 16 cycles | 12 | | bench |
 | Pass length, K = 8 | at most 592 cycles | 523 | | bench |
 | Echo latency, K = 8 | at most 1,900 cycles | | 1,631 | bench |
 | Shot rate per channel, K = 8 | at least 61.0 kHz | | 61.04 kHz | bench |
 | Restart sweep | every restart exact | 47 restarts at K = 8 | | bench `test=restart` |
 | Shots lost to a reset | lost without a record or count | 12 at K = 8 | | bench `test=reset_outcomes` |
-| Die | 7 mm2, 1.6:1 | 1,607.04 x 900.00 um, 1.446 mm2 (goal 1.47) | 3,295.20 x 2,059.68 um (6.787 mm2) | sign-off `goals` |
-| Coverage, lines and branches | 90% each | 98.9%, 97.9% | 99.1%, 98.1% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% | 93.3%, 85.0% | sign-off `mutants` |
+| Memory BIST | March C- over the 18 SRAMs, both backgrounds | | 15,379 cycles, at least 15,360 | bench `test=bist` |
+| Power of the workload, typical corner | at most 33.6 mW a partition, 146.4 mW the die | 33.24 mW (37.35 in release 1.4) | 140.26 mW with the partitions (162.76) | sign-off `power`, goals |
+| Die | 7 mm2, 1.6:1 | 1,604.64 x 896.00 um, 1.438 mm2 (goal 1.47) | 3,290.40 x 2,056.74 um (6.767 mm2) | sign-off `goals` |
+| Coverage, lines and branches | 90% each | 98.9%, 97.0% | 99.1%, 97.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 70.0% | 86.7%, 80.0% | sign-off `mutants` |
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
-| Hand-off views against sign-off | equal worst slack | | within 0.11 ps; the block's Liberty models within tolerance at all 5,964 port checks, outputs within 3.3 ps; every model pin and SDC within 1.0 ns | own scripts `make handoff-check`, `make handoff-limits` |
-| Power of the workload, typical corner (release 1.5, partial runs at 2bdc350) | at most 33.6 mW a partition, 146.4 mW the die | 33.24 mW | 140.38 mW with the partitions | sign-off `power`, goals |
-| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,899 synthesized, 37,905 placed | 4,250 synthesized, 11,151 placed, 132,981 logic cells in both levels | sign-off `size` |
+| Hand-off views against sign-off | equal worst slack | | within 0.98 ps; every model pin and SDC within 1.0 ns; the block's Liberty models pessimistic by up to 10.4 ps at 13 long `sample_clk` outputs, over tolerance at 39 of 5,964 port checks (open, see below) | own scripts `make handoff-check`, `make handoff-limits` |
+| Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,629 synthesized, 37,135 placed | 3,481 synthesized, 10,143 placed, 131,429 logic cells in both levels | sign-off `size` |
+
+## Release 1.5
+
+Release 1.5 recovers power on the sustained workload at both levels. A
+breakdown of release 1.4's power by group, unit, clock gate, SRAM and clock
+tree level (`make power-breakdown`, runs/power_1_4) showed registers loading
+unchanged data, the correlator lanes and the top's front-end registers
+clocked in every cycle, and mask words written back unchanged. Clock gates
+on those groups and mask write-back of changed words only took a partition
+from 37.35 to 33.24 mW (-11.0%) and the die from 162.76 to 140.26 mW
+(-13.8%), against goals of 33.6 and 146.4 mW, with the testbench's power
+workload unchanged (runs/power_1_5.rst gives every table before and after).
+The same release runs the memory BIST as the March C- test that the
+specification names, where it had run March X, and finds the synchronizers'
+first stages from the RTL hierarchy in the scan stitcher and in the
+floorplan and scan check, which had matched a name pattern that no flop
+carries (design review R9-1 and R9-2). runs/release_1_5.rst gives the plan,
+the review, the trial layouts and the figures before and after.
 
 ## Release 1.4
 
@@ -136,8 +157,8 @@ Releases 1.3 and 1.4 change no RTL. Release 1.5 changes it for power, each
 change with a reason from the breakdown of release 1.4's workload power
 (runs/release_1_5.rst), reviewed on the requirements, the specification and
 the plan before it landed (design review R8-1 to R8-4). The bench, coverage,
-mutants, equivalence and the sky130 comparison passed on it, and the
-testbench is unchanged:
+mutants, equivalence and the sky130 comparison passed on it, and the power
+changes leave the testbench unchanged:
 
 - The top's front-end sample registers load only while their channel's
   `fe_blank` is low (256 registers loaded the bench's random data in every
@@ -160,11 +181,21 @@ testbench is unchanged:
   writes a pass, most of them unchanged, 1.25 mW in the mask banks).
 - The residual stage's echo terms load only in the passes that erase.
 
+Release 1.5 also changes the BIST controller, with a reason from the
+specification: it ran four elements and six operations a word (March X)
+under the name March C-, which misses the coupling faults that March C-
+detects (design review R9-1). It now runs the six elements of March C-, ten
+operations a word, and `bist_done` rises 15,379 cycles after the start edge
+(9,235 before). The locked bench's `test=bist` holds the test to at least
+15,360 cycles; the bench, equivalence, coverage and mutants passed on it.
+
 ## Open items
 
-- Utilization of the top is 46.9% of its core less the partition
-  footprints, against the specification's 62%. Three attempts moved the spine
-  from 237.42 to 203.40 um (runs/spine_attempts.rst): the grids sized from the
+- Utilization of the top is 44.1% of its core less the partition
+  footprints (46.9% in release 1.4, before clock gating removed cells),
+  against the specification's 62%. Three attempts moved the spine
+  from 237.42 to 203.40 um (runs/spine_attempts.rst; 211.40 um in release
+  1.5, whose partition is smaller): the grids sized from the
   drop budget with the top's signals on TopMetal2, the partition narrowed and
   the code table placed from a count of the wires across each cut, and the
   result lists sent as beats. The spine is set by routing at the front-end
@@ -174,13 +205,12 @@ testbench is unchanged:
 - Equivalence with the control rule passes at the partition with `test_mode`
   held at 0, but not at the top, where the checker counts the scan inputs that
   read synchronizer first stages as readers that the RTL lacks
-  (`signoff/pending`, a limit of the checker, tried again on releases 1.3 and
-  1.4). In
-  its place `make equivalence` proves the rule on a copy of the top whose scan
+  (`signoff/pending`, a limit of the checker, tried again on releases 1.3,
+  1.4 and 1.5). In its place `make equivalence` proves the rule on a copy of the top whose scan
   flops have their scan data tied to 0, after checking that each one's scan
   enable follows `scan_en`, and that proof passes (tools/README.rst). The
   proofs with the rule off pass at both levels.
-- The partition's estimate of 28,000 cells is exceeded (32,899 synthesized).
+- The partition's estimate of 28,000 cells is exceeded (32,629 synthesized).
   K = 4 would fit it but misses the shot-rate goal, so K = 8 is kept
   (runs/trial_synthesis.rst). The bench passes at K = 4 too.
 - The merger relies on the rule that no result beat comes between the beat
@@ -189,10 +219,25 @@ testbench is unchanged:
   does not enforce the rule, and the corrupt case is not tested (design
   review R4-9).
 - Mutants that no legal input can show remain at both levels
-  (runs/mutants.rst and the sign-off reports).
+  (runs/mutants.rst and the sign-off reports). Three survivors of release
+  1.5 are weaknesses of the testbench, which is locked, and stay listed
+  misses: the window writer's gate enable with `mask_valid` inverted (design
+  review R8-10), the drop counter's saturated value, which needs 63 dropped
+  shots in a row, and a collar's `bist_wide` stuck at 1, which only a faulty
+  mask SRAM would show.
+- The block's Liberty models are pessimistic at `sample_clk` outputs with
+  long repeater chains: 39 of 5,964 port checks are over their tolerance,
+  all setup at the slow corner at 13 ports (`scan_out[0]` to `[4]`, `[8]` to
+  `[11]`, `[16]` to `[18]` and `bist_fail`), by up to 10.4 ps against 3.7 to
+  4.4 ps. The model writer's arcs stand 8 to 10 ps above sign-off's timer at
+  the same clock slew and load on those paths, with or without the derates,
+  and OpenROAD's writer was 26 to 27 ps optimistic at every output
+  (`signoff/pending`). The hand-off netlist, SPEF and SDC time within 0.98 ps
+  of sign-off, and the LEF and scan table pass.
 - The FIFO's read data reaches the BIST capture registers over 32 nets of
-  1.6 mm, now buffered within the 1.0 ns limit, in the top's worst path
-  (+0.235 ns, against +0.469 ns with one buffer a net in release 1.3). Holding
+  1.6 mm, buffered within the 1.0 ns limit, in the top's worst path
+  (+0.392 ns in release 1.5, +0.235 ns in 1.4 and +0.469 ns with one buffer a
+  net in release 1.3). Holding
   the capture registers at the FIFO, so that the long wire carries a
   registered signal, missed by 1.15 ns at global route, because the RTL forms
   one mismatch from both SRAMs' compares.
@@ -216,7 +261,9 @@ extraction, transitions, router violations, antennas, supplies and the clock
 balance of the partitions against the spine), holds the placed levels to
 their constraints with the sign-off command's early run and to the floorplan
 plan with the project's own check, which also holds the routed top's pins
-within the spine and its port cells within 100 um of their pins, proves the last netlists equal to the RTL (the
+within the spine and its port cells within 100 um of their pins and every
+scan chain's end off a synchronizer's first stage, proves the last netlists
+equal to the RTL (the
 top's control rule on a copy with the scan data tied, and the check case that
 refuses a moved scan enable), flushes every scan chain and checks the reset of
 the routed netlists, compares the echo output of the sky130 and IHP netlists,
@@ -231,7 +278,7 @@ Other targets:
 | `make pnr` | Layout of both levels through the last stage, with the gate and floorplan check |
 | `make pnr-gds` | GDS of both levels |
 | `make netlists` | Scan flush, reset from an unknown state, and the sky130 netlist against the IHP netlist |
-| `make signoff` | Release 1.4: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
+| `make signoff` | Release 1.5: both levels from a clean checkout to GDS, the whole sign-off run of both levels, the project's own checks across the levels, the routed timing against sign-off, the hand-off views with their checks, then the release runs |
 | `make correlation` | The flow's routed timing of both levels against their sign-off runs, in every mode at slow and fast |
 | `make ir-levels` | Static drop of both levels summed per rail, from the sign-off runs |
 | `make flat-timing` | Flat timing of both levels against the partition's views, with clock latency at every sink and the clock balance of the partitions |
