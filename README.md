@@ -135,7 +135,7 @@ is unchanged.
 
 ## RTL
 
-The RTL was frozen at commit 58143f7. It has changed twice since:
+The RTL was frozen at commit 58143f7. It changed twice before release 1.5:
 
 - At commit f5d3836, with a reason from the layout: each partition now sends
   its result list as five beats over a 31-wire port, where the parallel result
