@@ -55,7 +55,9 @@ set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 file delete $sdc
 
-# Write the timing view of this mode and corner alone
+# Write the timing view of this mode and corner alone, where MODEL_OUT names the file: the make
+# rule then fills its output arcs from sign-off's timer (flow/handoff_top_arcs.py)
 set name ${design}_${mode}_$corner
-write_timing_model -library_name $name -cell_name $design $handoff/$name.lib
-puts "handoff top: $handoff/$name.lib"
+set model_file [expr {[info exists ::env(MODEL_OUT)] ? $::env(MODEL_OUT) : "$handoff/$name.lib"}]
+write_timing_model -library_name $name -cell_name $design $model_file
+puts "handoff top: $model_file"
