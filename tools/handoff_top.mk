@@ -35,15 +35,28 @@ $(HANDOFF_TOP)/ibe_top.lef: flow/handoff_top.tcl flow/handoff_top_lef.py $(HANDO
 	$(PYTHON_EXE) flow/handoff_top_lef.py $(HANDOFF_TOP)/ibe_top.abstract.lef $(HANDOFF_TOP_TECH_LEF) $@
 	@rm $(HANDOFF_TOP)/ibe_top.abstract.lef
 
-# Liberty: one session for each mode and corner, with that corner's hand-off parasitics
-$(HANDOFF_TOP)/ibe_top_%.lib: flow/handoff_top.tcl $(TOP_SDC) constraints/ihp.sdc $(HANDOFF_TOP_PNR)/final.def \
-    $(HANDOFF_TOP_CHANNEL)/ibe_channel.lef $(HANDOFF)/views.stamp
+# Liberty: one session for each mode and corner, with that corner's hand-off parasitics. laypnr
+# writes the model, whose late output arcs stood up to 10 ps above sign-off's timer on long
+# outputs, and every output's delay tables are then filled from sign-off's timer at their own
+# index points (flow/handoff_top_arcs.py and .tcl, on the hand-off netlist, SPEF and SDC).
+$(HANDOFF_TOP)/ibe_top_%.lib: flow/handoff_top.tcl flow/handoff_top_arcs.py flow/handoff_top_arcs.tcl \
+    $(TOP_SDC) constraints/ihp.sdc $(HANDOFF_TOP_PNR)/final.def $(HANDOFF_TOP_CHANNEL)/ibe_channel.lef $(HANDOFF)/views.stamp
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	@echo "handoff top: Liberty $*"
-	@env $(HANDOFF_TOP_ENV) HANDOFF_STEP=liberty SDC=$(TOP_SDC) IBE_KIT=ihp \
+	@env $(HANDOFF_TOP_ENV) HANDOFF_STEP=liberty SDC=$(TOP_SDC) IBE_KIT=ihp MODEL_OUT=$(HANDOFF_LOGS)/ibe_top_$*.writer.lib \
 	  IBE_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  $(HANDOFF_TOP_PNR_RUN) -log $(HANDOFF_LOGS)/ibe_top_$*_lib.log flow/handoff_top.tcl > /dev/null \
 	  || { tail -5 $(HANDOFF_LOGS)/ibe_top_$*_lib.log; exit 1; }
+	@$(PYTHON_EXE) flow/handoff_top_arcs.py points --model $(HANDOFF_LOGS)/ibe_top_$*.writer.lib \
+	  --out $(HANDOFF_LOGS)/ibe_top_$*.points
+	@env HANDOFF=$(HANDOFF) CELL_LIBRARY_DIR=$(HANDOFF_CELL_LIBRARY_DIR) \
+	  IBE_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  POINTS=$(HANDOFF_LOGS)/ibe_top_$*.points ARCS=$(HANDOFF_LOGS)/ibe_top_$*.arcs \
+	  $(HANDOFF_TOP_STA) flow/handoff_top_arcs.tcl > $(HANDOFF_LOGS)/ibe_top_$*_arcs.log 2>&1 \
+	  || { grep -h '^Error' $(HANDOFF_LOGS)/ibe_top_$*_arcs.log; exit 1; }
+	@$(PYTHON_EXE) flow/handoff_top_arcs.py patch --model $(HANDOFF_LOGS)/ibe_top_$*.writer.lib \
+	  --arcs $(HANDOFF_LOGS)/ibe_top_$*.arcs --out $@.part
+	@mv $@.part $@
 
 # Scan chains: the partition's own first, then the top's through them
 $(HANDOFF_TOP)/ibe_top_scan_chains.tsv: flow/scan_table.tcl $(HANDOFF_TOP_PNR)/final.def $(HANDOFF_TOP_CHANNEL)/final.def \

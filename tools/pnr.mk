@@ -225,7 +225,7 @@ HANDOFF_SKY130_ibe_top = build/synth/sky130/channel/synth.v build/synth/sky130/t
 # Folder of the cell Liberty files: the kit's, which the flow and sign-off read
 HANDOFF_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_RUNS = $(wildcard build/signoff/ibe_channel/report.json build/signoff/ibe_top/report.json)
-HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl flow/handoff_top.tcl flow/handoff_top_lef.py flow/scan_table.tcl \
+HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_manifest.tcl flow/handoff_top.tcl flow/handoff_top_lef.py flow/handoff_top_arcs.py flow/handoff_top_arcs.tcl flow/scan_table.tcl \
   $(PNR_COMMON) constraints/sky130.sdc \
   $(CHANNEL_SDC) $(TOP_SDC) $(CHANNEL_PNR)/final.def $(TOP_PNR)/final.def \
   $(CHANNEL_PNR)/ibe_channel.gds $(TOP_PNR)/ibe_top.gds $(CHANNEL_ABSTRACT) \
