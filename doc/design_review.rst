@@ -18,7 +18,8 @@ release. R8-1 to R8-4 came from a review of release 1.5's power plan, made on
 the requirements, the specification and the plan alone, before the changes
 landed. R8-5 to R8-10 were found by the bench, the layout and sign-off while
 the plan was carried out. R9-1 and R9-2 came from a reading of release 1.5's
-test logic against the specification's sections BIST mode and Test.
+test logic against the specification's sections BIST mode and Test, and R9-3
+from the hand-off check of its layout.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``). The status column says whether that test or
@@ -670,3 +671,14 @@ of the commit that last changed this table.
        none at the partition); ``make pnr-check-cases``, where chain 19 ending
        on ``u_reset_control.u_hold_link.first`` fails
      - passed
+   * - R9-3
+     - The block's Liberty models, as the model writer gave them, stood up to
+       10.4 ps pessimistic at the setup of 13 ``sample_clk`` outputs that end
+       long repeater chains, over the check's tolerance of about 4 ps at 39 of
+       5,964 port checks. The writer's late output arcs exceed sign-off's
+       timer by 3 to 10 ps, and OpenROAD's writer was 26 to 27 ps optimistic
+     - Medium
+     - Every output's delay tables are filled from sign-off's timer at their
+       own index points, on the hand-off netlist, SPEF and SDC
+     - ``make handoff-top-check``, ``make handoff-top-check-cases``
+     - passed: all 5,964 port checks, the worst +3.4 ps against 4.3 ps

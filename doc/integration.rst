@@ -405,22 +405,19 @@ Hand-off views timed            within 0.98 ps of sign-off, within
 Hand-off transition limit       every model pin and SDC within
                                 1.0 ns
 Block LEF against the GDS       outline and 436 pins equal
-Block Liberty models            5,925 of 5,964 port checks within
-                                their tolerance; 13 long
-                                ``sample_clk`` outputs up to
-                                10.4 ps pessimistic at slow setup
-                                (open)
+Block Liberty models            all 5,964 port checks within
+                                their tolerance, the worst
+                                3.4 ps against 4.3 ps
 Flow's routed timing            within 0.1 ps of sign-off at both
                                 levels
 ==============================  =================================
 
 The block's Liberty models hold each port net as one lumped capacitance at
-its pin. Every port's buffer stands within 53 um of its pin. At the slow
-corner the models give the setup of 13 ``sample_clk`` outputs that end long
-repeater chains up to 10.4 ps pessimistic against sign-off, over their
-tolerance of about 4 ps: ``scan_out[0]`` to ``[4]``, ``[8]`` to ``[11]``,
-``[16]`` to ``[18]`` and ``bist_fail``. Every other port check lies within
-its tolerance.
+its pin. Every port's buffer stands within 53 um of its pin. Each output's
+delay tables hold sign-off's own arrivals at their index points, and between
+them the models give every port within 3.4 ps of sign-off. The largest
+difference is an output's setup at the slow corner (``scan_out[4]``),
+within its tolerance of 4.3 ps.
 Where you need sign-off's own figures at a port, time the block from its
 netlist and SPEF with the partition's views (runs/handoff.rst).
 

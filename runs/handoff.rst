@@ -315,43 +315,61 @@ netlists without errors or warnings, and their slack was not judged.
 Release 1.5
 -----------
 
-The views of release 1.5 (commit 8709d55) were written and checked on its
-layout against the top's sign-off run of the same layout. The hand-off
-netlist, SPEF and SDC time within 0.98 ps of sign-off in every mode and
-corner (tolerances 1.98 and 2.10 ps), the reference registers of the two SDCs
-now arriving within 0.8 ps at the slow corner and 1.0 ps at the fast. Every
-model pin and SDC holds the 1.0 ns limit. The LEF (outline and 436 pins) and
-the scan chain table pass.
+The views of release 1.5 were written and checked on its layout against the
+top's sign-off run of the same layout. The hand-off netlist, SPEF and SDC
+time within 0.98 ps of sign-off in every mode and corner (tolerances 1.98 and
+2.10 ps), the reference registers of the two SDCs now arriving within 0.8 ps
+at the slow corner and 1.0 ps at the fast. Every model pin and SDC holds the
+1.0 ns limit. The LEF (outline and 436 pins) and the scan chain table pass.
 
-The Liberty models miss their check at 39 of 5,964 port checks, and the row
-``handoff_top_liberty`` is back in ``signoff/pending``. Every miss is a setup
-check at the slow corner, at 13 ``sample_clk`` outputs that end long repeater
-chains, the same 13 in func, shift and bist:
+The models as the writer gave them missed their check at 39 of 5,964 port
+checks, every one a setup check at the slow corner, at 13 ``sample_clk``
+outputs that end long repeater chains (``scan_out[0]`` to ``[4]``, ``[8]``
+to ``[11]``, ``[16]`` to ``[18]`` and ``bist_fail``), the same 13 in func,
+shift and bist. The worst was ``scan_out[18]``, 10.4 ps pessimistic against a
+tolerance of 4.0 ps. At a clock slew of 0 and no load beyond the port's own
+net, sign-off's timer without derates gives ``scan_out[18]`` 4.8551 ns from
+``sample_clk``, and the model's two rising arcs give 4.7684 and 4.8646 ns; the
+larger, which setup takes, is 9.5 ps above, while the early arcs agree with
+sign-off's earliest arrivals within 1 ps. Over eight outputs the late arcs
+stood 2.9 to 3.2 ps above sign-off on short paths (``fe_gain1[4]``,
+``fe_blank[2]``), 4 to 5 ps on ``scan_out[5]`` and ``scan_out[12]``, and 8
+to 10 ps on ``bist_fail`` and the scan outputs that cross the die through
+long repeater chains (``scan_out[18]`` through 14 buffers, ``bist_fail``
+through 10). Three ways were tried:
+
+- The writer with the SDC's derates set to 1.0 gave the same tables, so the
+  derates play no part, and none of the timer's delay calculators reproduces
+  the late arcs.
+- OpenROAD's own model writer, on func slow, gave every output 26 to 27 ps
+  optimistic, which a hand-off model must not be.
+- The writer's model is kept, and every output's delay tables are filled from
+  sign-off's timer at their own index points (``flow/handoff_top_arcs.py``
+  and ``flow/handoff_top_arcs.tcl``): the hand-off netlist, SPEF and SDC timed
+  at each clock slew and port load without derates, as the writer's tables
+  are, the latest arrival going into the late arc and the earliest into the
+  early one. The timer takes a new port load into an annotated net only when
+  the SPEF is read after it, as the writer and sign-off read it; without
+  that, the first trial kept the SDC's 0.02 pF and read ``echo_data[11]``
+  98 ps slow. This way was taken.
+
+With the filled tables the models pass at all 5,964 port checks, and the row
+``handoff_top_liberty`` has left ``signoff/pending`` again:
 
 ======  ======  ======  ==========  =========  ====================
 Mode    Corner  Check   Worst diff  Tolerance  Port
 ======  ======  ======  ==========  =========  ====================
-func    slow    setup   -10.4 ps    4.0 ps     ``scan_out[18]``
-func    slow    hold    -3.0 ps     4.3 ps     ``bist_fail``
-func    typ     setup   -2.9 ps     3.8 ps     ``scan_out[18]``
+func    slow    setup   +3.4 ps     4.3 ps     ``scan_out[4]``
+func    slow    hold    -3.0 ps     3.8 ps     ``scan_out[11]``
+func    typ     setup   +2.5 ps     4.1 ps     ``scan_out[9]``
 func    typ     hold    -1.0 ps     2.9 ps     ``fe_sample1[10]``
-func    fast    setup   -2.6 ps     3.1 ps     ``bist_fail``
-func    fast    hold    -2.8 ps     3.1 ps     ``bist_fail``
+func    fast    setup   +0.8 ps     2.0 ps     ``fe_sample3[63]``
+func    fast    hold    -0.9 ps     2.1 ps     ``fe_sample3[27]``
 ======  ======  ======  ==========  =========  ====================
 
-The models are pessimistic there. At a clock slew of 0 and no load beyond the
-port's own net, sign-off's timer without derates gives ``scan_out[18]``
-4.8551 ns from ``sample_clk``, and the model's two rising arcs give 4.7684 and
-4.8646 ns; the larger, which setup takes, is 9.5 ps above. The model's
-falling arc of the early set matches sign-off's early path within 1 ps. Over
-eight outputs the late arcs stand 2.9 to 3.2 ps above sign-off on short paths
-(``fe_gain1[4]``, ``fe_blank[2]``), 4 to 5 ps on ``scan_out[5]`` and
-``scan_out[12]``, and 8 to 10 ps on ``bist_fail`` and the scan outputs that
-cross the die through long repeater chains (``scan_out[18]`` through 14
-buffers, ``bist_fail`` through 10). The writer gave the same
-tables with the SDC's derates set to 1.0, so the derates play no part, and
-none of the timer's delay calculators reproduces the late arcs. OpenROAD's
-own model writer, tried on func slow, gave every output 26 to 27 ps
-optimistic, which a hand-off model must not be, and was not taken. In
-release 1.4 the same check passed with the outputs within 3.3 ps.
-
+shift and bist give the func figures. The remaining differences are the
+interpolation between the tables' index points, which the tolerance counts.
+On func slow the filling changed table values by at most 14.9 ps at port
+loads up to 0.3 pF, most of all in the late arcs, and by more than 20 ps only
+at loads of 0.86 pF and more, up to 146 ps at 2.4 pF, the largest load of
+the tables.

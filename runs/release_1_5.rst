@@ -170,6 +170,18 @@ target's chain-length reader took for a chain, and ``make netlists`` stopped
 on five channel chains. The line was reworded (commit 37ba207); the layout
 was byte-identical.
 
+Hand-off models
+---------------
+
+The block's Liberty models, as the model writer gave them, missed their check
+at 39 of 5,964 port checks: the late arcs of 13 ``sample_clk`` outputs that
+end long repeater chains stood up to 10.4 ps pessimistic against a tolerance
+of about 4 ps. The hand-off rule now keeps the writer's model and fills every
+output's delay tables from sign-off's timer at their own index points
+(``flow/handoff_top_arcs.py`` and ``.tcl``). The models then pass at all
+5,964 port checks, the worst a setup at the slow corner, +3.4 ps against
+4.3 ps. runs/handoff.rst gives the three ways tried and the table.
+
 Before and after
 ----------------
 
@@ -226,23 +238,27 @@ runs/pnr_1_5_top.png and runs/pnr_1_5_channel.png of the final layouts.
 Clean sign-off
 --------------
 
-``make signoff`` ran on a clean clone of commit 8709d55 with an empty build
+``make signoff`` ran on a clean clone of commit e24a1cd with an empty build
 folder and an empty HOME, as one command, and ended with exit 0 after
-2,505 s (41 min 45 s):
+3,495 s (58 min 15 s):
 
 - ``SIGNOFF PASS ibe_channel`` (30 checks) and ``SIGNOFF PASS ibe_top`` (31
   checks), the record check among them against runs/signoff.csv. Both
   ``--release`` runs gave ``SIGNOFF PASS``.
-- The project's checks passed, each bad case failing as it must: the layout
+- Every project check passed, each bad case failing as it must: the layout
   gate, the floorplan and scan check of the placed and routed levels with the
   new chain-end case, the drop of both levels, flat timing with the clock
   balance, scan flush (4 and 20 chains), reset from an unknown state, the
   sky130 echo output (13 of 13 identical), the flow's routed timing against
   sign-off (0.0 ps), the hand-off views (within 0.98 ps), the LEF, the scan
-  table and the transition limit of every model. The block's Liberty models
-  ended ``HANDOFF TOP CHECK PENDING`` on the row ``handoff_top_liberty``.
+  table, the block's Liberty models (all 5,964 port checks) and the
+  transition limit of every model.
 - The final DEFs of both levels are byte-identical to the working build's,
   from which runs/signoff.csv was recorded and runs/power_1_5.rst written.
+
+An earlier clean run, of commit 8709d55 before the models' output arcs were
+filled from sign-off's timer, ended the same way in 41 min 45 s, with the
+Liberty models' check pending on the row ``handoff_top_liberty``.
 
 Still open
 ----------
@@ -251,10 +267,6 @@ Still open
   62%), and the controls proof of the top stays undecided ('tool:' row, tried
   again on the final layout, tools/logs/equiv_controls.txt). The proof on the
   copy with the scan data tied passes.
-- The block's Liberty models are up to 10.4 ps pessimistic at 13 long
-  ``sample_clk`` outputs, over their tolerance at 39 of 5,964 port checks
-  (``handoff_top_liberty`` in signoff/pending, runs/handoff.rst). The hand-off
-  netlist, SPEF and SDC time within 0.98 ps of sign-off.
 - Mutant 94 of the partition on the window writer's gate enable (R8-10), the
   top's drop-counter saturation (24) and a collar's ``bist_wide`` stuck at 1
   (108) survive; the testbench is locked in this release.

@@ -97,5 +97,5 @@ pnr-1.5-f-top,2026-12-24,ibe_top,ihp,routed,-0.543,-22.200,0.100,0,0,,,"scan_en 
 pnr-1.5-g-top,2026-12-24,ibe_top,ihp,routed,0.306,0.000,0.100,0,0,,,"the ECO's repair sized further: top +0.306 / +0.100 ns, partition +0.320 / +0.065 ns; sign-off power 34.084 mW a partition (goal 33.6), 143.34 mW the die; replaced"
 pnr-1.5-h-channel,2026-12-24,ibe_channel,ihp,routed,0.093,0.000,0.098,0,0,,,"mask words written back only where a half gained an erasure, echo terms held in pass 1: 33.740 mW a partition; top +0.172 ns; replaced"
 pnr-1.5-i-top,2026-12-25,ibe_top,ihp,routed,0.392,0.000,0.087,0,0,10143,184677,"March C- in the BIST controller and first stages found from the RTL in the stitcher: no chain of the top ended on one; the partition, whose RTL is unchanged, gave the recorded figures again (+0.381 / +0.080 ns, 33.244 mW); before the ECO the partitions stood 0.44 to 0.46 ns early at slow and took four or five clock buffers each; sign-off 140.263 mW; kept, release 1.5"
-release-1.5-channel,2026-12-25,ibe_channel,ihp,sign-off,0.381,0.000,0.080,0,0,37135,525795,"make signoff on a clean clone of 8709d55, one command, exit 0 in 41 min 45 s, final DEFs byte-identical to the working build's: SIGNOFF PASS ibe_channel, 30 checks, and its release run; 33.244 mW (goal 33.6); no pin over 1.0 ns (worst 0.857 ns); correlation 0.0 ps"
-release-1.5-top,2026-12-25,ibe_top,ihp,sign-off,0.392,0.000,0.087,0,0,10143,184677,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; 140.263 mW the die (goal 146.4); flat +0.380 / +0.060 ns; partitions -0.035 to +0.067 ns off the spine; drop 0.148% / 0.145% over both levels; BIST 15,379 cycles; no chain ends on a synchronizer's first stage; Liberty models pending (39 of 5,964 port checks, up to 10.4 ps pessimistic)"
+release-1.5-channel,2026-12-25,ibe_channel,ihp,sign-off,0.381,0.000,0.080,0,0,37135,525795,"make signoff on a clean clone of e24a1cd, one command, exit 0 in 58 min 15 s, final DEFs byte-identical to the working build's: SIGNOFF PASS ibe_channel, 30 checks, and its release run; 33.244 mW (goal 33.6); no pin over 1.0 ns (worst 0.857 ns); correlation 0.0 ps; an earlier clean run of 8709d55 passed the same in 41 min 45 s with the Liberty models pending"
+release-1.5-top,2026-12-25,ibe_top,ihp,sign-off,0.392,0.000,0.087,0,0,10143,184677,"same run: SIGNOFF PASS ibe_top, 31 checks, and its release run; 140.263 mW the die (goal 146.4); flat +0.380 / +0.060 ns; partitions -0.035 to +0.067 ns off the spine; drop 0.148% / 0.145% over both levels; BIST 15,379 cycles; no chain ends on a synchronizer's first stage; Liberty models within tolerance at all 5,964 port checks with the output arcs from sign-off's timer (39 over, up to 10.4 ps, as the writer gave them)"

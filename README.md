@@ -10,15 +10,14 @@ partitions and a top, with a sky130 reference that is only synthesized.
 
 ![Top level routed, release 1.5, with the spine's signals](runs/pnr_1_5_top.png)
 
-**Status: release 1.5 (commit 8709d55) is signed off at both levels:
+**Status: release 1.5 (commit e24a1cd) is signed off at both levels:
 `make signoff` on a clean clone with an empty build folder and an empty HOME
-ended with exit 0 in 41 min 45 s, `SIGNOFF PASS` at both levels and in both
-`--release` runs.** It recovers power on the sustained workload (33.24 mW a
+ended with exit 0 in 58 min 15 s, `SIGNOFF PASS` at both levels and in both
+`--release` runs, and every project check passed.** It recovers power on the sustained workload (33.24 mW a
 partition against 37.35 mW in release 1.4, 140.26 mW the die against
 162.76 mW), runs the memory BIST as March C-, and keeps scan chains off the
 synchronizers' first stages by finding them from the RTL. The top's
-utilization target, the top's controls proof ('tool:') and the block's
-Liberty models at 13 long `sample_clk` outputs stay open in
+utilization target and the top's controls proof ('tool:') stay open in
 `signoff/pending` (see Open items).
 
 ## Releases
@@ -33,12 +32,12 @@ commit, with an empty build folder.
 | 1.2 | 77f1a19 (documents to 6f57b44) | The ECO folded into `rtl/` and `tb/`; new layout of both levels from a flow with the kit's wire figures and sign-off's extraction; clock balance across the levels at both corners; the block's LEF, Liberty and scan chain table | `git checkout 77f1a19 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_2.rst) |
 | 1.3 | bbb0340 (documents to 526c811) | Every IHP view read from the installed kit, in the flow and sign-off (cell Liberty 0.1.4, the kit's technology LEF); new layout of both levels; the top's BIST compare held under the code table | `git checkout bbb0340 && make signoff`: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending (runs/release_1_3.rst) |
 | 1.4 | fcc99c3 (documents to 0a66165) | A 1.0 ns transition limit at both levels; the top's pins within the spine beside their port buffers, each clock entering through a buffer at its pin; new layout of both levels | `make signoff` on a clean clone of fcc99c3: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them (runs/release_1_4.rst) |
-| 1.5 | 8709d55 (later commits change documents and records only) | Clock gating and SRAM write-back from a breakdown of the workload's power; the partition's routed ECO stage; March C- in the memory BIST; synchronizer first stages found from the RTL in the stitcher and the scan check; new layout of both levels | `make signoff` on a clean clone of 8709d55: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed but the block's Liberty models, pending; `git checkout fcc99c3 && make signoff` rebuilds 1.4 (runs/release_1_5.rst) |
+| 1.5 | e24a1cd (later commits change documents and records only) | Clock gating and SRAM write-back from a breakdown of the workload's power; the partition's routed ECO stage; March C- in the memory BIST; synchronizer first stages found from the RTL in the stitcher and the scan check; the block's Liberty output arcs taken from sign-off's timer; new layout of both levels | `make signoff` on a clean clone of e24a1cd: `SIGNOFF PASS` at both levels, `--release` runs passed, every project check passed, the block's Liberty models among them; `git checkout fcc99c3 && make signoff` rebuilds 1.4 (runs/release_1_5.rst) |
 
 ## Targets and results
 
 The figures are those of release 1.5's sign-off runs (runs/release_1_5.rst)
-at commit 8709d55, on the kit's views. "Bench" is the top-level testbench's
+at commit e24a1cd, on the kit's views. "Bench" is the top-level testbench's
 sustained workload, and "own script" one of the project's checks named in the
 row.
 
@@ -70,7 +69,7 @@ row.
 | Mutants caught, all and control | 85%, 70% | 96.7%, 70.0% | 86.7%, 80.0% | sign-off `mutants` |
 | sky130 echo output against IHP | bit-identical | | 13 of 13 runs identical | own script `make reference` |
 | Scan chains flushed | every chain | 4 of 4 | 20 of 20 | own script `make scan-flush` |
-| Hand-off views against sign-off | equal worst slack | | within 0.98 ps; every model pin and SDC within 1.0 ns; the block's Liberty models pessimistic by up to 10.4 ps at 13 long `sample_clk` outputs, over tolerance at 39 of 5,964 port checks (open, see below) | own scripts `make handoff-check`, `make handoff-limits` |
+| Hand-off views against sign-off | equal worst slack | | within 0.98 ps; the block's Liberty models within tolerance at all 5,964 port checks (worst +3.4 ps against 4.3 ps); every model pin and SDC within 1.0 ns | own scripts `make handoff-check`, `make handoff-limits` |
 | Cells (K = 8) | about 28,000 a partition, 18,000 the top | 32,629 synthesized, 37,135 placed | 3,481 synthesized, 10,143 placed, 131,429 logic cells in both levels | sign-off `size` |
 
 ## Release 1.5
@@ -88,7 +87,10 @@ The same release runs the memory BIST as the March C- test that the
 specification names, where it had run March X, and finds the synchronizers'
 first stages from the RTL hierarchy in the scan stitcher and in the
 floorplan and scan check, which had matched a name pattern that no flop
-carries (design review R9-1 and R9-2). runs/release_1_5.rst gives the plan,
+carries (design review R9-1 and R9-2). The block's Liberty models now take
+every output's delay tables from sign-off's timer at their index points, since
+the model writer's late output arcs stood up to 10 ps pessimistic on outputs
+that end long repeater chains (runs/handoff.rst). runs/release_1_5.rst gives the plan,
 the review, the trial layouts and the figures before and after.
 
 ## Release 1.4
@@ -225,15 +227,6 @@ operations a word, and `bist_done` rises 15,379 cycles after the start edge
   review R8-10), the drop counter's saturated value, which needs 63 dropped
   shots in a row, and a collar's `bist_wide` stuck at 1, which only a faulty
   mask SRAM would show.
-- The block's Liberty models are pessimistic at `sample_clk` outputs with
-  long repeater chains: 39 of 5,964 port checks are over their tolerance,
-  all setup at the slow corner at 13 ports (`scan_out[0]` to `[4]`, `[8]` to
-  `[11]`, `[16]` to `[18]` and `bist_fail`), by up to 10.4 ps against 3.7 to
-  4.4 ps. The model writer's arcs stand 8 to 10 ps above sign-off's timer at
-  the same clock slew and load on those paths, with or without the derates,
-  and OpenROAD's writer was 26 to 27 ps optimistic at every output
-  (`signoff/pending`). The hand-off netlist, SPEF and SDC time within 0.98 ps
-  of sign-off, and the LEF and scan table pass.
 - The FIFO's read data reaches the BIST capture registers over 32 nets of
   1.6 mm, buffered within the 1.0 ns limit, in the top's worst path
   (+0.392 ns in release 1.5, +0.235 ns in 1.4 and +0.469 ns with one buffer a
